@@ -1,0 +1,273 @@
+Troctolite-CTS specification
+============================
+
+Troctolite-CTS is the transfer scheduler of one NAND channel group in an SSD
+controller. It takes line and page requests from the FTL, keeps a ready queue
+for every die of its four channels, picks one 64-byte burst per channel in every
+burst slot by deadline, reads the data from the four PHY slices, reassembles
+it and hands it to the LDPC decoder at one 64-byte unit per ``clk_dec`` cycle.
+Host loads wait on single 64-byte lines, so a line with an early deadline
+preempts a long page transfer at the next 64-byte boundary.
+
+The block is built in ASAP7 for a 1.2 GHz core clock. It has one top level,
+``cts_group``, which holds four copies (``u_channel0`` to ``u_channel3``) of
+the hardened channel partition ``cts_channel``. Ports, packets, registers,
+ordering and resets are specified in ``interface.rst``. This document gives
+the structure, the clocking, the floorplan and the derivation of the main
+sizes and margins.
+
+Rates
+-----
+
+============================ ================= ==================================================
+quantity                     value             derivation
+============================ ================= ==================================================
+``clk_core`` period          833.3 ps          1.2 GHz
+``clk_ch`` period            1,666.7 ps        ``clk_core`` / 2, one 64-bit beat a cycle (4.8 GB/s)
+burst slot                   16 core cycles    a unit is 8 beats, so 8 ``clk_ch`` cycles
+``clk_dec`` period           3,333.3 ps        ``clk_core`` / 4
+group output                 1 unit per        4 channels at 1 unit per 16 core cycles
+                             ``clk_dec`` cycle
+partition to top             1 word per 4      a 128-bit word is 2 beats
+                             core cycles
+============================ ================= ==================================================
+
+The output rate equals the sum of the four channel rates exactly, so the
+decoder bus can keep up only if every channel streams without a gap. The
+sustained workload run measures this as ``line_rate`` (units taken per
+``clk_dec`` cycle over the steady window), with a target of at least 0.995.
+
+Units
+-----
+
+=========================== ========= ============ ===================================================
+unit                        level     clock        job
+=========================== ========= ============ ===================================================
+``cts_ftl_ingress``         top       clk_core     FTL link, skid buffer, packet decode, CONFIG
+                                                   registers, time counter, dispatch in link order
+``cts_request_table``       top       clk_core     256 x 64 SRAM of entries, free list, page share
+``cts_reassembly``          top       clk_core     eight 256 x 128 SRAMs, 128 slots per channel,
+                                                   per-slot table index and segment, head pick,
+                                                   512-bit staging register, retry window
+``cts_decoder_port``        top       clk_dec      output register, header, credit counter
+``cts_ftl_response``        top       clk_core     RELEASE, REJECT and ERROR words to the FTL
+``cts_die_tracker``         partition clk_core     plane state, line and page queues of every die in
+                                                   two 128 x 64 SRAMs, windows and page heads in flops
+``cts_deadline_arbiter``    partition clk_core     earliest-deadline pick over all dies
+``cts_burst_sequencer``     partition clk_ch       PHY commands, read beats, 128-bit words
+wrappers                    both      any          ``cts_sram_*``, ``cts_clock_gate``,
+                                                   ``cts_clock_mux``, ``cts_clock_divider``,
+                                                   ``cts_reset_sync``
+=========================== ========= ============ ===================================================
+
+The partition parameter ``DIES`` (dies per channel) is set in the RTL of
+``cts_channel`` and never overridden, since the partition is hardened. Its
+accepted range is 8 to 16. It is set from the first synthesis of each level
+(see *Sizing*).
+
+Scheduling in a channel
+-----------------------
+
+Every die has a line queue and a page queue. The first four lines of the line
+queue are the die's window and the first page is its page head, all in
+flops. The eight lines and eight pages behind them sit in the queue SRAMs,
+even dies in one ``fakeram7_128x64`` and odd dies in the other, 16 rows per
+die. A die's key is the earliest of its five candidates.
+
+The arbiter is a four-stage pipeline: the key of every die (5 to 1), 16 to 4,
+4 to 1, and the registered grant. So a grant reflects a window update at most
+4 ``clk_core`` cycles old. After a grant the tracker updates the granted die,
+and the arbiter makes no further grant until state sampled after that update
+has gone through the pipeline. Grants are therefore at least 8 core cycles
+apart, which is half a burst slot and leaves the channel free to catch up
+after a stall.
+
+A unit is committed when it is granted. The channel keeps at most 3 units
+committed, the same as the PHY's queue depth. This covers the PHY latency at
+full rate: while one unit streams its 8 beats (16 core cycles), the next two
+are already queued in the PHY, and the grant, issue and crossing of a new one
+take about 10 core cycles. In steady streaming the PHY's queue is full for
+part of every slot. The cost is the preemption distance: a line that becomes
+the channel's earliest key waits for at most 3 committed units.
+
+Deadlines are 24-bit absolute times. Two deadlines are ordered by their signed
+difference, so the order is exact while every live request has waited less
+than 2^23 - 2^16 ticks, about 111 ms at the reset tick of 16 core cycles.
+
+Reassembly and the decoder bus
+------------------------------
+
+Each channel owns 128 unit slots in its two ``fakeram_256x128`` macros (words
+0 and 1 of a slot in one, words 2 and 3 in the other, so a unit is read in two
+cycles). The slots are split into 32 for lines and 96 for page segments, each
+used as a ring. A channel's units of one kind complete and leave in grant
+order, so each ring needs only its pointers. The head of every ring (eight in
+all) is loaded with its request-table entry, and the output picks among the
+heads by deadline. A line therefore never waits behind page segments with
+later deadlines, even after a decoder stall has filled every page slot, and a
+page burst can never take the slots that lines need.
+
+A unit keeps its slot, and its request's table entry if it is the last unit,
+until 3 ``dec_clk`` cycles after its bus cycle. The decoder is reset by the
+same ``rst_dec_n`` that the block sees, but the block sees it only through a
+synchronizer into ``clk_core``. A unit on the bus at ``clk_dec`` edge E is
+taken by the decoder at E + 1. If ``rst_dec_n`` falls before E + 1 the unit is
+lost, and the block sees the reset at most 3 core cycles later, before E + 2.
+Holding the slot until E + 4 leaves over two ``clk_dec`` cycles of margin, and
+every unit still held when the reset is seen is sent again.
+
+The request table is shared by all channels. PAGE requests may hold at most
+``PAGE_SHARE`` entries (192 after reset), so pages queued for one busy channel
+cannot take the entries that urgent lines for other channels need. A request
+for a die whose queue is full is rejected with FULL instead of holding the
+link.
+
+Clocks and modes
+----------------
+
+============= ====================================== ============ =====================
+clock         source                                 period       where
+============= ====================================== ============ =====================
+``clk_core``  port ``clk_core``                      833.3 ps     both levels
+``clk_ch``    divider ``u_clk_ch_divider``           1,666.7 ps   partition; ``clk_ch0``
+                                                                  to ``clk_ch3`` at the top
+``phy_clk``   forwarded ``clk_ch`` on port           1,666.7 ps   partition; ``phy0_clk``
+              ``phy_clk``                                         to ``phy3_clk`` at the top
+``clk_dec``   divider ``u_clk_dec_divider``          3,333.3 ps   top
+``dec_clk``   forwarded ``clk_dec`` on port          3,333.3 ps   top
+              ``dec_clk``
+``scan_clk``  port ``scan_clk``                      10 ns        mode ``shift``
+============= ====================================== ============ =====================
+
+The SDC gives ``clk_core`` a period of 833.3 ps, the locked 0.8333 ns read to
+five significant figures.
+
+Each divider is a small register of kit cells, cleared synchronously by the
+core reset synchronizer of its level. A divided clock therefore starts and
+stops on a ``clk_core`` edge, high and low for whole core periods, and never
+gives a short pulse. Its generated clock is declared on the gate after the
+state register. In mode ``shift`` (``test_mode`` and ``scan_en`` at 1) the
+top's clock mux puts ``scan_clk`` on the core root, and each divider's bypass
+leg puts the core root on its divided root through two clock buffers, so
+every register shifts on ``scan_clk``.
+
+Every path between ``clk_core`` and a divided clock is a register-to-register
+crossing with no logic between, inside one level. The core side keeps its own
+copy of the divider state, cleared by the same reset, so it knows in which
+core cycle a divided edge falls. It launches toward a divided domain only in
+the core cycle after a divided rising edge and holds the value for the whole
+divided period, and it samples a divided register only in that cycle. Each
+crossing then times in one ``clk_core`` period at the tightest edge pair and
+needs no multicycle. An assertion beside each crossing checks the phase
+relation in simulation. Between ``cts_channel`` and the top every port except
+``phy_`` is on ``clk_core``, so no crossing spans the hierarchy.
+
+The decoder bus is on ``clk_dec``, which the block makes itself. A decoder
+that divided ``clk_core`` by 4 on its own could start on any of four core
+edges and sample a whole core period early. The block therefore forwards
+``clk_dec`` on ``dec_clk``, and the ``dec_`` ports are specified and
+constrained against it.
+
+Clock tree
+----------
+
+The insertion delay targets are 650 ps for ``clk_core`` and 765 ps for the
+divided clocks, measured from the ``clk_core`` port. Each divided clock
+starts late by the divider's clock-to-output and mux delay, 91 to 118 ps at SS
+with LVT cells, and every crossing pair must stay within 60 ps inside a level.
+So each divider is clocked from the root of its level's core tree, and the
+core tree below that tap is padded by the divider delay measured at each
+corner (three to four buffer stages at SS). The bypass leg carries two clock
+buffers that match the divider's clock-to-output, so the offset also holds in
+mode ``shift``. The SRAM clock pins hang on the register tree. The top's tree
+delivers ``clk_core`` to each partition's clock pin early by that partition's
+own insertion delay, taken from its timing view, so the partition's registers
+and the top's registers see the same arrival within the 120 ps across the
+hierarchy.
+
+Sizing
+------
+
+The plan estimates 60,000 cells per partition at ``DIES`` = 16 and 30,000 at
+the top, about 270,000 placed in all. ``DIES`` moves the partition most: the
+windows, page heads, plane state and the first stage of the arbiter grow with
+it. The value is chosen within 8 to 16 to come nearest 60,000 cells per
+partition at the first synthesis (scan flops and clock gates counted). The
+figures of that synthesis are recorded in the runs table, and the outline is
+derived again from them at RTL freeze.
+
+Partition area, from the plan's estimate:
+
+====================================== =================
+item                                   area (um2)
+====================================== =================
+cells, 60,000 x 0.14                   8,400
+taps, hold buffers, tree, repair 15%   1,260
+two ``fakeram7_128x64``                722
+halos and keep-outs                    120
+sum                                    10,502
+at 64% utilization                     16,410
+====================================== =================
+
+A partition is therefore 72 x 226 um (16,272 um2). The outline follows from
+the columns below.
+
+Floorplan
+---------
+
+The outline is 484 x 240 um. Every column runs from y = 8 to 234 um, above the
+8 um south strip and below a 6 um north margin that holds the narrow pins.
+
+=========== ============= ============ =====================================================
+region      x (um)        size (um)    contents
+=========== ============= ============ =====================================================
+P0, P1      4 to 158      72 x 226     ``u_channel0``, ``u_channel1``, 10 um channel between
+centre      164 to 274    110 x 226    reassembly SRAMs in two rows of four, pins of facing
+                                       pairs toward a shared logic column; staging, decoder
+                                       registers and the ``clk_dec`` divider at the south
+P2, P3      280 to 434    72 x 226     ``u_channel2``, ``u_channel3``, mirrored about the y
+                                       axis so that their centre-facing pins face the centre
+east        438 to 480    42 x 226     FTL link registers at the south, ingress, request
+                                       table, response, configuration
+south strip all           8 tall       port buffers of every south-edge pin
+=========== ============= ============ =====================================================
+
+Every wide pin sits on the south edge, from west to east: PHY0, PHY1, the
+decoder bus, PHY2, PHY3, the FTL link. That is 4 x 83 + 551 + 164 = 1,047
+pins on 484 um. Inside a partition the sequencer and the PHY pins are in the
+south third, the die windows and the arbiter in the middle with the arbiter
+at their centroid, and the queue SRAMs beside the windows. The ``unit_`` pins
+sit low on the side facing the centre and the ``req_`` pins above them.
+``clk_core`` enters each partition at the middle of its north edge.
+
+Partitions route up to M5 and have power straps up to M5 only, so M6 and M7
+above them are free for the top's wires. The top routes up to M7 and has its
+power mesh on M8 and M9.
+
+Budgets
+-------
+
+======================================= ============================================
+budget                                  value
+======================================= ============================================
+FTL inputs to their first register      833.3 - 415 - 25 = 393 ps inside the block
+PHY ports                               670 ps outside, against the forwarded clock
+decoder bus                             1,500 ps outside, against ``dec_clk``
+head update to registered grant         4 ``clk_core`` cycles
+IR drop                                 2.0% top, 1.0% partition, per rail
+SLVT                                    at most 32% of cells
+======================================= ============================================
+
+The partitions close their ``phy_`` ports against ``phy_clk`` at their own
+pins with the south strip's share taken out. Inputs pay that share twice,
+once on the data and once on the forwarded clock. The other partition ports
+share one ``clk_core`` period with the top's side of the path. The derivation
+of every port budget is in ``constraints.rst``.
+
+Verification
+------------
+
+The reference model (``model/cts_model.sv``) and the testbench were written
+from this specification and ``interface.rst``. The test plan is in
+``verification.rst``, and the model checking of the protocol and the
+scheduling pipeline is in ``model_checking.rst``.
