@@ -1,0 +1,150 @@
+# cts_group, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# Set to 1 if the partition's timing view carries an arc from clk_core to
+# phy_clk. The views written so far have none.
+set phy_arcs_in_view 0
+
+set channels [get_cells -filter "ref_name == cts_channel" *]
+
+# clk_core
+create_clock -name clk_core -period 833.3 [get_ports clk_core]
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# clk_dec from the divider, taken after its state registers
+set clk_dec_pin [get_pins -of_objects [get_cells *u_clk_dec_divider?u_divided] -filter "direction == output"]
+create_generated_clock -name clk_dec -source [get_ports clk_core] -divide_by 4 $clk_dec_pin
+set_clock_uncertainty -setup 100 [get_clocks clk_dec]
+set_clock_uncertainty -hold 8 [get_clocks clk_dec]
+
+# forwarded decoder clock
+create_generated_clock -name dec_clk -source $clk_dec_pin -master_clock clk_dec -divide_by 1 [get_ports dec_clk]
+set_clock_uncertainty -setup 100 [get_clocks dec_clk]
+set_clock_uncertainty -hold 8 [get_clocks dec_clk]
+
+# PHY clocks. The partition's view has no arc to phy_clk, because clk_ch is
+# made inside it, so clk_chN is defined at that pin of each partition and the
+# forwarded clock follows it through the south strip. If a view does carry the
+# arc, phy_arcs_in_view makes phyN_clk a divided clk_core instead.
+foreach channel $channels {
+  set name [get_full_name $channel]
+  regexp {(\d+)$} $name -> n
+  if {$phy_arcs_in_view} {
+    create_generated_clock -name phy${n}_clk -source [get_ports clk_core] -divide_by 2 [get_ports phy${n}_clk]
+  } else {
+    create_clock -name clk_ch${n} -period 1666.6 [get_pins $name/phy_clk]
+    set_clock_uncertainty -setup 50 [get_clocks clk_ch${n}]
+    set_clock_uncertainty -hold 8 [get_clocks clk_ch${n}]
+    create_generated_clock -name phy${n}_clk -source [get_pins $name/phy_clk] -divide_by 1 [get_ports phy${n}_clk]
+  }
+  set_clock_uncertainty -setup 50 [get_clocks phy${n}_clk]
+  set_clock_uncertainty -hold 8 [get_clocks phy${n}_clk]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Functional mode holds the clock muxes on clk_core and the divider, and the
+# scan muxes on data.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The divider's bypass leg is dead here because test_mode holds the mux's B2
+# low, but the timer does not see that through the AO22 and would clock every
+# clk_dec register with clk_core as well. Cut the leg at the mux.
+set_disable_timing -from B1 -to Y [get_cells *u_clk_dec_divider?u_mux]
+
+# OCV, and 10% on the SRAMs because their only view is typical
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# FTL link on clk_core
+set ftl_budget 415
+set core_reference [at_mean_arrival clk_core]
+set ftl_inputs [get_ports -filter "direction == input" ftl_*]
+set ftl_outputs [get_ports -filter "direction == output" ftl_*]
+set_input_delay {*}$core_reference -max $ftl_budget $ftl_inputs
+set_input_delay {*}$core_reference -min 0 $ftl_inputs
+set_output_delay {*}$core_reference -max $ftl_budget $ftl_outputs
+set_output_delay {*}$core_reference -min 0 $ftl_outputs
+
+# decoder bus against dec_clk at the pin
+set dec_budget 1500
+set dec_reference [at_mean_arrival dec_clk]
+set dec_inputs [get_ports dec_credit]
+set dec_outputs [get_ports {dec_valid dec_data* dec_tag*}]
+set_input_delay {*}$dec_reference -max $dec_budget $dec_inputs
+set_input_delay {*}$dec_reference -min 0 $dec_inputs
+set_output_delay {*}$dec_reference -max $dec_budget $dec_outputs
+set_output_delay {*}$dec_reference -min 0 $dec_outputs
+
+# PHY slices against their forwarded clocks at the top's pins
+set phy_budget 670
+foreach channel $channels {
+  set name [get_full_name $channel]
+  regexp {(\d+)$} $name -> n
+  set phy_reference [at_mean_arrival phy${n}_clk]
+  set phy_inputs [get_ports -filter "direction == input" phy${n}_*]
+  set phy_outputs [get_ports -filter "direction == output" [list phy${n}_rst_n phy${n}_cmd_*]]
+  set_input_delay {*}$phy_reference -max $phy_budget $phy_inputs
+  set_input_delay {*}$phy_reference -min 0 $phy_inputs
+  set_output_delay {*}$phy_reference -max $phy_budget $phy_outputs
+  set_output_delay {*}$phy_reference -min 0 $phy_outputs
+}
+
+# Without phy_clk in the view, the PHY pins of each partition are bounded
+# against clk_chN at the pin, with the figures that the partition closes on
+# its side: outputs settle by 670 + strip_share before the next edge and hold
+# strip_share past it, inputs may arrive 670 + 2 x strip_share after the edge
+# and need no hold. The uncertainties are paid at the partition's registers,
+# so they are given back here. What remains for the top is strip_share on
+# each leg of the south strip.
+set strip_share 60
+set phy_period 1666.6
+set phy_setup_uncertainty 50
+set phy_hold_uncertainty 8
+if {!$phy_arcs_in_view} {
+  foreach channel $channels {
+    set name [get_full_name $channel]
+    regexp {(\d+)$} $name -> n
+    set pin_inputs [get_pins -filter "direction == input" $name/phy_*]
+    set pin_outputs [get_pins -filter "direction == output" [list $name/phy_rst_n $name/phy_cmd_*]]
+
+    # The view times these pins against clk_core edges, but their registers
+    # are on clk_ch, which runs at half the rate. The clk_core edge that
+    # launches or captures is then undecided, so those arcs are cut and the
+    # pins are bounded against clk_chN below.
+    foreach pin [concat $pin_inputs $pin_outputs] {
+      set_disable_timing -from clk_core -to [get_property $pin lib_pin_name] $channel
+    }
+
+    set_input_delay -clock clk_ch${n} -max [expr {$phy_period - $phy_budget - $strip_share - $phy_setup_uncertainty}] $pin_outputs
+    set_input_delay -clock clk_ch${n} -min [expr {$strip_share + $phy_hold_uncertainty}] $pin_outputs
+    set_output_delay -clock clk_ch${n} -max [expr {$phy_period - $phy_budget - 2 * $strip_share - $phy_setup_uncertainty}] $pin_inputs
+    set_output_delay -clock clk_ch${n} -min $phy_hold_uncertainty $pin_inputs
+  }
+}
+
+# narrow ports on clk_core, half the cycle outside
+set narrow_share 416.7
+set narrow_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core_reference -max $narrow_share $narrow_inputs
+set_input_delay {*}$core_reference -min 0 $narrow_inputs
+set_output_delay {*}$core_reference -max $narrow_share [get_ports scan_out*]
+set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+
+# rst_n and rst_dec_n are asserted asynchronously and only reach reset
+# synchronizers, here and in the partitions, which release them on their own
+# clock. Bound their wires instead of timing them against a clock, and drop the
+# hold check that has no meaning for them.
+set_max_delay 400 -ignore_clock_latency -from [get_ports {rst_n rst_dec_n}]
+set_false_path -hold -from [get_ports {rst_n rst_dec_n}]

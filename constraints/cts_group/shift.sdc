@@ -1,0 +1,61 @@
+# cts_group, scan shift mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+set channels [get_cells -filter "ref_name == cts_channel" *]
+
+# scan_clk, which the clock mux puts on the core root
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 100 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# forwarded decoder clock, which the divider's bypass leg takes from scan_clk
+create_generated_clock -name dec_clk -source [get_ports scan_clk] -divide_by 1 [get_ports dec_clk]
+set_clock_uncertainty -setup 100 [get_clocks dec_clk]
+set_clock_uncertainty -hold 8 [get_clocks dec_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Shift mode selects scan_clk, bypasses the dividers and puts every scan flop
+# on scan_in.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# OCV, and 10% on the SRAMs because their only view is typical
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# every data port on scan_clk, 40% of the period outside
+set shift_share 4000
+set shift_reference [at_mean_arrival scan_clk]
+set shift_inputs [get_ports -filter "direction == input" {test_mode scan_en scan_in* phy* dec_* ftl_*}]
+set shift_outputs [get_ports -filter "direction == output" {scan_out* phy*_rst_n phy*_cmd_* dec_valid dec_data* dec_tag* ftl_*}]
+set_input_delay {*}$shift_reference -max $shift_share $shift_inputs
+set_input_delay {*}$shift_reference -min 0 $shift_inputs
+set_output_delay {*}$shift_reference -max $shift_share $shift_outputs
+set_output_delay {*}$shift_reference -min 0 $shift_outputs
+
+# The partitions' views have no arc to phy_clk, so in shift mode too each
+# forwarded PHY clock is a clock of its own at the partition's pin, on the
+# shift period. Its port carries no data check.
+foreach channel $channels {
+  set name [get_full_name $channel]
+  regexp {(\d+)$} $name -> n
+  create_clock -name clk_ch${n} -period 10000 [get_pins $name/phy_clk]
+  create_generated_clock -name phy${n}_clk -source [get_pins $name/phy_clk] -divide_by 1 [get_ports phy${n}_clk]
+}
+
+# rst_n and rst_dec_n are asserted asynchronously and only reach reset
+# synchronizers, here and in the partitions, which release them on their own
+# clock. Bound their wires instead of timing them against a clock, and drop the
+# hold check that has no meaning for them.
+set_max_delay 400 -ignore_clock_latency -from [get_ports {rst_n rst_dec_n}]
+set_false_path -hold -from [get_ports {rst_n rst_dec_n}]

@@ -1,0 +1,173 @@
+Timing constraints
+==================
+
+Each level has one SDC per mode in ``constraints/<level>/``: ``func.sdc`` for
+functional operation and ``shift.sdc`` for scan shift. Times are in ps and
+loads in fF, the units of the ASAP7 libraries. Every SDC can be read again
+after clock tree synthesis with ``::clock_tree_built`` set to 1. The clocks are
+then propagated, and the port delays that count from the mean clock arrival
+take a reference pin from ``at_mean_arrival``.
+
+Clocks
+------
+
+========== ======================================== ========= ======== ======
+clock      defined at                                period    setup    hold
+========== ======================================== ========= ======== ======
+clk_core   port ``clk_core`` (both levels, func)     833.3     25       8
+clk_ch     output of ``u_clk_ch_divider``'s          1,666.6   50       8
+           ``u_divided`` (partition, divide by 2)
+phy_clk    port ``phy_clk`` (partition), forwarded   1,666.6   50       8
+clk_dec    output of ``u_clk_dec_divider``'s         3,333.2   100      8
+           ``u_divided`` (top, divide by 4)
+dec_clk    port ``dec_clk`` (top), forwarded         3,333.2   100      8
+clk_chN    pin ``phy_clk`` of ``u_channelN`` (top)   1,666.6   50       8
+phyN_clk   port ``phyN_clk`` (top), forwarded        1,666.6   50       8
+scan_clk   port ``scan_clk`` (top), ``clk_core``     10,000    100      8
+           (partition), shift mode only
+========== ======================================== ========= ======== ======
+
+The clk_core period is the locked 0.8333 ns read to five significant figures,
+and the divided periods follow from it. The divided clocks are generated at
+the inverter after the divider's state register, which is their real source,
+so their latency includes the register's clock-to-output. In shift mode the
+dividers are on their bypass leg, and every register is on scan_clk.
+
+All sessions derate cell and net delays by 5% early and late. The SRAM macros
+have only a typical view, so their delays and checks are derated by 10%.
+Ports are driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. The partition
+leaves both out when ``::timing_view`` is 1, because a timing view written
+with a driving cell would carry the driver's delay in every arc.
+
+Port budgets
+------------
+
+The top
+~~~~~~~
+
+=============== ==================== =========================================
+ports           clock                budget outside the block (max / min)
+=============== ==================== =========================================
+``phyN_*``      ``phyN_clk``         670 / 0, in and out
+``dec_*``       ``dec_clk``          1,500 / 0, in and out
+``ftl_*``       ``clk_core``         415 / 0, in and out
+``scan_in``,    ``clk_core``         416.7 / 0 (half the cycle)
+``scan_out``,
+``test_mode``,
+``scan_en``
+all data ports  ``scan_clk`` (shift) 4,000 / 0 (40%)
+=============== ==================== =========================================
+
+The partition
+~~~~~~~~~~~~~
+
+The PHY ports of the partition are closed against ``phy_clk`` at the
+partition's own pins. Between those pins and the top's pins each signal
+crosses the south strip, which holds one port buffer and a short wire. We
+allow ``strip_share`` = 60 ps for one leg at SS: a ``BUFx4_ASAP7_75t_L``
+driving the 10 fF port load and about 5 fF of wire takes about 45 ps at SS
+from a 20 ps slope, the 10 to 30 um of M4 and M5 wire adds a few ps, and the
+5% derate is added on top.
+
+An output leaves the partition pin, crosses the strip and is sampled against
+``phyN_clk``, which has crossed the strip too. We take no credit for the
+clock's leg, because the two legs are separate buffers, so the output pays the
+strip once. An input is launched by the PHY from ``phyN_clk`` at the top's
+pin, which is one strip leg after ``phy_clk`` at the partition's pin, and then
+crosses the strip again, so it pays twice.
+
+=================== ======================== ==============================
+partition ports     max                      min
+=================== ======================== ==============================
+PHY outputs         670 + 60 = 730           -60 (hold past the clock leg)
+PHY inputs          670 + 2 x 60 = 790       0
+=================== ======================== ==============================
+
+For example, ``phy_rd_data`` arrives at the partition's pin at most 790 ps
+after ``phy_clk`` at that pin, which leaves 1,666.6 - 790 - 50 = 826.6 ps for
+the path to the first register.
+
+The other partition ports (``req_``, ``event_``, ``unit_``, ``slot_``,
+``cfg_``) run between a top register and a partition register on clk_core.
+The top delivers clk_core to the partition early by the partition's own
+insertion delay, so both ends of such a path see the same mean clock arrival,
+and the path must fit one cycle less the setup uncertainty:
+833.3 - 25 = 808.3 ps. The top keeps 400 ps of it for its register's
+clock-to-output, its logic and the wire across the channels, and the
+partition keeps the remaining 408.3 ps including its register's setup. The
+partition therefore sees 400 ps of input and output delay on these ports, with
+0 as the minimum. The scan ports get half the cycle in func mode and 40% of
+the shift period in shift mode, like the top's.
+
+Exceptions and case analysis
+----------------------------
+
+There is no multicycle path and no blanket false path. The crossings between
+clk_core and the divided clocks are synchronous and timed as they are.
+
+==================================================== =====================================================
+exception                                            reason
+==================================================== =====================================================
+``test_mode`` = 0, ``scan_en`` = 0 (func)            functional mode, as the interface requires
+``test_mode`` = 1, ``scan_en`` = 1 (shift)           scan shift: scan_clk on the root, dividers bypassed
+``set_disable_timing -from B1 -to Y`` on each        the bypass leg is dead in func, but the timer does
+divider's ``u_mux`` (func)                           not infer it from the AO22 with B2 held at 0 and
+                                                     clocked every divided register with clk_core too
+``set_max_delay 400 -ignore_clock_latency`` and      ``rst_n`` and ``rst_dec_n`` are asserted
+``set_false_path -hold`` from ``rst_n``              asynchronously and reach only reset synchronizers,
+(both levels), ``rst_dec_n`` (top)                   so their wire is bounded instead of timed to a clock
+``clk_chN`` on ``u_channelN/phy_clk`` (top)          the partition's view has no arc to ``phy_clk``, see
+                                                     below
+``set_disable_timing`` between ``clk_core`` and      the view times these pins against clk_core edges,
+each PHY pin of ``u_channelN`` (top, func)           but their registers are on clk_ch at half the rate,
+                                                     so the launching or capturing edge is undecided
+==================================================== =====================================================
+
+The PHY ports at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's timing view is written from the clocks that enter at its
+ports. A view written from a synthesized stand-in of the partition, with the
+partition's real clock divider, had arcs between ``clk_core`` and every PHY
+data pin but none to ``phy_clk``. So the forwarded clocks cannot be traced from
+clk_core at the top, and the PHY data arcs count from clk_core edges when
+their registers run on clk_ch.
+
+The top therefore cuts the PHY data arcs in func mode and starts a clock
+``clk_chN`` at each partition's ``phy_clk`` pin. ``phyN_clk`` is generated
+from it at the port, so its latency is the clock's strip leg. The PHY ports
+carry the full 670 ps against ``phyN_clk``, and the partition's PHY pins carry
+the figures that the partition closes on its side, against ``clk_chN``:
+
+==================== ======================================= =========================
+partition pins       max                                     min
+==================== ======================================= =========================
+PHY outputs          1,666.6 - 670 - 60 - 50 = 886.6         60 + 8 = 68
+(input delay)
+PHY inputs           1,666.6 - 670 - 2 x 60 - 50 = 826.6     8
+(output delay)
+==================== ======================================= =========================
+
+The uncertainties are already paid at the partition's registers, so they are
+given back here, and what the top is left to meet is 60 ps on each leg of the
+strip. The plan's ``set_max_delay -from`` on the partition's pins was not
+used, because the timer refuses an output pin of a hardened block as a start
+point (warning 1554). A view that does carry the ``phy_clk`` arc is handled by
+``phy_arcs_in_view`` at the head of the top's ``func.sdc``, which then makes
+``phyN_clk`` a divided clk_core and leaves the view's arcs in place. That
+branch has not been run.
+
+In shift mode the view's PHY arcs count from the partition's clock pin, which
+carries scan_clk, so the PHY data ports are timed through them at 40% of the
+shift period. Only the forwarded clocks need ``clk_chN`` there.
+
+Known gaps
+----------
+
+* The forwarded clock ports (``phy_clk``, ``phyN_clk``, ``dec_clk``) show as
+  outputs without an output delay in the timer's setup check, because a
+  generated clock on an output port is also an endpoint.
+* The partitions' ``rst_n`` pins show as unconstrained in the same check at
+  the top, although the 400 ps bound is timed on them.
+* ``strip_share`` is an allowance. The flat-timing script has not yet
+  measured the strip legs at SS and FF.
