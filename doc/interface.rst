@@ -226,8 +226,11 @@ The block holds a credit counter in the ``clk_dec`` domain. Its reset value is
 8, the decoder's input buffer depth. A unit is sent only with a credit, which
 it spends. Each ``dec_clk`` cycle with ``dec_credit`` at 1 returns one credit.
 The decoder must never return more credits than units it has taken since its
-own reset. With credits returned every cycle, one unit leaves in every
-``dec_clk`` cycle in which one is complete.
+own reset. One unit leaves in every ``dec_clk`` cycle in which one is
+complete as long as the decoder returns each credit within 3 ``dec_clk``
+cycles of taking the unit, because the block sees its credit counter about
+3 ``dec_clk`` cycles late. A slower decoder lowers the rate but loses
+nothing.
 
 PHY slice behaviour
 -------------------
@@ -375,7 +378,10 @@ reset           what it clears                                                  
     credit counter is 8. Units in the reassembly buffers stay there and are
     sent afterwards in the usual order. Every unit whose bus cycle lies in
     the 3 ``dec_clk`` cycles before the reset was seen, or that was on the bus
-    while the reset was held, is sent again after release. The decoder must
+    while ``rst_dec_n`` was low, is sent again after release. A unit launched
+    just before the reset was seen can reach the bus after the decoder's
+    reset has ended, if ``rst_dec_n`` lasted less than 8 ``clk_core``
+    cycles, and it is then repeated although the decoder took it. The decoder must
     therefore accept a repeated unit after its own reset. ``rst_dec_n`` does
     not touch the FTL link, the partitions or ``dec_clk``.
 
