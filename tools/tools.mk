@@ -1,0 +1,93 @@
+# Synthesis and place-and-route tools, included by the top Makefile
+
+PROJECT_ROOT ?= $(CURDIR)
+BUILD ?= build
+# The flow's make runs in other folders, so build paths are made absolute
+BUILD := $(abspath $(BUILD))
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+
+GATESYN ?= gatesyn
+OPENROAD_EXE ?= $(shell command -v laypnr)
+export OPENROAD_EXE
+
+# Kit libraries at the slow corner
+# LVT comes first because the first Vt gives the flops and clock buffers. The
+# macros' views are read last, because the first Liberty sets the time unit.
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+SYNTH_VT := L R SL
+asap7_libs = $(foreach vt,$(1),\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(2)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib)
+SYNTH_LIBS := $(call asap7_libs,$(SYNTH_VT),SS)
+
+SYNTH_EFFORT ?= high
+SYNTH_SDC_DIR ?= /opt/signoff
+
+# Per-level inputs
+# LEVEL_FILELIST_*, LEVEL_SDC_*, LEVEL_MACROS_* and DONT_USE_CELLS come from flow/flow.mk.
+SYNTH_MACRO_LIBS_cts_channel = $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
+SYNTH_MACRO_LIBS_cts_group = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram_256x128.lib \
+  $(BUILD)/cts_channel/abstract/cts_channel_slow.lib
+SYNTH_BLACKBOX_cts_group = cts_channel
+
+.PHONY: FORCE synth-cts_channel synth-cts_group
+FORCE:
+.NOTINTERMEDIATE: $(BUILD)/cts_channel/synth/inputs.sha $(BUILD)/cts_group/synth/inputs.sha
+
+synth-cts_channel: $(BUILD)/cts_channel/synth/synth.v $(BUILD)/cts_channel/synth/counts.txt
+synth-cts_group: $(BUILD)/cts_group/synth/synth.v $(BUILD)/cts_group/synth/counts.txt
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so make
+# reruns a stage on changed content and never on a newer date alone.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(1); cat $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(@D) changed"; fi
+endef
+
+rtl_sources = $(shell sed -e 's/\#.*//' -e 's://.*::' $(1) 2>/dev/null)
+
+$(BUILD)/%/synth/inputs.sha: FORCE
+	$(call write_stamp,'$(GATESYN) $(shell $(GATESYN) --version 2>/dev/null | tail -1)' \
+	  '$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS_$*)' '$(DONT_USE_CELLS)' '$(SYNTH_BLACKBOX_$*)' \
+	  '$(THREADS) $(SYNTH_EFFORT)',\
+	  $(LEVEL_FILELIST_$*) $(call rtl_sources,$(LEVEL_FILELIST_$*)) $(LEVEL_SDC_$*) \
+	  $(SYNTH_MACRO_LIBS_$*) $(PROJECT_ROOT)/tools/synth.tcl)
+
+$(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha
+	cd $(PROJECT_ROOT) && \
+	SYNTH_TOP=$* \
+	SYNTH_OUT_DIR=$(@D) \
+	SYNTH_FILELIST=$(LEVEL_FILELIST_$*) \
+	SYNTH_SDC=$(LEVEL_SDC_$*) \
+	SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$*)" \
+	SYNTH_TECH_LEF=$(ASAP7_TECH_LEF) \
+	SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$*)" \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	/usr/bin/time -v -o $(@D)/synth.time \
+	$(GATESYN) --run-record $(@D)/run_record.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E 'Elapsed|Maximum resident' $(@D)/synth.time
+
+$(BUILD)/%/synth/counts.txt: $(BUILD)/%/synth/synth.v $(PROJECT_ROOT)/tools/cell_counts.py
+	$(GATESYN) counts $(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS_$*),--lib $(lib)) \
+	  --top $* -o $(@D)/cells.txt $< > $(@D)/counts.log 2>&1 || { cat $(@D)/counts.log; exit 1; }
+	python3 $(PROJECT_ROOT)/tools/cell_counts.py $(@D)/cells.txt > $@
+	@cat $@
+
+# Place and route
+# The flow's own make is run on laypnr. Stages are called by their do- targets,
+# because flow/flow.mk decides by content stamps what is out of date.
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
