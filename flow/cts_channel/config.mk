@@ -1,0 +1,43 @@
+# Channel partition: 72 x 226 um, two queue SRAMs, routed to M5
+
+export DESIGN_NAME = cts_channel
+export DESIGN_NICKNAME = cts_channel
+export PLATFORM = asap7
+
+# Libraries and corners
+# LVT first, because the first Vt gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The core keeps the platform's margin of four rows (1.08 um) inside the die.
+export DIE_AREA = 0 0 72 226
+export CORE_AREA = 1.08 1.08 70.92 224.92
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/cts_channel/macro_place.tcl
+# Rows are cut round each macro, so no cell stands in its keep-out. The x
+# keep-out faces the pins and is the wider one, to leave the M4 pins
+# reachable and their hold buffers clear of the macro edge.
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 3.0
+export MACRO_ROWS_HALO_Y = 1.62
+export IO_CONSTRAINTS = $(PROJECT_FLOW)/cts_channel/pins.tcl
+export PDN_TCL = $(PROJECT_FLOW)/cts_channel/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/common/scan_swap.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.72
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,2 @@
+# expect: cannot judge
+/^END COMPONENTS/d
