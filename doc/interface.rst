@@ -189,8 +189,16 @@ ERROR        5      BAD_CONFIG: CONFIG to an unknown register address
 RELEASE (channel, die, plane) is sent once every unit of every request
 accepted for that page register has left the PHY (its eighth beat has been
 received) after the UNLOAD. UNLOAD of a register with nothing queued is
-released at once. After RELEASE the plane is not loaded and can take a new
-LOAD.
+released as soon as the partition's event path is free. Until RELEASE is
+sent the plane counts as unloading, and a LOAD for it gets ERROR LOADED.
+After RELEASE the plane is not loaded and can take a new LOAD. Because the
+responses of one channel keep their order, an ERROR LOADED that arrives before
+the RELEASE tells the FTL that its early LOAD was refused, and the FTL must
+wait for RELEASE before it senses a new page into the register.
+
+When a request has several faults, the first of these answers it: RANGE,
+FULL for ``PAGE_SHARE`` (both decided by the ingress without a table entry),
+NO_DIE, NOT_LOADED, FULL for the die's queue.
 
 A rejected request never takes a table entry for longer than it takes to
 answer, and never waits behind other requests. When ``DIES`` is 16, every
@@ -291,7 +299,11 @@ picked, however early its deadline.
 A grant is committed to the PHY and is never taken back. Since at most 3 units
 per channel are committed, a line whose key becomes the channel's earliest is
 issued to the PHY with at most 3 other commands of its channel before it,
-counted from the first grant made after it entered the window.
+counted from the first grant made at least 4 ``clk_core`` cycles after it
+entered the window (the arbiter's pipeline is 4 cycles deep). Grants are at
+least 8 ``clk_core`` cycles apart. A request that arrives in the cycle in which
+its die's window is updated after a grant goes behind the line that moves in
+from the queue.
 
 The channel issues commands in grant order. A unit needs a free slot of its
 kind (below) at the time of its grant; a kind without a free slot is passed
@@ -344,7 +356,15 @@ so a LOAD is always seen by its partition before every request after it. A
 partition that is busy for a few cycles holds the link for those cycles. A
 partition never holds the link because one die's queue is full, because that
 request is rejected with FULL. The link waits only while the request table has
-no free entry for a LINE, or while the response path is full.
+no free entry for a LINE or a PAGE within ``PAGE_SHARE``, or while the
+response path is full. The ingress holds up to 2 packets in its own buffer, so
+the link can take 2 packets beyond the last free entry before
+``ftl_req_ready`` falls.
+
+Requests for a channel whose ``CHANNEL_ENABLE`` bit is 0 are accepted and
+queued, and they hold their table entries. The FTL must set the bit again
+before such requests fill the table: a request waiting for an entry holds the
+link, and with it the CONFIG packet that would enable the channel.
 
 Resets
 ------

@@ -650,6 +650,32 @@ module cts_tb;
     wait_quiet();
     unload_all();
     wait_quiet();
+
+    // cases from the model checking of the pipeline and the protocol
+    // Two lines of one die with one deadline leave in arrival order. The slow
+    // tick keeps both deadlines equal.
+    send_config(0, 255);
+    send_config(1, 4'b1110);
+    load_planes(4'b0001, 1, 1);
+    cycles(50);
+    void'(send_line(0, 0, 0, 20, 900));
+    void'(send_line(0, 0, 0, 21, 900));
+    wait_link();
+    send_config(1, 4'b1111);
+    wait_quiet();
+
+    // a lone line to an idle channel gives exactly one command and one unit
+    void'(send_line(0, 0, 0, 22, 300));
+    wait_quiet();
+
+    // UNLOAD right behind a line: RELEASE only after the line's last beat
+    send_load(1, 3, 2);
+    void'(send_line(1, 3, 2, 40, 200));
+    send_unload(1, 3, 2);
+    wait_quiet();
+    send_config(0, 15);
+    unload_all();
+    wait_quiet();
   endtask
 
   // rst_n alone in mid-burst with the PHY queue full
