@@ -188,61 +188,86 @@ hierarchy.
 Sizing
 ------
 
-The plan estimates 60,000 cells per partition at ``DIES`` = 16 and 30,000 at
-the top, about 270,000 placed in all. ``DIES`` moves the partition most: the
-windows, page heads, plane state and the first stage of the arbiter grow with
-it. The value is chosen within 8 to 16 to come nearest 60,000 cells per
-partition at the first synthesis (scan flops and clock gates counted). The
-figures of that synthesis are recorded in the runs table, and the outline is
-derived again from them at RTL freeze.
+The plan estimated 60,000 cells per partition at ``DIES`` = 16 and 30,000 at
+the top. ``DIES`` moves the partition most, because the windows, page heads,
+plane state and the arbiter's first stage grow with it, so it was to be set
+within 8 to 16 to come nearest 60,000 cells per partition at the first
+synthesis.
 
-Partition area, from the plan's estimate:
+=================== ========= ======= =========== ============ =========================
+level               cells     flops   clock gates cell area    run
+=================== ========= ======= =========== ============ =========================
+``cts_channel``     32,659    5,847   32          4,420 um2    ``cts_channel-synth-2``
+``cts_group`` alone 31,043    14,160  537         5,918 um2    ``cts_group-synth-1``
+=================== ========= ======= =========== ============ =========================
 
-====================================== =================
-item                                   area (um2)
-====================================== =================
-cells, 60,000 x 0.14                   8,400
-taps, hold buffers, tree, repair 15%   1,260
+Scan flops and clock gates are counted. At ``DIES`` = 16, the top of its
+range, the partition has 32,659 cells, 46% below the plan's estimate, so
+``DIES`` stays at 16 and the partition is about half the planned size. The
+function is complete and nothing was added to reach a size. Of the partition's
+cells about 19,000 are the die tracker (4,600 flops, most of them the 64
+window entries and 16 page heads) and about 12,700 the arbiter. The whole
+design holds about 4 x 32,700 + 31,000 = 161,800 synthesized cells and 17
+SRAMs.
+
+Partition area at the first synthesis:
+
+====================================== ============= ======================================
+item                                   area (um2)    note
+====================================== ============= ======================================
+placed cells, taps and port buffers    5,111         run ``cts_channel-place-1``
+growth to routing, about 8%            410           clock tree, hold buffers, repair
 two ``fakeram7_128x64``                722
-halos and keep-outs                    120
-sum                                    10,502
-at 64% utilization                     16,410
-====================================== =================
+sum                                    6,243
+core at 64% utilization                9,755         cells, taps and macros over the core
+====================================== ============= ======================================
 
-A partition is therefore 72 x 226 um (16,272 um2). The outline follows from
-the columns below.
+The partition is therefore 52 x 198 um, with a core of about 49.8 x 195.8 um
+inside the platform's margin. At placement it stands near 60%. Its height
+matches the top's centre column, which must hold two rows of 84 um SRAMs.
 
 Floorplan
 ---------
 
-The outline is 484 x 240 um. Every column runs from y = 8 to 234 um, above the
-8 um south strip and below a 6 um north margin that holds the narrow pins.
+The outline is 406 x 212 um (1.9:1). Every column runs from y = 8 to 206 um,
+above the 8 um south strip and below a 6 um north margin that holds the
+narrow pins.
 
 =========== ============= ============ =====================================================
 region      x (um)        size (um)    contents
 =========== ============= ============ =====================================================
-P0, P1      4 to 158      72 x 226     ``u_channel0``, ``u_channel1``, 10 um channel between
-centre      164 to 274    110 x 226    reassembly SRAMs in two rows of four, pins of facing
-                                       pairs toward a shared logic column; staging, decoder
+P0          4 to 56       52 x 198     ``u_channel0``
+P1          66 to 118     52 x 198     ``u_channel1``, 10 um channel to P0
+centre      124 to 234    110 x 198    reassembly SRAMs in two rows of four, pins of facing
+                                       pairs toward shared logic columns; staging, decoder
                                        registers and the ``clk_dec`` divider at the south
-P2, P3      280 to 434    72 x 226     ``u_channel2``, ``u_channel3``, mirrored about the y
-                                       axis so that their centre-facing pins face the centre
-east        438 to 480    42 x 226     FTL link registers at the south, ingress, request
+P2          240 to 292    52 x 198     ``u_channel2``, mirrored about the y axis so that its
+                                       centre-facing pins face the centre
+P3          302 to 354    52 x 198     ``u_channel3``, mirrored, 10 um channel to P2
+east        360 to 402    42 x 198     FTL link registers at the south, ingress, request
                                        table, response, configuration
 south strip all           8 tall       port buffers of every south-edge pin
 =========== ============= ============ =====================================================
 
-Every wide pin sits on the south edge, from west to east: PHY0, PHY1, the
-decoder bus, PHY2, PHY3, the FTL link. That is 4 x 83 + 551 + 164 = 1,047
-pins on 484 um. Inside a partition the sequencer and the PHY pins are in the
-south third, the die windows and the arbiter in the middle with the arbiter
-at their centroid, and the queue SRAMs beside the windows. The ``unit_`` pins
-sit low on the side facing the centre and the ``req_`` pins above them.
-``clk_core`` enters each partition at the middle of its north edge.
+Channels between partitions and columns are 6 to 10 um, within the 12 um
+limit. Every wide pin sits on the south edge, from west to east: PHY0, PHY1,
+the decoder bus, PHY2, PHY3, the FTL link, each group under its column. That
+is 4 x 83 + 551 + 164 = 1,047 pins on 406 um, with the 551 decoder pins on
+110 um at four M5 tracks each. Inside a partition the sequencer and the PHY
+pins are in the south, the die windows and the arbiter in the middle, and the
+queue SRAMs against the west edge beside the windows, facing east. The
+``unit_`` pins sit low on the side facing the centre and the ``req_`` pins
+above them. ``clk_core`` enters each partition at the middle of its north
+edge.
 
 Partitions route up to M5 and have power straps up to M5 only, so M6 and M7
 above them are free for the top's wires. The top routes up to M7 and has its
 power mesh on M8 and M9.
+
+The plan's first floorplan (partitions of 72 x 226 um in a 484 x 240 um
+outline) was sized for 60,000 cells per partition. Placed in it, the
+partition stood at 34% (run ``cts_channel-place-1``), so the sizes above
+replace it. The outline is fixed at RTL freeze from the routed partitions.
 
 Budgets
 -------
