@@ -53,7 +53,9 @@ link_design $top
 read_sdc -read_dir [required SYNTH_SDC_DIR] [required SYNTH_SDC]
 
 # Build
-synthesize -effort [required SYNTH_EFFORT]
+# The stage folder is kept as the equivalence checker's hints.
+file delete -force $out_dir/stages
+synthesize -effort [required SYNTH_EFFORT] -stages $out_dir/stages
 
 # Results
 write_netlist $out_dir/synth.v

@@ -91,3 +91,65 @@ $(BUILD)/%/synth/counts.txt: $(BUILD)/%/synth/synth.v $(PROJECT_ROOT)/tools/cell
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# Equivalence of the placed netlist with the RTL
+# eqcheck refuses paths through symbolic links and inputs in its own folder,
+# so it runs in the real folder behind build/ with its inputs one folder down.
+# The scan flops are held in capture by scan_en = 0, and scan_out is left out
+# on both sides until the chains are stitched. Every level has a clock made
+# by a divider beside clk_core, so the pulse rule is off and crossings and
+# glitches go unchecked here.
+EQCHECK ?= eqcheck
+EQUIV_BUDGET_S ?= 900
+EQUIV_CLOCKS_cts_channel = clk_core
+EQUIV_CLOCKS_cts_group = clk_core, scan_clk
+# The stage files of the top name cts_channel without defining it, so the
+# black boxes' ports are added to each copy, or eqcheck leaves the hints out.
+# In the top's reference a ring read in cts_reassembly can pass the end of
+# its 96 entries (findings: x Index), where the RTL leaves the value open, so
+# an x of the reference may take any value there. With golden_x free the
+# search ended undecided after 742 s.
+EQUIV_GOLDEN_X_cts_channel = free
+EQUIV_GOLDEN_X_cts_group = dont_care
+EQUIV_LIBS_cts_channel = $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS_cts_channel)
+EQUIV_LIBS_cts_group = $(SYNTH_LIBS) $(filter-out %/cts_channel_slow.lib,$(SYNTH_MACRO_LIBS_cts_group))
+comma := ,
+space := $(empty) $(empty)
+
+.PHONY: $(foreach level,cts_channel cts_group,equivalence-$(level))
+equivalence-cts_channel equivalence-cts_group: equivalence-%: $(BUILD)/%/place/done
+	$(eval equiv_dir := $(realpath $(BUILD))/$*/equivalence)
+	rm -rf $(equiv_dir) && mkdir -p $(equiv_dir)/in
+	cp -r $(BUILD)/$*/synth/stages $(equiv_dir)/in/stages
+	cd $(PROJECT_ROOT) && $(GATESYN) ref --top $* $(foreach lib,$(EQUIV_LIBS_$*),--lib $(lib)) \
+	  $(foreach box,$(SYNTH_BLACKBOX_$*),--blackbox $(box)) --remove-port scan_out \
+	  --findings $(equiv_dir)/findings.txt -o $(equiv_dir)/in/ref.v \
+	  $(call rtl_sources,$(LEVEL_FILELIST_$*)) > $(equiv_dir)/ref.log 2>&1 \
+	  || { tail -20 $(equiv_dir)/ref.log; exit 1; }
+	$(if $(SYNTH_BLACKBOX_$*),for stage in $(equiv_dir)/in/stages/*.v; do cat $(equiv_dir)/in/ref.v.boxes >> $$stage; done)
+	python3 $(PROJECT_ROOT)/flow/common/drop_ports.py --top $* --port scan_out \
+	  $(BUILD)/$*/place/placed.v > $(equiv_dir)/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$*'" \
+	  "verilog_design2_top: '$*'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS_$*)))]" \
+	  "mode: replace" \
+	  "golden_x: $(EQUIV_GOLDEN_X_$*)" \
+	  "coarse_cells: true" \
+	  "clock: [$(EQUIV_CLOCKS_$*)]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "ignored_cells: [TAPCELL_ASAP7_75t_L]" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQUIV_BUDGET_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(equiv_dir)/job.yaml
+	cd $(equiv_dir) && /usr/bin/time -v -o equivalence.time \
+	  $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -15 run.log; grep -E 'Elapsed|Maximum resident' equivalence.time; \
+	  if [ $$status -ne 0 ]; then echo "equivalence-$*: FAIL (eqcheck exit $$status)"; exit 1; fi
+	@echo "equivalence-$*: PASS"
