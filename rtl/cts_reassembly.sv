@@ -257,10 +257,16 @@ module cts_reassembly (
     end
 
     // Metadata of the next unit to load
-    wire [15:0] ring_slots [SIZE];
+    // The page ring's pointer never passes 95, but the read covers every code
+    // of the pointer so that no read of it is out of range.
+    wire [15:0] ring_slots [2**WIDTH];
 
-    for (genvar position = 0; position < SIZE; position++) begin : g_position
-      assign ring_slots[position] = slot_meta[CHANNEL][FIRST + position];
+    for (genvar position = 0; position < 2**WIDTH; position++) begin : g_position
+      if (position < SIZE) begin : g_slot
+        assign ring_slots[position] = slot_meta[CHANNEL][FIRST + position];
+      end else begin : g_unused
+        assign ring_slots[position] = 16'd0;
+      end
     end
 
     logic [15:0] meta_q;
