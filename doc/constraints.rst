@@ -34,7 +34,12 @@ so their latency includes the register's clock-to-output. In shift mode the
 dividers are on their bypass leg, and every register is on scan_clk.
 
 All sessions derate cell and net delays by 5% early and late. The SRAM macros
-have only a typical view, so their delays and checks are derated by 10%.
+have only a typical view, so their delays are derated by 10% early and late,
+and their setup and hold times are made 10% longer. A check time is only ever
+derated in the direction that makes the check harder. The timer takes the late
+factor for a setup time and the early factor for a hold time, so both factors
+are 1.10 on ``-cell_check`` (a library hold time of 50 ps is checked as 55 ps).
+An early factor of 0.90 on the check would shorten the hold time and help.
 Ports are driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. The partition
 leaves both out when ``::timing_view`` is 1, because a timing view written
 with a driving cell would carry the driver's delay in every arc.
@@ -121,6 +126,9 @@ divider's ``u_mux`` (func)                           not infer it from the AO22 
 ``set_disable_timing`` between ``clk_core`` and      the view times these pins against clk_core edges,
 each PHY pin of ``u_channelN`` (top, func)           but their registers are on clk_ch at half the rate,
                                                      so the launching or capturing edge is undecided
+``set_max_delay`` and ``set_min_delay`` from each    bound the south strip from the partition's PHY
+PHY output pin of ``u_channelN`` to its ``phyN_``    outputs to the top's ports, see below
+port (top, func)
 ==================================================== =====================================================
 
 The PHY ports at the top
@@ -136,26 +144,30 @@ their registers run on clk_ch.
 The top therefore cuts the PHY data arcs in func mode and starts a clock
 ``clk_chN`` at each partition's ``phy_clk`` pin. ``phyN_clk`` is generated
 from it at the port, so its latency is the clock's strip leg. The PHY ports
-carry the full 670 ps against ``phyN_clk``, and the partition's PHY pins carry
-the figures that the partition closes on its side, against ``clk_chN``:
+carry the full 670 ps against ``phyN_clk``. On the partition's side the
+strip is bounded with the figures that the partition closes at its own pins.
 
-==================== ======================================= =========================
-partition pins       max                                     min
-==================== ======================================= =========================
-PHY outputs          1,666.6 - 670 - 60 - 50 = 886.6         60 + 8 = 68
-(input delay)
-PHY inputs           1,666.6 - 670 - 2 x 60 - 50 = 826.6     8
-(output delay)
-==================== ======================================= =========================
+==================== ============================================ =========================
+partition pins       max                                          min
+==================== ============================================ =========================
+PHY inputs           output delay 1,666.6 - 670 - 2 x 60 - 50     output delay 8
+                     = 826.6 against ``clk_chN``
+PHY outputs          ``set_max_delay`` 60 + 670 + 50 = 780 to the ``set_min_delay`` 0 to the
+                     ``phyN_`` ports                              ``phyN_`` ports
+==================== ============================================ =========================
 
 The uncertainties are already paid at the partition's registers, so they are
-given back here, and what the top is left to meet is 60 ps on each leg of the
-strip. The plan's ``set_max_delay -from`` on the partition's pins was not
-used, because the timer refuses an output pin of a hardened block as a start
-point (warning 1554). A view that does carry the ``phy_clk`` arc is handled by
-``phy_arcs_in_view`` at the head of the top's ``func.sdc``, which then makes
-``phyN_clk`` a divided clk_core and leaves the view's arcs in place. That
-branch has not been run.
+given back, and what the top is left to meet is 60 ps on each leg of the
+strip. For the outputs, the timer takes the port's output delay (670 ps) and
+the setup uncertainty (50 ps) off a maximum delay that ends at the port, so
+they are added back into the 780 ps and the strip keeps 60 ps. The outputs
+were first bounded by an input delay on the partition's pins against
+``clk_chN``. Sign-off's early run refused that (``no_help/func``: an input
+delay on an inner pin replaces the paths that reach it), and the maximum
+delay from the pins passes there (run ``cts_group-early-2``). A view that
+does carry the ``phy_clk`` arc is handled by ``phy_arcs_in_view`` at the head
+of the top's ``func.sdc``, which then makes ``phyN_clk`` a divided clk_core
+and leaves the view's arcs in place. That branch has not been run.
 
 In shift mode the view's PHY arcs count from the partition's clock pin, which
 carries scan_clk, so the PHY data ports are timed through them at 40% of the
@@ -165,9 +177,14 @@ Known gaps
 ----------
 
 * The forwarded clock ports (``phy_clk``, ``phyN_clk``, ``dec_clk``) show as
-  outputs without an output delay in the timer's setup check, because a
-  generated clock on an output port is also an endpoint.
-* The partitions' ``rst_n`` pins show as unconstrained in the same check at
-  the top, although the 400 ps bound is timed on them.
+  outputs without an output delay in the timer's own ``check_setup``, because
+  a generated clock on an output port is also an endpoint. The same report
+  lists ``scan_clk`` in func and the ``rst_n`` and ``rst_dec_n`` ports as
+  inputs without an input delay. Sign-off's early runs pass ``constrained``
+  on both levels with these constraints (runs ``cts_channel-early-2`` and
+  ``cts_group-early-2``), so nothing was added for them.
+* The clocks ``clk_chN`` clock no register of the top. Whether the whole
+  sign-off run accepts that has not been seen, because only early runs were
+  made at the top.
 * ``strip_share`` is an allowance. The flat-timing script has not yet
   measured the strip legs at SS and FF.

@@ -70,15 +70,18 @@ def read_config(path):
     return settings
 
 
-def read_lefs(lef_dir):
+def read_lefs(lef_dirs):
     """Sizes of every macro and cell, the site height, and the pin edge of block macros."""
     sizes = {}
     classes = {}
     pin_edges = {}
     site_height = None
-    files = sorted(glob.glob(os.path.join(lef_dir, "*.lef")))
-    if not files:
-        raise Unreadable(f"no LEF files in {lef_dir}")
+    files = []
+    for lef_dir in lef_dirs:
+        found = sorted(glob.glob(os.path.join(lef_dir, "*.lef")))
+        if not found:
+            raise Unreadable(f"no LEF files in {lef_dir}")
+        files += found
     for path in files:
         macro = None
         site = None
@@ -257,12 +260,13 @@ def check(level, design, settings, lefs):
             cells.append(entry)
 
     # Utilization
+    # Cells, taps and macros over the whole core, as sign-off counts it
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum(macro["area"] for macro in macros)
     cell_area = sum(cell["area"] for cell in cells)
-    utilization = cell_area / (core_area - macro_area)
-    notes.append(f"utilization {100 * utilization:.1f}% ({cell_area:.0f} um2 of cells in "
-                 f"{core_area - macro_area:.0f} um2 of core outside macros)")
+    utilization = (cell_area + macro_area) / core_area
+    notes.append(f"utilization {100 * utilization:.1f}% ({cell_area:.0f} um2 of cells and "
+                 f"{macro_area:.0f} um2 of macros in {core_area:.0f} um2 of core)")
     if level in UTILIZATION:
         target, margin = UTILIZATION[level]
         if abs(utilization - target) > margin:
@@ -273,12 +277,15 @@ def check(level, design, settings, lefs):
     logic_cells = [cell for cell in cells if not cell["master"].startswith(("TAPCELL", "FILLER", "DECAP"))]
     for macro in macros:
         edges = pin_edges.get(macro["master"], set())
-        if len(edges) != 1 or "inside" in edges:
-            raise Unreadable(f"{macro['master']} has no single pin edge in its LEF ({sorted(edges)})")
-        edge = orient_edge(next(iter(edges)), macro["orient"])
+        if not edges or "inside" in edges:
+            raise Unreadable(f"{macro['master']} has no pins on its edges in its LEF ({sorted(edges)})")
+        # A hardened partition has pins on several edges and no single side to face
+        partition = len(edges) > 1
+        edge = None if partition else orient_edge(next(iter(edges)), macro["orient"])
         x1, y1, x2, y2 = macro["box"]
         halo = {side: MIN_HALO_OTHER for side in "NSEW"}
-        halo[edge] = MIN_HALO_PIN_SIDE
+        if edge:
+            halo[edge] = MIN_HALO_PIN_SIDE
         keep_out = (max(x1 - halo["W"], core[0]), max(y1 - halo["S"], core[1]),
                     min(x2 + halo["E"], core[2]), min(y2 + halo["N"], core[3]))
         for row in design["rows"]:
@@ -291,6 +298,9 @@ def check(level, design, settings, lefs):
         if intruders:
             misses.append(f"{macro['name']}: {len(intruders)} cells in its keep-out, first {intruders[0]}")
 
+        if partition:
+            notes.append(f"{macro['name']}: partition with pins on {''.join(sorted(edges))} ({macro['orient']})")
+            continue
         depth = halo[edge] + LOGIC_DEPTH
         front = {
             "E": (x2 + halo["E"], y1, x2 + depth, y2),
@@ -385,7 +395,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(PIN_SIDES))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--lef-dir", action="append", required=True)
     args = parser.parse_args()
     try:
         settings = read_config(args.config)

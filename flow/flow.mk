@@ -21,6 +21,8 @@ LEVEL_MACRO_LIBS_cts_group = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x6
 
 PROJECT_FLOW = $(PROJECT_ROOT)/flow
 export PROJECT_FLOW
+CHANNEL_ABSTRACT_DIR = $(BUILD)/cts_channel/abstract
+export CHANNEL_ABSTRACT_DIR
 
 level_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 level_orfs = WORK_HOME=$(BUILD)/$(1)/orfs DESIGN_CONFIG=$(PROJECT_FLOW)/$(1)/config.mk \
@@ -50,14 +52,17 @@ $(BUILD)/%/floorplan/done: $(BUILD)/%/floorplan/inputs.sha
 	touch $@
 
 # Placement, then the placed DEF and the slow-corner timing report
+# Setup is repaired once after detailed placement, and that database then
+# stands as the placed one, so the clock tree starts from it.
 $(BUILD)/%/place/inputs.sha: $(BUILD)/%/floorplan/done FORCE
 	$(call write_stamp,'$(DONT_USE_CELLS)',\
-	  $(call level_results,$*)/2_floorplan.odb $(call layout_scripts,$*))
+	  $(call level_results,$*)/2_floorplan.odb $(call layout_scripts,$*) $(PROJECT_FLOW)/flow.mk)
 
 $(BUILD)/%/place/done: $(BUILD)/%/place/inputs.sha
 	/usr/bin/time -v -o $(@D)/place.time \
-	  $(ORFS_MAKE) $(call level_orfs,$*) do-place > $(@D)/place.log 2>&1 \
+	  $(ORFS_MAKE) $(call level_orfs,$*) do-place do-3_6_place_repair_timing > $(@D)/place.log 2>&1 \
 	  || { tail -40 $(@D)/place.log; exit 1; }
+	cp $(call level_results,$*)/3_6_place_repair_timing.odb $(call level_results,$*)/3_place.odb
 	@grep -E 'Elapsed|Maximum resident' $(@D)/place.time
 	cd $(PROJECT_ROOT) && RESULTS=$(call level_results,$*) OUT=$(@D) \
 	  SLOW_LIBS="$(call asap7_libs,L R SL,SS) $(LEVEL_MACRO_LIBS_$*)" \
@@ -72,7 +77,7 @@ define check_floorplan_rule
 check-floorplan-$(1): $(BUILD)/$(1)/place/done
 	python3 $(PROJECT_FLOW)/check_floorplan.py --level $(1) \
 	  --def $(BUILD)/$(1)/place/placed.def --config $(PROJECT_FLOW)/$(1)/config.mk \
-	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(if $(filter cts_group,$(1)),--lef-dir $(CHANNEL_ABSTRACT_DIR))
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_floorplan_rule,$(level))))
 
@@ -102,11 +107,12 @@ endef
 $(foreach level,cts_channel,$(eval $(call check_floorplan_cases_rule,$(level))))
 
 # Partition views for the top: LEF and a timing view per corner from the placed design
-ABSTRACT_CORNERS := slow:SS fast:FF
+ABSTRACT_CORNERS := slow:SS typical:TT fast:FF
 .PHONY: abstract-cts_channel
 abstract-cts_channel: $(BUILD)/cts_channel/abstract/done
 
-$(BUILD)/cts_channel/abstract/done: $(BUILD)/cts_channel/place/done $(PROJECT_FLOW)/common/abstract.tcl
+$(BUILD)/cts_channel/abstract/done: $(BUILD)/cts_channel/place/done $(PROJECT_FLOW)/common/abstract.tcl \
+  $(PROJECT_ROOT)/$(LEVEL_SDC_cts_channel)
 	mkdir -p $(@D)
 	$(foreach corner,$(ABSTRACT_CORNERS),\
 	  cd $(PROJECT_ROOT) && LEVEL=cts_channel CORNER=$(word 1,$(subst :, ,$(corner))) \
@@ -118,3 +124,63 @@ $(BUILD)/cts_channel/abstract/done: $(BUILD)/cts_channel/place/done $(PROJECT_FL
 	  || { tail -30 $(@D)/abstract_$(word 1,$(subst :, ,$(corner))).log; exit 1; };)
 	ls -l $(@D)/*.lib $(@D)/*.lef
 	touch $@
+
+# Layout checks of a placed level: placement, macros and supply pins
+ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LAYOUT_LEFS_cts_channel = $(LAYOUT_LEFS) $(ASAP7_LEF_DIR)/fakeram7_128x64.lef
+LAYOUT_LEFS_cts_group = $(LAYOUT_LEFS) $(ASAP7_LEF_DIR)/fakeram_256x128.lef \
+  $(ASAP7_LEF_DIR)/fakeram_256x64.lef $(CHANNEL_ABSTRACT_DIR)/cts_channel.lef
+
+.PHONY: $(foreach level,$(LEVELS),check-layout-$(level) picture-$(level)) check-layout-cases-cts_channel
+
+define check_layout_rule
+check-layout-$(1): $(BUILD)/$(1)/place/done
+	mkdir -p $(BUILD)/$(1)/check_layout
+	LEVEL=$(1) DEF=$(BUILD)/$(1)/place/placed.def LEFS="$(LAYOUT_LEFS_$(1))" \
+	  $(OPENROAD_EXE) -exit $(PROJECT_FLOW)/common/check_layout.tcl > $(BUILD)/$(1)/check_layout/check.log 2>&1 \
+	  || { grep -E '^(FAULT|Error|check_layout)' $(BUILD)/$(1)/check_layout/check.log; tail -5 $(BUILD)/$(1)/check_layout/check.log; exit 1; }
+	grep -E '^check_layout $(1): PASS' $(BUILD)/$(1)/check_layout/check.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_layout_rule,$(level))))
+
+# The layout check must fail on every bad input in tests/cases
+check-layout-cases-cts_channel: $(BUILD)/cts_channel/place/done
+	@mkdir -p $(BUILD)/cts_channel/check_layout
+	@status=0; \
+	for case in $(PROJECT_ROOT)/tests/cases/layout_bad_*.def.sed; do \
+	  name=$$(basename $$case .sed); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  sed -f $$case $(BUILD)/cts_channel/place/placed.def > $(BUILD)/cts_channel/check_layout/$$name; \
+	  LEVEL=cts_channel DEF=$(BUILD)/cts_channel/check_layout/$$name LEFS="$(LAYOUT_LEFS_cts_channel)" \
+	    $(OPENROAD_EXE) -exit $(PROJECT_FLOW)/common/check_layout.tcl > $(BUILD)/cts_channel/check_layout/$$name.log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ] && grep -qF "$$expect" $(BUILD)/cts_channel/check_layout/$$name.log; then \
+	    echo "$$name: fails as it must (exit $$code, '$$expect')"; \
+	  else \
+	    echo "$$name: NOT caught (exit $$code)"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# Layout pictures for the documents
+# Cells are drawn only down to about a pixel each, so the partition's picture
+# shows them and the top's, at a width that keeps the file small, shows the
+# macros, partitions and pins.
+PICTURE_EXE ?= openroad
+PICTURE_WIDTH_cts_channel = 220
+PICTURE_WIDTH_cts_group = 800
+
+define picture_rule
+picture-$(1): $(BUILD)/$(1)/place/done
+	rm -f $(BUILD)/$(1)/place/placed.png
+	LEVEL=$(1) DEF=$(BUILD)/$(1)/place/placed.def LEFS="$(LAYOUT_LEFS_$(1))" \
+	  IMAGE=$(BUILD)/$(1)/place/placed.png WIDTH=$(PICTURE_WIDTH_$(1)) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -exit $(PROJECT_FLOW)/common/picture.tcl > $(BUILD)/$(1)/place/picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(1)/place/picture.log; exit 1; }
+	test -s $(BUILD)/$(1)/place/placed.png || { tail -5 $(BUILD)/$(1)/place/picture.log; exit 1; }
+	mkdir -p $(PROJECT_ROOT)/doc/images
+	cp $(BUILD)/$(1)/place/placed.png $(PROJECT_ROOT)/doc/images/$(1)_placed.png
+	ls -l $(PROJECT_ROOT)/doc/images/$(1)_placed.png
+endef
+$(foreach level,$(LEVELS),$(eval $(call picture_rule,$(level))))

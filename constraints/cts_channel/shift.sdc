@@ -23,8 +23,14 @@ set_case_analysis 1 [get_ports scan_en]
 # OCV, and 10% on the SRAMs because their only view is typical
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells */fakeram7_128x64]
-set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+
+# The SRAMs' setup and hold times are only ever made longer. The timer takes
+# the late factor for a setup time and the early one for a hold time, so both
+# are 1.10 here.
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_128x64]
 
 # port drivers and loads
 if {![info exists ::timing_view] || !$::timing_view} {

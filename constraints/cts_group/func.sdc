@@ -60,8 +60,14 @@ set_disable_timing -from B1 -to Y [get_cells *u_clk_dec_divider?u_mux]
 # OCV, and 10% on the SRAMs because their only view is typical
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
-set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# The SRAMs' setup and hold times are only ever made longer. The timer takes
+# the late factor for a setup time and the early one for a hold time, so both
+# are 1.10 here.
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -101,13 +107,13 @@ foreach channel $channels {
   set_output_delay {*}$phy_reference -min 0 $phy_outputs
 }
 
-# Without phy_clk in the view, the PHY pins of each partition are bounded
-# against clk_chN at the pin, with the figures that the partition closes on
-# its side: outputs settle by 670 + strip_share before the next edge and hold
-# strip_share past it, inputs may arrive 670 + 2 x strip_share after the edge
-# and need no hold. The uncertainties are paid at the partition's registers,
-# so they are given back here. What remains for the top is strip_share on
-# each leg of the south strip.
+# Without phy_clk in the view, the south strip between each partition's PHY
+# pins and the top's is bounded on its own, with the figures that the
+# partition closes on its side. Inputs may arrive 670 + 2 x strip_share after
+# the edge at the partition's pin and need no hold there. Outputs settle
+# 670 + strip_share before the next edge at that pin, so the strip may add
+# strip_share. The uncertainties are paid at the partition's registers, so
+# they are given back here.
 set strip_share 60
 set phy_period 1666.6
 set phy_setup_uncertainty 50
@@ -127,10 +133,17 @@ if {!$phy_arcs_in_view} {
       set_disable_timing -from clk_core -to [get_property $pin lib_pin_name] $channel
     }
 
-    set_input_delay -clock clk_ch${n} -max [expr {$phy_period - $phy_budget - $strip_share - $phy_setup_uncertainty}] $pin_outputs
-    set_input_delay -clock clk_ch${n} -min [expr {$strip_share + $phy_hold_uncertainty}] $pin_outputs
     set_output_delay -clock clk_ch${n} -max [expr {$phy_period - $phy_budget - 2 * $strip_share - $phy_setup_uncertainty}] $pin_inputs
     set_output_delay -clock clk_ch${n} -min $phy_hold_uncertainty $pin_inputs
+
+    # The partition's PHY outputs start the strip's paths to the top's ports.
+    # The timer takes the ports' output delay and uncertainty off a max delay
+    # that ends at them, so both are added back and the strip keeps
+    # strip_share. The min delay keeps the strip from racing the forwarded
+    # clock, which leaves through the same strip.
+    set strip_outputs [get_ports [list phy${n}_rst_n phy${n}_cmd_*]]
+    set_max_delay [expr {$strip_share + $phy_budget + $phy_setup_uncertainty}] -from $pin_outputs -to $strip_outputs
+    set_min_delay 0 -from $pin_outputs -to $strip_outputs
   }
 }
 

@@ -1,5 +1,5 @@
-# Placed level: DEF for the floorplan check and sign-off's early run, and
-# setup timing at the slow corner by clock
+# Placed level: DEF for the floorplan check and sign-off's early run, the
+# netlist for the equivalence check, and setup timing at the slow corner by clock
 
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
@@ -10,6 +10,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 write_def $::env(OUT)/placed.def
+write_verilog $::env(OUT)/placed.v
 
 # Area
 report_design_area

@@ -1,4 +1,4 @@
-# Channel partition: 72 x 226 um, two queue SRAMs, routed to M5
+# Channel partition: 51.84 x 196.56 um, two queue SRAMs, routed to M5
 
 export DESIGN_NAME = cts_channel
 export DESIGN_NICKNAME = cts_channel
@@ -16,8 +16,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The core keeps the platform's margin of four rows (1.08 um) inside the die.
-export DIE_AREA = 0 0 72 226
-export CORE_AREA = 1.08 1.08 70.92 224.92
+# Both die sides are whole multiples of the site, row and M3 to M5 track
+# pitches (0.432 um across, 2.16 um up), so a copy placed on that grid at the
+# top, mirrored or not, keeps its rows and pins on the top's grid. The target
+# is 64% of the core (cells, taps and SRAMs) after routing, which leaves about
+# 60% at placement.
+export DIE_AREA = 0 0 51.84 196.56
+export CORE_AREA = 1.08 1.08 50.76 195.48
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/cts_channel/macro_place.tcl
 # Rows are cut round each macro, so no cell stands in its keep-out. The x
 # keep-out faces the pins and is the wider one, to leave the M4 pins

@@ -1,6 +1,7 @@
 # Partition and SRAM placement (um)
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc instances_of {master_name} {
   set found {}
@@ -12,43 +13,61 @@ proc instances_of {master_name} {
   return [lsort -dictionary $found]
 }
 
-# Channels 0 and 1 west of the centre, 2 and 3 east of it. The eastern pair is
-# mirrored so that the pins on each partition's centre side face the centre.
-set channel_x {4 86 280 362}
-set channel_orientation {R0 R0 MY MY}
-set channels [instances_of cts_channel]
-if {[llength $channels] != 4} {
-  error "expected 4 cts_channel instances, found [llength $channels]"
-}
-foreach name $channels x $channel_x orientation $channel_orientation {
-  place_macro -macro_name $name -location [list $x 8] -orientation $orientation
+# Every macro goes on a 0.432 x 2.16 um grid, a whole number of sites and rows
+# and of the M3 to M5 track pitches. The partition's sides are multiples of it
+# too, so a copy keeps its rows and pins on the top's grid even when mirrored.
+proc place_on_grid {name x y orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step_x [expr {round(0.432 * $dbu)}]
+  set step_y [expr {round(2.16 * $dbu)}]
+  set grid_x [expr {round(double($x) * $dbu / $step_x) * $step_x}]
+  set grid_y [expr {round(double($y) * $dbu / $step_y) * $step_y}]
+  place_macro -macro_name $name -orientation $orientation -exact \
+    -location [list [expr {double($grid_x) / $dbu}] [expr {double($grid_y) / $dbu}]]
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  puts [format "macros: %s at (%.3f %.3f) to (%.3f %.3f) %s" $name \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] $orientation]
 }
 
-# Reassembly SRAMs: two rows of two facing pairs in the centre column. Each
-# pair is one channel's two buffers, and their pins (on the SRAM's west edge
-# in R0) face the logic column between them, so the left one is mirrored.
-# Channels 0 and 1 take the western pairs, 2 and 3 the eastern ones. The lower
-# row leaves the south band free for the staging and decoder registers.
-set pair_x {{164 196.3} {225 257.3}}
-set row_y {48 140}
+# Partitions
+# Channels 0 and 1 are west of the centre column, 2 and 3 east of it. The
+# eastern pair is mirrored so that the side with the unit_ and req_ pins
+# faces the centre. Each column starts above the 8 um south strip.
+set channels [instances_of cts_channel]
+if {[llength $channels] != 4} {
+  error "macros: expected 4 cts_channel instances, found [llength $channels]"
+}
+foreach name $channels x {4 66 240 302} orientation {R0 R0 MY MY} {
+  place_on_grid $name $x 8 $orientation
+}
+
+# Reassembly SRAMs
+# Two rows of two facing pairs in the centre column (124 to 234 um). A pair
+# is one channel's low and high words, and its pins (on the west edge in R0)
+# face the logic column between them, so the low one is mirrored. Channels 0
+# and 1 take the western pairs, 2 and 3 the eastern ones. The lower row leaves
+# a band above the south strip for the staging and decoder registers and the
+# clk_dec divider.
 set buffers [instances_of fakeram_256x128]
 if {[llength $buffers] != 8} {
-  error "expected 8 fakeram_256x128 instances, found [llength $buffers]"
+  error "macros: expected 8 fakeram_256x128 instances, found [llength $buffers]"
 }
-set index 0
-foreach pair $pair_x {
-  foreach y $row_y {
-    foreach x $pair orientation {MY R0} {
-      place_macro -macro_name [lindex $buffers $index] -location [list $x $y] -orientation $orientation
-      incr index
+foreach n {0 1 2 3} pair {{125.3 155.0} {125.3 155.0} {186.5 216.2} {186.5 216.2}} y {21.6 114.5 21.6 114.5} {
+  foreach word {low high} x $pair orientation {MY R0} {
+    set name [lsearch -inline -glob $buffers "*data_${word}${n}*"]
+    if {$name eq ""} {
+      error "macros: no $word reassembly SRAM for channel $n"
     }
+    place_on_grid $name $x $y $orientation
   }
 }
 
-# Request table at the east edge, pins facing the ingress and response logic
-# of the east column
+# Request table
+# At the east edge of the east column, its pins facing the ingress and
+# response logic to the west of it
 set tables [instances_of fakeram_256x64]
 if {[llength $tables] != 1} {
-  error "expected 1 fakeram_256x64 instance, found [llength $tables]"
+  error "macros: expected 1 fakeram_256x64 instance, found [llength $tables]"
 }
-place_macro -macro_name [lindex $tables 0] -location {463.2 100} -orientation R0
+place_on_grid [lindex $tables 0] 385 100 R0

@@ -1,5 +1,6 @@
-# Pin placement: wide interfaces on the south edge in the order of the
-# back-end strip, narrow pins on the north edge (um)
+# Top pins
+# Wide interfaces on the south edge in the order of the back-end strip, each
+# under its column, and the narrow pins on the north edge
 
 proc port_names {patterns} {
   set names {}
@@ -12,19 +13,22 @@ proc port_names {patterns} {
 }
 
 # PHY slices under their partitions
-foreach n {0 1 2 3} region {6-74 88-156 282-350 364-432} {
+foreach n {0 1 2 3} region {6-54 68-116 242-290 304-352} {
   set_io_pin_constraint -group -order -region bottom:$region \
     -pin_names [port_names [list phy${n}_clk phy${n}_rst_n phy${n}_cmd_* phy${n}_rd_*]]
 }
 
-# decoder bus under the centre column
-set_io_pin_constraint -group -order -region bottom:162-276 \
+# Decoder bus under the centre column
+set_io_pin_constraint -group -order -region bottom:126-232 \
   -pin_names [port_names {dec_clk dec_valid dec_credit dec_tag* dec_data*}]
 
 # FTL link under the east column
-set_io_pin_constraint -group -order -region bottom:436-482 \
+set_io_pin_constraint -group -order -region bottom:362-402 \
   -pin_names [port_names {ftl_req_valid ftl_req_ready ftl_req_data* ftl_rsp_valid ftl_rsp_ready ftl_rsp_data*}]
 
-# narrow pins, clk_core in the middle of the north edge
-set_io_pin_constraint -group -order -region top:200-284 \
-  -pin_names [port_names {rst_n rst_dec_n test_mode scan_en scan_clk clk_core scan_in* scan_out*}]
+# Narrow pins, clk_core in the middle of the north edge
+set_io_pin_constraint -region top:202.5-203.5 -pin_names clk_core
+set_io_pin_constraint -group -order -region top:170-200 \
+  -pin_names [port_names {rst_n rst_dec_n test_mode scan_en scan_clk scan_in*}]
+set_io_pin_constraint -group -order -region top:206-236 \
+  -pin_names [port_names {scan_out*}]

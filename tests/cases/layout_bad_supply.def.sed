@@ -1,0 +1,2 @@
+# expect: is on no net, not VSS
+/^SPECIALNETS/,/^END SPECIALNETS/s/( \* VSS )//
