@@ -1,0 +1,75 @@
+# Channel partition as built by this repository
+include = "signoff/cts_channel.limits.toml"
+design = "designs/cts_channel.json"
+patience = 3
+
+[files]
+synth = "build/cts_channel/synth/synth.v"
+def = "build/cts_channel/final/final.def"
+gds = "build/cts_channel/final/final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/sram/fakeram7_128x64.sv"]
+
+# The top's SRAMs, for the top-level testbench that tests the partition where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cts_channel/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cts_channel/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement; the RTL declares the ports and drives scan_out low"
+
+# Port budgets of the partition, derived from the top's (see doc/constraints.rst)
+[[timing.port]]
+name = ["phy_rd_*", "phy_cmd_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.790]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["phy_*"]
+modes = ["func"]
+output_ns = [-0.060, 0.730]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["req_*", "event_*", "unit_*", "slot_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
