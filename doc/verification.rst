@@ -47,7 +47,9 @@ check                        rule
 ============================ ===========================================================================
 responses                    kind, code, channel, die, plane and host tag of every REJECT, ERROR and
                              RELEASE; order within a channel, and among BAD_KIND and BAD_CONFIG errors
-RELEASE                      only for an unloaded plane, after the eighth beat of its last unit
+RELEASE                      only for an unloaded plane, after the eighth beat of its last unit;
+                             for an UNLOAD with nothing queued, before the REJECT of a LINE sent
+                             right behind it
 PHY command                  matches a window line or the next segment of a page head of that die;
                              never for an unloaded plane; none while ``phyN_rst_n`` is 0 and none
                              later than 80 cycles after ``CHANNEL_ENABLE`` cleared its bit
@@ -69,6 +71,10 @@ resets                       1 ps after ``rst_n`` falls, ``ftl_req_ready``, ``ft
                              rises; ``phyN_rst_n`` rises after at least 8 ``phyN_clk`` edges;
                              ``dec_valid`` is 0 from the third ``dec_clk`` edge of ``rst_dec_n``
 clocks                       no phase of ``phyN_clk`` or ``dec_clk`` shorter than one clk_core period
+shift mode                   before ``rst_n`` first rises, with ``test_mode`` and ``scan_en`` at 1,
+                             every ``phyN_clk`` and ``dec_clk`` equals ``scan_clk``; afterwards
+                             ``scan_clk`` runs at 100 MHz with ``test_mode`` at 0, and every other
+                             check must still hold
 response link                a response offered is held unchanged until it is taken
 end of run                   every accepted request delivered in full, every definite response seen,
                              every UNLOAD released, every PHY command returned
@@ -92,39 +98,46 @@ Sign-off runs the bench once per entry below. Times are wall-clock seconds on
 this machine for the build of this version, with the RTL as it stood when the
 runs were made.
 
-============================ ============================================================== ======== =======
+============================ ============================================================== ======== ========
 plusargs                     what it drives and checks                                      review   time
-============================ ============================================================== ======== =======
-``+test=workload``           lines and pages on all four channels, 8 dies and 2 planes      R4       0.8 s
+============================ ============================================================== ======== ========
+``+test=workload``           lines and pages on all four channels, 8 dies and 2 planes      R4       1.1 s
                              each, credits returned at once, about 2,100 units; prints
                              ``FIGURE line_rate`` and fails below 0.995
-``+test=preempt``            strict order of preloaded queues on channel 0 (window of 4,    R2, R3   1.0 s
+``+test=preempt``            strict order of preloaded queues on channel 0 (window of 4,    R2, R3   1.2 s
                              ties, budgets near 65,535, deadlines on both sides of 2^16,
                              the tick length), late LINEs and PAGEs against streaming
                              pages with the bound of 3 commands, and an overdue LINE after
                              a credit stall of 4,000 cycles that must leave before every
                              page segment
-``+test=order``              requests granted out of arrival order on every channel, then   R1       0.9 s
+``+test=order``              requests granted out of arrival order on every channel, then   R1       1.1 s
                              random traffic; every header and byte checked
-``+test=reset_core``         ``rst_n`` alone while a PHY holds 3 commands and a beat is     R5       0.3 s
-                             on the bus, at 3 phases; new traffic after it
-``+test=reset_dec +seed=1``  ``rst_dec_n`` for 4 cycles in each clk_core cycle of a         R6       0.6 s
+``+test=reset_core``         ``rst_n`` alone while a PHY holds 3 commands and a beat is     R5       0.4 s
+                             on the bus, at 3 phases, with a page head on die 14 of every
+                             channel that the reset must clear; new traffic after it
+``+test=reset_dec +seed=1``  ``rst_dec_n`` for 4 cycles in each clk_core cycle of a         R6       0.8 s
                              clk_dec cycle, 4 times just after a unit was on the bus, and
                              for 40 cycles with ``dec_credit`` held at 1
-``+test=reset_dec +seed=2``  the same with other traffic                                    R6       0.9 s
-``+test=reset_both``         both resets together in mid-traffic, 3 lengths                 R5, R6   1.2 s
-``+test=reset_min +seed=3``  random traffic for a random time, then one reset at its        R5, R6   1.2 s
+``+test=reset_dec +seed=2``  the same with other traffic                                    R6       0.7 s
+``+test=reset_both``         both resets together in mid-traffic, 3 lengths                 R5, R6   1.5 s
+``+test=reset_min +seed=3``  random traffic for a random time, then one reset at its        R5, R6   1.5 s
                              minimum length (rst_n, rst_dec_n or both), 6 rounds; a LOAD
                              offered in the first cycle after ``rst_n`` rises
-``+test=reset_min +seed=7``  the same from other start states                               R5, R6   1.0 s
-``+test=stall``              credits withheld while every channel fills its slots, an       R3       1.0 s
+``+test=reset_min +seed=7``  the same from other start states                               R5, R6   1.3 s
+``+test=stall``              credits withheld while every channel fills its slots, an       R3       3.0 s
                              urgent LINE behind page segments, random credits, responses
                              held while 44 REJECTs accumulate, random response ready
-``+test=errors``             every REJECT and ERROR code, the die count found from          R7       0.4 s
-                             LOAD and UNLOAD answers, then every die refused or served
-``+test=full``               line and page queue FULL on a held channel without blocking   --       0.3 s
+``+test=errors``             every REJECT and ERROR code, the die count found from          R7       10.4 s
+                             LOAD and UNLOAD answers, then every die refused or served;
+                             an UNLOAD and a LINE on every plane of every channel, ties
+                             of 4 lines per die under a slow tick, RELEASE colliding with
+                             REJECTs, LINEs accepted while another plane completes units,
+                             and every plane of every die in strict order with deadlines
+                             7 or 8 ticks apart, pages unloaded while queued and a
+                             ``TICK_DIV`` write that must leave ``CHANNEL_ENABLE`` alone
+``+test=full``               line and page queue FULL on a held channel without blocking    --       0.4 s
                              another channel, PAGE_SHARE of 6
-============================ ============================================================== ======== =======
+============================ ============================================================== ======== ========
 
 Every run ends with the table check. Decoder credits are withheld and 300 LINEs
 are offered over 32 loaded planes of all channels. The link must take 256 plus
@@ -133,8 +146,8 @@ most 2 more, which the ingress skid buffer may hold. Credits are then returned
 and everything drains. A leaked table entry shows as a smaller count.
 
 The watchdog ends a run after 60,000 clk_core cycles. The longest passing run
-(``+test=stall +seed=2``, not in the list) took about 21,000 cycles, and the twelve
-runs above took about 10 s together.
+(``+test=stall +seed=2``, not in the list) took about 21,000 cycles. The twelve runs
+above took 23.4 s together in the last sign-off bench check.
 
 Results
 -------
@@ -176,10 +189,55 @@ REJECT code changed                                 REJECT code not among those 
 a glitch on ``phy3_clk``                            phase shorter than one clk_core period
 =================================================== ===============================================
 
-The strict order check and the preemption bound have not been seen to fail on an
-injected fault. The generic order check and the output order check failed on the
-design itself (the stall run above) and on bench faults found and corrected
-during development.
+The preemption bound has not been seen to fail on an injected fault. The strict
+order check failed on mutants of the arbiter and the page head (below). The generic
+order check and the output order check failed on the design itself (the stall run
+above) and on bench faults found and corrected during development.
+
+Mutants
+~~~~~~~
+
+The mutant check of sign-off draws 30 mutants over all modules and 20 more in
+control logic, at the top level and again inside the partition. The table gives
+the mutants caught before and after the directed cases of ``+test=errors``, the
+page head in ``+test=reset_core`` and the shift-mode check were added.
+
+======================== ================ =============== ================ ===============
+draw                     top level before top level after partition before partition after
+======================== ================ =============== ================ ===============
+all (bar 26 of 30)       20               29              22               29
+control (bar 14 of 20)   17               19              12               19
+======================== ================ =============== ================ ===============
+
+Every new case was seen to fail on at least one mutant of the old survivors, in
+a private build of the bench against the mutated design of sign-off.
+
+=============================================== ==============================================================
+case                                            mutants that fail it, and the first failure
+=============================================== ==============================================================
+clock roots in shift mode                       divider bypass leg inverted in channel 1: ``in shift mode
+                                                phy_clk 1101 and dec_clk 1 do not follow scan_clk 1``
+``scan_clk`` running in functional operation    core clock mux select stuck at 1: a LINE rejected as
+                                                NOT_LOADED on a loaded plane
+RELEASE before the REJECT behind it             immediate release lost (three mutants): ``UNLOAD with nothing
+                                                queued answered at 1, the LINE behind it at 0``
+RELEASE in the same cycle as a REJECT           second event FIFO write lost, or written over the first:
+                                                RELEASE never sent, or a REJECT answered from a stale slot
+strict order over every die and plane           deadline compare, page head deadline bit 3, window slot read,
+                                                group pick, die entry: a grant before a certainly earlier unit,
+                                                or a command that matches no eligible unit
+UNLOAD of every plane while queued              plane state, plane count and release scan mutants: RELEASE
+                                                missing, early, or for an idle plane
+``TICK_DIV`` write                              ``CHANNEL_ENABLE`` bit 3 inverted on other writes: 240 requests
+                                                never served
+page head of die 14 across ``rst_n``            head register clock without its reset term: a command for an
+                                                unloaded plane
+LINEs accepted while another plane completes    plane count compare inverted for die 15 plane 0: RELEASE never
+                                                sent
+=============================================== ==============================================================
+
+The ties of four lines under a slow tick (in ``+test=errors``) have not been seen
+to fail. They were added for a mutant that turned out to be unobservable (below).
 
 Points the specification leaves open
 ------------------------------------
@@ -207,6 +265,12 @@ The bench takes these readings, which a user of the block would expect.
   The unit on the bus in the cycle just before must.
 * The tie rule at the output is the lower channel, and inside a channel the lower
   die, as the two lists state.
+* An UNLOAD of a plane with nothing queued, sent while its channel has no response
+  waiting, finds the event path free, so its RELEASE comes before the answer to
+  any later packet of that channel.
+* In shift mode ``phyN_clk`` and ``dec_clk`` carry ``scan_clk``, as the clock plan of
+  the specification describes (the bypass leg of each divider), and ``scan_clk`` has
+  no effect while ``test_mode`` is 0.
 
 Known misses
 ------------
@@ -223,8 +287,54 @@ Known misses
   by the header. The random generators avoid such pairs, and the model resolves
   them by the order rules if they occur.
 * Reserved packet bits are always 0. That they are ignored is not checked.
-* ``test_mode``, ``scan_en`` and the scan chains are held at 0 and not checked.
+* ``test_mode`` and ``scan_en`` are raised only while ``rst_n`` is held at the start
+  of a run, to check the clock roots. Shifting through the scan chains is not run
+  here, because the chains exist only in the placed netlists (see Scan shift).
 * The stall run fails (see Results).
+* These surviving mutants change nothing at the ports. In each case every run
+  passes with the mutant, and the reason below was found from the RTL.
+
+  - Top level, the reset of the arbiter's group valid register removed. The
+    register is loaded in every cycle from the die valid register, which the
+    reset clears at its first edge, so both are 0 from the second edge of any
+    reset. ``rst_n`` lasts at least 4 cycles and the grant register has its own
+    reset, so no grant can differ.
+  - Top level (control), the arbiter's grant die and entry registers loaded in
+    every cycle instead of only with a grant. Every user samples them only in
+    the cycle in which ``grant_valid`` is 1, and in that cycle both versions hold
+    the value of the grant.
+  - Partition, the page bit of slot 0 set to 1 in the compare of slots 2 and 0 of
+    die 6, so that slot 2 wins a tie against slot 0. When slot 0 is the true
+    winner, the mutant clears it, every other slot has already lost to slot 0,
+    and the pick falls back to the first valid slot, which is slot 0 again. The
+    ties of four lines in ``+test=errors`` run this case and pass.
+  - Partition (control), the PHY command die register loaded in every
+    ``phyN_clk`` cycle. ``phyN_cmd_die`` then differs only while
+    ``phyN_cmd_valid`` is 0, or while a command waits for ``phyN_cmd_ready``. The
+    second never happens, because the block keeps at most 3 commands committed,
+    the PHY's depth. The interface gives ``phyN_cmd_die`` no meaning while
+    ``phyN_cmd_valid`` is 0, so the bench does not check it there.
+
+Scan shift
+----------
+
+The chains are stitched after the first global placement, so they are checked
+on the placed netlist of each level (``make scan-shift-cts_channel`` and
+``make scan-shift-cts_group``) with ``tests/scan/scan_shift_tb.sv``. With
+``test_mode`` and ``scan_en`` at 1, the bench shifts a fixed pseudo-random
+pattern into all eight ``scan_in`` bits for twice the longest chain and checks
+that every bit leaves ``scan_out`` exactly one chain length later. The lengths
+and the inversion of each chain come from ``build/<level>/place/scan_chains.txt``.
+A chain inverts when it holds an odd number of scan flops, because ``SDFH`` has
+only ``QN``. At the top each chain runs through the top's own flops and then
+through chain k of ``u_channel0`` to ``u_channel3``, so the top's run also
+shifts through four copies of the placed partition netlist.
+
+The flops start from random values and the bench does not look at the first
+chain length of output. Capture, the clock gates' enables and the functional
+paths are not tested by this run. ``make scan-shift-case-cts_channel`` cuts
+``scan_in[3]`` from its input buffer in a copy of the partition netlist
+(``tests/cases/scan_shift_bad_cut.v.sed``) and must see chain 3 fail.
 
 Order checks around a full table and after ``rst_dec_n``
 --------------------------------------------------------

@@ -170,6 +170,14 @@ module cts_tb;
     .phy_rd_valid  (phy_rd_valid)
   );
 
+  // responses in link order, for directed checks
+  bit log_responses;
+  logic [31:0] response_log [$];
+
+  always @(posedge clk_core) begin
+    if (log_responses && ftl_rsp_valid && ftl_rsp_ready) response_log.push_back(ftl_rsp_data);
+  end
+
   // clk_core from the sign-off period
   initial begin
     model = new();
@@ -681,6 +689,7 @@ module cts_tb;
   // rst_n alone in mid-burst with the PHY queue full
   task automatic run_reset_core();
     real offsets [3] = '{0.1, 0.25, 0.6};
+    find_dies();
     for (int round = 0; round < 3; round++) begin
       int c;
       int waited;
@@ -688,6 +697,12 @@ module cts_tb;
       load_planes(4'b1111, 4, 1);
       for (int d = 0; d < 4; d++) void'(send_page(c, d, 0, 0, 63, 1000));
       for (int k = 0; k < 4; k++) if (k != c) void'(send_page(k, 0, 0, 100, 31, 1000));
+
+      // a page head of a high die that the reset must clear
+      for (int k = 0; k < 4; k++) begin
+        send_load(k, model.dies_low - 2, 0);
+        void'(send_page(k, model.dies_low - 2, 0, 0, 63, 60000));
+      end
       wait_link();
 
       // PHY holding three commands and a beat on the bus
@@ -872,6 +887,20 @@ module cts_tb;
     wait_quiet();
   endtask
 
+  // the die count from the answers to LOAD and UNLOAD
+  task automatic find_dies();
+    for (int d = 8; d < 16; d++) begin
+      model.probe_dies = 1;
+      send_load(2, d, 0);
+      send_unload(2, d, 0);
+      wait_quiet();
+      model.probe_dies = 0;
+    end
+    if (model.dies_low != model.dies_high)
+      model.fail($sformatf("die count not settled: served below %0d, refused from %0d", model.dies_low, model.dies_high));
+    $display("DIES found: %0d", model.dies_low);
+  endtask
+
   // every REJECT and ERROR code, and dies at or above DIES
   task automatic run_errors();
     int dies;
@@ -912,18 +941,8 @@ module cts_tb;
     send_config(1, 4'b1111);
     wait_quiet();
 
-    // the die count from the answers
-    for (int d = 8; d < 16; d++) begin
-      model.probe_dies = 1;
-      send_load(2, d, 0);
-      send_unload(2, d, 0);
-      wait_quiet();
-      model.probe_dies = 0;
-    end
+    find_dies();
     dies = model.dies_low;
-    if (model.dies_low != model.dies_high)
-      model.fail($sformatf("die count not settled: served below %0d, refused from %0d", model.dies_low, model.dies_high));
-    $display("DIES found: %0d", dies);
 
     // every die at or above DIES refused, every die below served
     for (int d = 0; d < 16; d++) begin
@@ -934,6 +953,149 @@ module cts_tb;
       void'(send_page(c, d, 1, d, 2, 200));
       send_unload(c, d, 1);
       wait_link();
+    end
+    wait_quiet();
+
+    release_first();
+    release_among_rejects();
+    count_under_traffic();
+    die_sweep();
+  endtask
+
+  // Every plane of every die of one channel at a time, in strict order. Deadlines
+  // lie 7 or 8 ticks apart, so a key or compare that is off by 8 ticks reorders
+  // them. Lines 3 and 5 reach window slot 3 while the line above them in slot 2
+  // is later, and their deadlines differ by 8, so one of them has deadline bit 3
+  // at 0 and the other at 1. The last four lines and the second page share one
+  // budget and meet in window slots 2 and 3 behind two later lines, so a tie must
+  // go to arrival order and then to the line.
+  task automatic die_sweep();
+    int line_budgets [12] = '{700, 700, 391, 384, 399, 392, 405, 419, 600, 600, 600, 600};
+    for (int c = 0; c < 4; c++) begin
+      send_config(1, 4'b1111 & ~(1 << c));
+      load_planes(1 << c, 16, 4);
+      cycles(100);
+      model.strict_order[c] = 1;
+      for (int d = 0; d < 16; d++) begin
+        for (int k = 0; k < 12; k++) void'(send_line(c, d, k % 4, 8 + k, line_budgets[k]));
+        void'(send_page(c, d, 2, 100, 1, 412));
+        void'(send_page(c, d, 3, 120, 1, 600));
+        void'(send_page(c, d, 1, 140, 0, 630));
+      end
+      for (int d = 0; d < 16; d++)
+        for (int p = 0; p < 4; p++) send_unload(c, d, p);
+      wait_link();
+      send_config(1, 4'b1111);
+
+      // rewriting TICK_DIV must leave CHANNEL_ENABLE alone
+      send_config(0, 15);
+      wait_quiet();
+      model.strict_order[c] = 0;
+    end
+  endtask
+
+  // An UNLOAD with nothing queued, sent while the channel has no response pending,
+  // is answered by RELEASE before the REJECT of a LINE right behind it. Every plane
+  // of every channel is tried, after a round of ties on the loaded planes.
+  task automatic release_first();
+    int release_at [4][16][4];
+    int reject_at [4][16][4];
+    load_planes(4'b1111, 16, 4);
+    wait_quiet();
+
+    // Ties in window slots 0, 2 and 3 around a later line in slot 1. The slow tick
+    // gives the four lines of a die one deadline.
+    send_config(1, 4'b0000);
+    send_config(0, 255);
+    wait_link();
+    cycles(50);
+    model.strict_order = '{1, 1, 1, 1};
+    for (int d = 0; d < 16; d++)
+      for (int c = 0; c < 4; c++)
+        for (int k = 0; k < 4; k++) void'(send_line(c, d, 0, 200 + k, k == 1 ? 330 : 300));
+    wait_link();
+    send_config(1, 4'b1111);
+    wait_quiet();
+    model.strict_order = '{0, 0, 0, 0};
+    send_config(0, 15);
+
+    response_log.delete();
+    log_responses = 1;
+    for (int d = 0; d < 16; d++)
+      for (int p = 0; p < 4; p++) begin
+        for (int c = 0; c < 4; c++) begin
+          send_unload(c, d, p);
+          void'(send_line(c, d, p, 3, 100));
+        end
+        wait_link();
+        cycles(8);
+      end
+    wait_quiet();
+    log_responses = 0;
+
+    foreach (release_at[c, d, p]) begin
+      release_at[c][d][p] = -1;
+      reject_at[c][d][p] = -1;
+    end
+    foreach (response_log[i]) begin
+      int c;
+      int d;
+      int p;
+      c = response_log[i][27:26];
+      d = response_log[i][25:22];
+      p = response_log[i][21:20];
+      if (response_log[i][31:28] == RSP_RELEASE && release_at[c][d][p] < 0) release_at[c][d][p] = i;
+      if (response_log[i][31:28] == RSP_REJECT && reject_at[c][d][p] < 0) reject_at[c][d][p] = i;
+    end
+    foreach (release_at[c, d, p])
+      if (release_at[c][d][p] < 0 || reject_at[c][d][p] < release_at[c][d][p])
+        model.fail($sformatf("ch %0d die %0d plane %0d: UNLOAD with nothing queued answered at response %0d, the LINE behind it at %0d",
+                             c, d, p, release_at[c][d][p], reject_at[c][d][p]));
+  endtask
+
+  // A plane drains while REJECTs of its channel pass one every 5 cycles, so RELEASE
+  // and a REJECT are sometimes ready in the same cycle. Both must come. The first
+  // REJECT moves by one cycle in each pair of rounds to move the collision. A round
+  // gives an even number of events, and the second round of a pair starts with one
+  // REJECT more, so the collision meets both parities of the event FIFO slot.
+  task automatic release_among_rejects();
+    for (int round = 0; round < 40; round++) begin
+      int c;
+      c = round % 4;
+      if ((round / 4) % 2 == 1) begin
+        void'(send_line(c, 12, 0, 100, 100));
+        wait_quiet();
+      end
+      send_load(c, 11, 0);
+      void'(send_page(c, 11, 0, 16 * (round % 16), 1, 100));
+      send_unload(c, 11, 0);
+      wait_link();
+      cycles(round / 8);
+      for (int i = 0; i < 23; i++) begin
+        void'(send_line(c, 12, 0, i, 100));
+        cycles(5);
+      end
+      wait_quiet();
+    end
+  endtask
+
+  // LINEs accepted for die 15 while a page of die 14 completes its units, so an
+  // accept and the last beat of another plane's unit often fall in one cycle. The
+  // planes must still be released once they are drained and unloaded.
+  task automatic count_under_traffic();
+    for (int c = 0; c < 4; c++) begin
+      send_load(c, 14, 0);
+      send_load(c, 15, 0);
+      void'(send_page(c, 14, 0, 0, 63, 100));
+    end
+    for (int i = 0; i < 192; i++) begin
+      void'(send_line(i % 4, 15, 0, i / 4, 40));
+      cycles(1 + i % 3);
+    end
+    wait_quiet();
+    for (int c = 0; c < 4; c++) begin
+      send_unload(c, 14, 0);
+      send_unload(c, 15, 0);
     end
     wait_quiet();
   endtask
@@ -990,6 +1152,24 @@ module cts_tb;
     if ($test$plusargs("verbose")) model.verbose = 1;
     void'($value$plusargs("max_errors=%d", model.max_errors));
     $display("run %s, seed %0d", test, seed);
+
+    // Shift mode puts scan_clk on every clock root. The block is still in reset.
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int half = 0; half < 8; half++) begin
+      scan_clk = ~scan_clk;
+      #1;
+      if (phy_clk != {4{scan_clk}} || dec_clk != scan_clk)
+        model.fail($sformatf("in shift mode phy_clk %b and dec_clk %b do not follow scan_clk %b", phy_clk, dec_clk, scan_clk));
+      #4;
+    end
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+
+    // scan_clk keeps running, and functional operation must not see it
+    fork
+      forever #5 scan_clk = ~scan_clk;
+    join_none
 
     #(2.3 * period_ns);
     rst_dec_n = 1'b1;
