@@ -93,6 +93,9 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 # Equivalence of the placed netlist with the RTL
+# At the top the partitions' scan_in pins are compared as outputs of the
+# black boxes. They carry the chains, which the RTL ties low, so the copy of
+# the netlist ties them low again, as scan_out is left out.
 # eqcheck refuses paths through symbolic links and inputs in its own folder,
 # so it runs in the real folder behind build/ with its inputs one folder down.
 # The scan flops are held in capture by scan_en = 0, and scan_out is left out
@@ -128,7 +131,8 @@ equivalence-cts_channel equivalence-cts_group: equivalence-%: $(BUILD)/%/place/d
 	  || { tail -20 $(equiv_dir)/ref.log; exit 1; }
 	$(if $(SYNTH_BLACKBOX_$*),for stage in $(equiv_dir)/in/stages/*.v; do cat $(equiv_dir)/in/ref.v.boxes >> $$stage; done)
 	python3 $(PROJECT_ROOT)/flow/common/drop_ports.py --top $* --port scan_out \
-	  $(BUILD)/$*/place/placed.v > $(equiv_dir)/in/net.v
+	  $(BUILD)/$*/place/placed.v $(if $(SYNTH_BLACKBOX_$*),| perl -0pe "s/\.scan_in\(\{[^}]*\}\)/.scan_in(8'd0)/g") \
+	  > $(equiv_dir)/in/net.v
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -153,3 +157,4 @@ equivalence-cts_channel equivalence-cts_group: equivalence-%: $(BUILD)/%/place/d
 	  status=$$?; tail -15 run.log; grep -E 'Elapsed|Maximum resident' equivalence.time; \
 	  if [ $$status -ne 0 ]; then echo "equivalence-$*: FAIL (eqcheck exit $$status)"; exit 1; fi
 	@echo "equivalence-$*: PASS"
+include $(PROJECT_ROOT)/tools/scan_shift.mk
