@@ -7,9 +7,10 @@ BUILD := build
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/route.mk
 include model/model.mk
 
-.PHONY: all test bench mutants early equivalence check-floorplan check-layout synth place signoff help
+.PHONY: all test bench mutants early equivalence check-floorplan check-layout scan-shift synth place signoff help
 
 all: place
 
@@ -27,6 +28,7 @@ place: $(addprefix place-,$(LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS)) check-floorplan-cases-cts_channel
 check-layout: $(addprefix check-layout-,$(LEVELS)) check-layout-cases-cts_channel
 equivalence: $(addprefix equivalence-,$(LEVELS))
+scan-shift: $(addprefix scan-shift-,$(LEVELS)) scan-shift-case-cts_channel
 
 # Constraints and taps on each placed level
 early: $(addprefix early-,$(LEVELS))
@@ -39,7 +41,7 @@ signoff: place
 	signoff run signoff/cts_group.toml --out $(BUILD)/signoff/cts_group
 
 # Everything CI runs
-test: bench mutants place early check-layout check-floorplan equivalence
+test: bench mutants place early check-layout check-floorplan equivalence scan-shift
 
 help:
 	@echo "make bench | mutants | synth | place | early | check-layout | check-floorplan | equivalence | model | test"

@@ -264,6 +264,15 @@ Partitions route up to M5 and have power straps up to M5 only, so M6 and M7
 above them are free for the top's wires. The top routes up to M7 and has its
 power mesh on M8 and M9.
 
+Two placement rules keep macro pins on their routing tracks. The queue
+SRAMs' M4 pins are on the 48 nm tracks only when an SRAM's origin is 4 plus a
+multiple of 8 rows above the partition's core edge, so the SRAMs snap to that
+2.16 um grid. A mirrored partition's M5 pins land half a track beside the
+top's M5 tracks, because the partition is a whole number of tracks wide, so
+P2 and P3 stand 0.216 um (four sites, four and a half tracks) east of the
+0.432 um grid. The router found no access
+to those pins before (runs ``cts_channel-route-1`` and ``cts_group-route-1``).
+
 The plan's first floorplan (partitions of 72 x 226 um in a 484 x 240 um
 outline) was sized for 60,000 cells per partition. Placed in it, the
 partition stood at 34% (run ``cts_channel-place-1``), so the sizes above

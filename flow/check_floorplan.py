@@ -197,6 +197,14 @@ def read_def(path):
             "layer": layer.group(1),
         })
 
+    design["nets"] = {}
+    nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    if nets:
+        for statement in nets.group(1).split(";"):
+            match = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
+            if match:
+                design["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+
     special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
     if special:
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", special.group(1)):
@@ -387,7 +395,119 @@ def check(level, design, settings, lefs):
     if plain:
         misses.append(f"{len(plain)} plain DFFHQN flops outside the clock dividers, first {plain[0]['name']}")
     notes.append(f"{len(scan)} scan flops, {len(macros)} macros, {len(cells)} other cells")
+
+    check_chains(design, scan, macros, misses, notes)
     return misses, notes
+
+
+# Chains
+CHAIN_COUNT = 8
+CHAIN_SPREAD = 0.10
+PASS_THROUGH = {"BUF": ("A", "Y", 0), "HB": ("A", "Y", 0), "INV": ("A", "Y", 1)}
+
+
+def sync_first_stage(name):
+    return "reset_sync" in name or re.search(r"sync.*(stage1|meta|first)", name) is not None
+
+
+def check_chains(design, scan, macros, misses, notes):
+    """Follows scan_in[k] to scan_out[k] through flops, lockups, buffers and partitions."""
+    masters = {component["name"]: component["master"] for component in design["components"]}
+    blocks = {macro["name"] for macro in macros}
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for connection in connections:
+            net_of[connection] = net
+
+    def family(master):
+        return next((key for key in PASS_THROUGH if master.startswith(key)), None)
+
+    def next_hops(net, inverted, seen):
+        """Scan loads reached from a net through buffers and inverters."""
+        hops = []
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN":
+                if pin.startswith("scan_out"):
+                    hops.append((inst, pin, inverted))
+                continue
+            master = masters.get(inst, "")
+            kind = family(master)
+            if master.startswith("SDFH") and pin == "SI":
+                hops.append((inst, pin, inverted))
+            elif master.startswith("DLL") and pin == "D":
+                hops.append((inst, pin, inverted))
+            elif inst in blocks and pin.startswith("scan_in"):
+                hops.append((inst, pin, inverted))
+            elif kind and pin == PASS_THROUGH[kind][0] and inst not in seen:
+                seen.add(inst)
+                out = net_of.get((inst, PASS_THROUGH[kind][1]))
+                if out:
+                    hops += next_hops(out, inverted ^ PASS_THROUGH[kind][2], seen)
+        return hops
+
+    visits = {}
+    lengths = []
+    for k in range(CHAIN_COUNT):
+        port = f"scan_in[{k}]"
+        net = net_of.get(("PIN", port))
+        if net is None:
+            misses.append(f"chain {k}: {port} drives no net")
+            continue
+        flops, lockups, partitions, inverted = [], 0, [], 0
+        last_flop = None
+        ended = False
+        while not ended:
+            hops = next_hops(net, inverted, set())
+            after = last_flop or port
+            if len(hops) != 1:
+                what = "breaks" if not hops else f"forks into {len(hops)} loads"
+                misses.append(f"chain {k} {what} after {after}")
+                break
+            inst, pin, inverted = hops[0]
+            if inst == "PIN":
+                if pin != f"scan_out[{k}]":
+                    misses.append(f"chain {k} ends on {pin}")
+                ended = True
+            elif pin == "SI":
+                if inst in visits or len(flops) > len(scan):
+                    misses.append(f"chain {k} meets {inst} again (chain {visits.get(inst)})")
+                    break
+                visits[inst] = k
+                flops.append(inst)
+                last_flop = inst
+                inverted ^= 1
+                net = net_of.get((inst, "QN"))
+            elif pin == "D":
+                lockups += 1
+                net = net_of.get((inst, "Q"))
+            else:
+                if pin != f"scan_in[{k}]":
+                    misses.append(f"chain {k} enters {inst} at {pin}")
+                    break
+                partitions.append(inst)
+                net = net_of.get((inst, f"scan_out[{k}]"))
+            if net is None and not ended:
+                misses.append(f"chain {k} breaks at {inst}, whose output is open")
+                break
+        if not ended:
+            continue
+        lengths.append(len(flops))
+        if flops and sync_first_stage(flops[-1].replace("\\", "")):
+            misses.append(f"chain {k} ends on a synchronizer's first stage, {flops[-1]}")
+        if partitions and partitions != sorted(partitions):
+            misses.append(f"chain {k} passes the partitions in the order {', '.join(partitions)}")
+        through = f", through {', '.join(partitions)}" if partitions else ""
+        notes.append(f"chain {k}: {len(flops)} flops, {lockups} lockups, "
+                     f"{'inverting' if inverted else 'not inverting'}{through}")
+
+    loose = [cell["name"] for cell in scan if cell["name"] not in visits]
+    if loose:
+        misses.append(f"{len(loose)} scan flops on no chain, first {loose[0]}")
+    if lengths and len(lengths) == CHAIN_COUNT:
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        if spread > CHAIN_SPREAD:
+            misses.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by {100 * spread:.0f}%, "
+                          f"over {100 * CHAIN_SPREAD:.0f}%")
 
 
 def main():

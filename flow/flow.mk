@@ -28,7 +28,7 @@ level_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 level_orfs = WORK_HOME=$(BUILD)/$(1)/orfs DESIGN_CONFIG=$(PROJECT_FLOW)/$(1)/config.mk \
   SDC_FILE=$(PROJECT_ROOT)/$(LEVEL_SDC_$(1))
 layout_scripts = $(PROJECT_FLOW)/$(1)/config.mk $(wildcard $(PROJECT_FLOW)/$(1)/*.tcl) \
-  $(PROJECT_FLOW)/common/scan_swap.tcl
+  $(PROJECT_FLOW)/common/scan_swap.tcl $(PROJECT_FLOW)/common/scan_stitch.tcl
 
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) check-floorplan-$(level))
 .NOTINTERMEDIATE: $(foreach level,$(LEVELS),$(foreach stage,floorplan place,$(BUILD)/$(level)/$(stage)/inputs.sha))
@@ -63,6 +63,7 @@ $(BUILD)/%/place/done: $(BUILD)/%/place/inputs.sha
 	  $(ORFS_MAKE) $(call level_orfs,$*) do-place do-3_6_place_repair_timing > $(@D)/place.log 2>&1 \
 	  || { tail -40 $(@D)/place.log; exit 1; }
 	cp $(call level_results,$*)/3_6_place_repair_timing.odb $(call level_results,$*)/3_place.odb
+	cp $(call level_results,$*)/scan_chains.txt $(@D)/scan_chains.txt
 	@grep -E 'Elapsed|Maximum resident' $(@D)/place.time
 	cd $(PROJECT_ROOT) && RESULTS=$(call level_results,$*) OUT=$(@D) \
 	  SLOW_LIBS="$(call asap7_libs,L R SL,SS) $(LEVEL_MACRO_LIBS_$*)" \

@@ -27,12 +27,10 @@ ended with exit 1 and a difference at ``event_die[0]``.
 Top
 ---
 
-The first top run ended undecided after 12 minutes, which the target counts
-as a failure::
-
-    eqcheck: ladder left out: no stage is read. stage read: in/stages/read.v:13784:
-      instance u_channel0 (cts_channel) in module cts_group: cts_channel is defined nowhere
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 742 s
+The first top run ended undecided after 12 minutes (742 s, no answer), which
+the target counts as a failure. The checker had read none of the synthesis
+stage files, because they instantiate ``cts_channel`` without defining it.
+The log excerpt is in ``tools/logs/``.
 
 Two things were wrong. The stage files name ``cts_channel`` without defining
 it, so the checker read none of the hints. The target now adds the black

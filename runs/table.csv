@@ -13,3 +13,12 @@ cts_group-early-2,2026-12-22,cts_group,early,,,,,,,,563f668-dirty
 cts_channel-equiv-1,2026-12-22,cts_channel,equivalence,,,,,,,,c94dfb2-dirty
 cts_group-equiv-1,2026-12-22,cts_group,equivalence,,,,,,,,c94dfb2-dirty
 cts_group-equiv-2,2026-12-22,cts_group,equivalence,,,,,,,,c94dfb2-dirty
+cts_channel-grt-1,2026-12-22,cts_channel,grt,,,,,,,,9045731-dirty
+cts_channel-route-1,2026-12-22,cts_channel,route,18.4,0,9.2,0,0,5962,36499,9045731-dirty
+cts_channel-signoff-slack-1,2026-12-22,cts_channel,signoff-slack,25.3,0,-35.7,,,,,9045731-dirty
+cts_channel-signoff-slack-2,2026-12-22,cts_channel,signoff-slack,27.5,0,-39.0,,,,,9045731-dirty
+cts_channel-signoff-slack-3,2026-12-22,cts_channel,signoff-slack,29.7,0,-37.4,,,,,9045731-dirty
+cts_group-route-1,2026-12-22,cts_group,route,26.9,0,-31.0,38,0,63072,61227,9045731-dirty
+cts_channel-route-2,2026-12-22,cts_channel,route,16.0,0,9.4,0,0,5961,36499,9045731-dirty
+cts_group-route-2,2026-12-22,cts_group,route,-0.2,-0.2,-10.8,39,0,62923,58859,9045731-dirty
+cts_group-route-3,2026-12-22,cts_group,route,11.1,0,-10.8,21,0,62701,57305,9045731-dirty

@@ -81,6 +81,10 @@ set_input_delay {*}$core_reference -max $narrow_share [get_ports {scan_in* test_
 set_input_delay {*}$core_reference -min 0 [get_ports {scan_in* test_mode scan_en}]
 set_output_delay {*}$core_reference -max $narrow_share [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+# Each chain leaves through a lockup latch that opens on the falling edge, so
+# scan_out would be timed from mid-cycle here. It carries shift data only, and
+# shift.sdc times it against scan_clk.
+set_false_path -to [get_ports scan_out*]
 
 # rst_n is asserted asynchronously and only reaches the reset synchronizers,
 # which release it on their own clock. Bound its wire instead of timing it

@@ -154,6 +154,12 @@ set_input_delay {*}$core_reference -max $narrow_share $narrow_inputs
 set_input_delay {*}$core_reference -min 0 $narrow_inputs
 set_output_delay {*}$core_reference -max $narrow_share [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+# Each chain leaves the top's flops and each partition through a lockup latch
+# that opens on the falling edge, so these links would be timed from
+# mid-cycle here. They carry shift data only, and shift.sdc times them
+# against scan_clk.
+set_false_path -to [get_ports scan_out*]
+set_false_path -through [get_pins {u_channel*/scan_in* u_channel*/scan_out*}]
 
 # rst_n and rst_dec_n are asserted asynchronously and only reach reset
 # synchronizers, here and in the partitions, which release them on their own

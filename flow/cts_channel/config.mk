@@ -33,6 +33,7 @@ export MACRO_ROWS_HALO_Y = 1.62
 export IO_CONSTRAINTS = $(PROJECT_FLOW)/cts_channel/pins.tcl
 export PDN_TCL = $(PROJECT_FLOW)/cts_channel/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW)/common/scan_stitch.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -27,10 +27,14 @@ set height [[[lindex $macros 0] getMaster] getHeight]
 set x [$core xMin]
 
 # Even dies below the middle, odd dies above
+# A macro's M4 pins sit on the 48 nm track grid only where its origin is a
+# row count of 4 plus a multiple of 8 above the core's edge, so each macro
+# is snapped to that 2.16 um grid and not to the nearest row.
 set y_even [expr {$middle - $gap / 2 - $height}]
 set y_odd [expr {$middle + $gap / 2}]
 foreach inst $macros y [list $y_even $y_odd] {
-  set y [expr {[$core yMin] + round(($y - [$core yMin]) / $row_height) * $row_height}]
+  set rows [expr {8 * round((($y - [$core yMin]) / $row_height - 4) / 8.0) + 4}]
+  set y [expr {[$core yMin] + $rows * $row_height}]
   set y [expr {int($y)}]
   $inst setOrient MY
   $inst setLocation [expr {int($x)}] $y

@@ -30,6 +30,7 @@ export MACRO_ROWS_HALO_Y = 1.62
 export IO_CONSTRAINTS = $(PROJECT_FLOW)/cts_group/pins.tcl
 export PDN_TCL = $(PROJECT_FLOW)/cts_group/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW)/common/scan_stitch.tcl
 
 # Routing layers
 # M8 and M9 carry only the power mesh.

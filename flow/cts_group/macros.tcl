@@ -15,7 +15,8 @@ proc instances_of {master_name} {
 
 # Every macro goes on a 0.432 x 2.16 um grid, a whole number of sites and rows
 # and of the M3 to M5 track pitches. The partition's sides are multiples of it
-# too, so a copy keeps its rows and pins on the top's grid even when mirrored.
+# too, so a copy keeps its rows and M4 pins on the top's grid even when
+# mirrored.
 proc place_on_grid {name x y orientation} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set step_x [expr {round(0.432 * $dbu)}]
@@ -40,6 +41,21 @@ if {[llength $channels] != 4} {
 }
 foreach name $channels x {4 66 240 302} orientation {R0 R0 MY MY} {
   place_on_grid $name $x 8 $orientation
+}
+
+# A mirrored copy's M5 pins land half a track (24 nm) beside the top's M5
+# tracks, because the partition is a whole number of tracks wide and its
+# pins sit on them unmirrored. The router then finds no access to them
+# (DRT-0073), so the mirrored copies move east by 0.216 um, four sites and
+# four and a half tracks, which keeps them on the site grid.
+foreach name [lrange $channels 2 3] {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + round(0.216 * $dbu)}] $y
+  $inst setPlacementStatus $status
+  puts [format "macros: %s moved to x = %.3f for the M5 tracks" $name [expr {($x + round(0.216 * $dbu)) / double($dbu)}]]
 }
 
 # Reassembly SRAMs

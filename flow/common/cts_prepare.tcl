@@ -1,0 +1,141 @@
+# Clock network set-up ahead of the tree builder (PRE_CTS_TCL)
+# The divider is the first sink of its level's core root, and every other
+# core sink moves behind a chain of clock buffers whose delay matches the
+# divider and mux, so the divided registers and the core registers leave
+# their trees at the same time.
+
+set ::clock_pad_cell BUFx4_ASAP7_75t_L
+set ::clock_probe_slew 40
+
+# Arc delays, max over both edges, at one corner
+proc arc_delay {from_pin to_pin corner} {
+  set index [expr {$corner eq "slow" ? 1 : 3}]
+  with_output_to_variable text { report_edges -from $from_pin -to $to_pin }
+  set worst 0.0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*\S+ -> \S+\s+([-0-9.:]+)} $line -> values]} {
+      set values [split $values :]
+      set delay [lindex $values [expr {[llength $values] > 2 ? $index : 1}]]
+      if {$delay > $worst} {
+        set worst $delay
+      }
+    }
+  }
+  return $worst
+}
+
+proc pin_of {cell port} {
+  return [get_pins [get_full_name $cell]/$port]
+}
+
+proc driver_pin {net} {
+  return [get_pins -of_objects $net -filter "direction == output"]
+}
+
+set mux [get_cells *_divider.u_mux]
+set divided [get_cells *_divider.u_divided]
+set mux_name [get_full_name $mux]
+set root_net [get_nets -of_objects [pin_of $mux B1]]
+set divider_flops {}
+foreach cell [get_cells -of_objects [get_pins -of_objects $root_net -filter "direction == input"]] {
+  if {[string match *_divider.g_ratio*.u_state* [get_full_name $cell]]} {
+    lappend divider_flops $cell
+  }
+}
+puts "clock root [get_full_name $root_net], divider flops [llength $divider_flops]"
+
+# Bypass leg
+# Placement's buffer removal takes out the two buffers that the wrapper
+# instantiates on the bypass leg. Put them back under their own names and
+# keep them, because they set the offset in mode shift.
+set bypass_pin [pin_of $mux B1]
+if {[llength [get_cells -quiet *_divider.u_bypass1*]] == 0} {
+  set prefix [string range $mux_name 0 [expr {[string last . $mux_name] - 1}]]
+  set second [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $bypass_pin \
+    -buffer_name $prefix.u_bypass1 -net_name $prefix.bypass]
+  set first [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [pin_of $second A] \
+    -buffer_name $prefix.u_bypass0 -net_name $prefix.bypass_mid]
+  set_dont_touch [list $first $second]
+  puts "bypass leg restored: [get_full_name $first] [get_full_name $second]"
+}
+
+# SRAM clock pins
+# The tree builder puts macros on a tree of their own, which clocks them well
+# before the registers around them. Take them off now and hang them on the
+# register tree once it stands (cts_finish.tcl).
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm clk]
+    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off: [llength $::sram_clock_pins]"
+
+# Core side behind the pad chain, three stages to start with
+set core_loads {}
+foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  if {[lsearch -exact $divider_flops $cell] < 0 && ![string match *_divider.u_bypass* [get_full_name $cell]]} {
+    lappend core_loads $pin
+  }
+}
+set pad_stages [list [insert_buffer -buffer_cell $::clock_pad_cell -load_pins $core_loads \
+  -buffer_name clock_pad -net_name clock_core]]
+proc add_pad_stage {} {
+  upvar pad_stages pad_stages
+  set pad_stages [linsert $pad_stages 0 [insert_buffer -buffer_cell $::clock_pad_cell \
+    -load_pins [pin_of [lindex $pad_stages 0] A] -buffer_name clock_pad -net_name clock_pad]]
+}
+add_pad_stage
+add_pad_stage
+
+# Divider and stage delays at each corner
+# The mux drives every divided register until the tree stands, so it gets
+# its root buffer now and is measured with that load. The middle pad stage
+# is the one whose input and load are both a single buffer. Register clock
+# pins see a slew like the tree's.
+set_clock_transition $::clock_probe_slew [all_clocks]
+insert_buffer -buffer_cell $::clock_pad_cell -net [get_nets -of_objects [pin_of $mux Y]] \
+  -buffer_name clock_divided_root -net_name clock_divided
+set flop_out [driver_pin [get_nets -of_objects [pin_of $divided A]]]
+set flop [get_cells -of_objects $flop_out]
+set middle [lindex $pad_stages 1]
+foreach corner {slow fast} {
+  set divider_delay($corner) [expr {[arc_delay [pin_of $flop CLK] $flop_out $corner]
+    + [arc_delay [pin_of $divided A] [pin_of $divided Y] $corner]
+    + [arc_delay [pin_of $mux A1] [pin_of $mux Y] $corner]}]
+  set stage_delay($corner) [arc_delay [pin_of $middle A] [pin_of $middle Y] $corner]
+}
+
+# One stage count serves both corners: the one whose worse miss is smaller
+set best_count 3
+set best_error 1e9
+for {set count 3} {$count <= 8} {incr count} {
+  set error 0.0
+  foreach corner {slow fast} {
+    set miss [expr {abs($count * $stage_delay($corner) - $divider_delay($corner))}]
+    if {$miss > $error} {
+      set error $miss
+    }
+  }
+  if {$error < $best_error} {
+    set best_error $error
+    set best_count $count
+  }
+}
+while {[llength $pad_stages] < $best_count} {
+  add_pad_stage
+}
+set_dont_touch $pad_stages
+unset_clock_transition [all_clocks]
+
+foreach corner {slow fast} {
+  puts [format "clock pad %s: divider and mux %.1f ps, stage %.1f ps, %d stages %.1f ps" $corner \
+    $divider_delay($corner) $stage_delay($corner) [llength $pad_stages] \
+    [expr {[llength $pad_stages] * $stage_delay($corner)}]]
+}
+
+# Estimates of the tree's wires on M5, where the tree is routed
+set_wire_rc -clock -layer M5

@@ -1,0 +1,25 @@
+# Channel partition after placement: clock tree, routing and final views
+
+include $(PROJECT_FLOW)/cts_channel/config.mk
+
+# Clock tree
+# The tree builder repairs nothing itself. The hook reads the SDC again with
+# the tree built, so the port budgets follow it, and then repairs setup and
+# hold at both corners.
+export PRE_CTS_TCL = $(PROJECT_FLOW)/common/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -max_skew 40
+
+# Routing
+# The design repair on global-route parasitics aims 10% under the slew limit.
+# This did not reach the scan enable's leaves, which stayed 0.7 ps over the
+# limit at sign-off (run cts_channel-signoff-slack-3).
+export SLEW_MARGIN = 10
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finish
+# The platform has no metal fill rules (FILL_CONFIG), so the finish places
+# filler cells only.
+export USE_FILL = 0

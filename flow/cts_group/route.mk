@@ -1,0 +1,29 @@
+# Channel group top after placement: clock tree, routing and GDS
+
+include $(PROJECT_FLOW)/cts_group/config.mk
+
+# Clock tree
+# Each partition's clock pin is a sink whose insertion delay the tree builder
+# takes from the partition's timing view, so routed views give the tree its
+# early arrival at the pin.
+export PRE_CTS_TCL = $(PROJECT_FLOW)/common/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -max_skew 60
+
+# Routing
+# The design repair on global-route parasitics aims 10% under the slew limit.
+# This did not reach the scan enable's leaves, which stayed 0.7 ps over the
+# limit at sign-off (run cts_channel-signoff-slack-3).
+export SLEW_MARGIN = 10
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finish
+# The partition's own GDS goes into the merge in place of its abstract.
+export ADDITIONAL_GDS = $(CHANNEL_GDS)
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW)/common/upper_metal_rc.tcl
+# The platform has no metal fill rules (FILL_CONFIG), so the finish places
+# filler cells only.
+export USE_FILL = 0

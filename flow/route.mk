@@ -1,0 +1,128 @@
+# Layout after placement: clock tree, routing, final layout, partition views and hand-off
+
+# The top's routed stages time the partitions by their routed views. Its
+# placement keeps the placed views (CHANNEL_ABSTRACT_DIR).
+ROUTED_CHANNEL_VIEWS_DIR ?= $(BUILD)/cts_channel/views
+
+route_orfs = WORK_HOME=$(BUILD)/$(1)/orfs DESIGN_CONFIG=$(PROJECT_FLOW)/$(1)/route.mk \
+  SDC_FILE=$(PROJECT_ROOT)/$(LEVEL_SDC_$(1)) LEVEL_SDC=$(PROJECT_ROOT)/$(LEVEL_SDC_$(1)) \
+  $(if $(filter cts_group,$(1)),CHANNEL_ABSTRACT_DIR=$(ROUTED_CHANNEL_VIEWS_DIR) CHANNEL_GDS=$(BUILD)/cts_channel/final/final.gds)
+route_scripts = $(PROJECT_FLOW)/$(1)/route.mk \
+  $(wildcard $(PROJECT_FLOW)/common/cts_*.tcl) $(PROJECT_FLOW)/common/clock_report.tcl
+
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) final-$(level) handoff-$(level)) \
+  views-cts_channel
+$(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/cts/done))
+$(foreach level,$(LEVELS),$(eval grt-$(level): $(BUILD)/$(level)/grt/done))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/route/done))
+$(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final/done))
+$(BUILD)/cts_group/cts/done: $(BUILD)/cts_channel/views/done
+
+# Clock tree, with setup and hold repaired after it
+$(BUILD)/%/cts/done: $(BUILD)/%/place/done $(call route_scripts,%)
+	mkdir -p $(@D)
+	/usr/bin/time -v -o $(@D)/cts.time \
+	  $(ORFS_MAKE) $(call route_orfs,$*) do-cts > $(@D)/cts.log 2>&1 \
+	  || { tail -40 $(@D)/cts.log; exit 1; }
+	@grep -E 'Elapsed|Maximum resident' $(@D)/cts.time
+	cp $(BUILD)/$*/orfs/reports/asap7/$*/base/clock_tree.rpt $(@D)/
+	grep -E '^(clock pad|SRAM clock|bypass leg)' $(@D)/cts.log || true
+	touch $@
+
+# Global route, antenna repair and the repairs on its parasitics
+$(BUILD)/%/grt/done: $(BUILD)/%/cts/done
+	mkdir -p $(@D)
+	/usr/bin/time -v -o $(@D)/grt.time \
+	  $(ORFS_MAKE) $(call route_orfs,$*) do-5_1_grt > $(@D)/grt.log 2>&1 \
+	  || { tail -40 $(@D)/grt.log; exit 1; }
+	@grep -E 'Elapsed|Maximum resident' $(@D)/grt.time
+	grep -iE 'overflow|GRT-0096|antenna' $(BUILD)/$*/orfs/logs/asap7/$*/base/5_1_grt.log | tail -8
+	touch $@
+
+# Detailed route and filler cells
+$(BUILD)/%/route/done: $(BUILD)/%/grt/done
+	mkdir -p $(@D)
+	/usr/bin/time -v -o $(@D)/route.time \
+	  $(ORFS_MAKE) $(call route_orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  > $(@D)/route.log 2>&1 || { tail -40 $(@D)/route.log; exit 1; }
+	@grep -E 'Elapsed|Maximum resident' $(@D)/route.time
+	grep -E 'DRT-0199|violations' $(BUILD)/$*/orfs/logs/asap7/$*/base/5_2_route.log | tail -4
+	touch $@
+
+# Metal fill, final database and report, GDS by the KLayout merge, and the
+# files that sign-off reads
+$(BUILD)/%/final/done: $(BUILD)/%/route/done
+	mkdir -p $(@D)
+	/usr/bin/time -v -o $(@D)/final.time \
+	  $(ORFS_MAKE) $(call route_orfs,$*) do-finish do-gds > $(@D)/final.log 2>&1 \
+	  || { tail -40 $(@D)/final.log; exit 1; }
+	@grep -E 'Elapsed|Maximum resident' $(@D)/final.time
+	$(foreach ext,def gds odb v spef sdc,cp $(call level_results,$*)/6_final.$(ext) $(@D)/final.$(ext);)
+	ls -l $(@D)/final.def $(@D)/final.gds
+	touch $@
+
+# Routed partition views for the top: LEF, and Liberty from one session a corner
+VIEW_CORNERS := slow:SS typical:TT fast:FF
+views-cts_channel: $(BUILD)/cts_channel/views/done
+
+$(BUILD)/cts_channel/views/done: $(BUILD)/cts_channel/final/done $(PROJECT_FLOW)/common/views.tcl \
+  $(PROJECT_ROOT)/$(LEVEL_SDC_cts_channel)
+	mkdir -p $(@D)
+	$(foreach corner,$(VIEW_CORNERS),\
+	  cd $(PROJECT_ROOT) && LEVEL=cts_channel CORNER=$(word 1,$(subst :, ,$(corner))) \
+	  CORNER_LIBS="$(call asap7_libs,L R SL,$(word 2,$(subst :, ,$(corner)))) $(LEVEL_MACRO_LIBS_cts_channel)" \
+	  FINAL=$(BUILD)/cts_channel/final OUT=$(@D) SDC=$(LEVEL_SDC_cts_channel) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(OPENROAD_EXE) -exit $(PROJECT_FLOW)/common/views.tcl \
+	    > $(@D)/views_$(word 1,$(subst :, ,$(corner))).log 2>&1 \
+	  || { tail -30 $(@D)/views_$(word 1,$(subst :, ,$(corner))).log; exit 1; };)
+	ls -l $(@D)/*.lib $(@D)/*.lef
+	touch $@
+
+# Hand-off of each level: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+define handoff_rule
+handoff-$(1): $(BUILD)/$(1)/final/done $(if $(filter cts_channel,$(1)),$(BUILD)/cts_channel/views/done)
+	rm -rf $(BUILD)/handoff/$(1) && mkdir -p $(BUILD)/handoff/$(1)
+	cp $(BUILD)/$(1)/final/final.gds $(BUILD)/handoff/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/final/final.v $(BUILD)/handoff/$(1)/$(1).v
+	cp $(BUILD)/$(1)/final/final.spef $(BUILD)/handoff/$(1)/$(1).spef
+	cp $(PROJECT_ROOT)/$(LEVEL_SDC_$(1)) $(BUILD)/handoff/$(1)/$(1).sdc
+	$(if $(filter cts_channel,$(1)),cp $(BUILD)/cts_channel/views/*.lef $(BUILD)/cts_channel/views/*.lib $(BUILD)/handoff/$(1)/)
+	ls -l $(BUILD)/handoff/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
+# Macro views at a corner: the SRAMs' only view, and the routed partition's
+corner_macro_libs = $(if $(filter cts_group,$(1)),$(filter-out %/cts_channel_slow.lib,$(LEVEL_MACRO_LIBS_cts_group)) \
+  $(ROUTED_CHANNEL_VIEWS_DIR)/cts_channel_$(2).lib,$(LEVEL_MACRO_LIBS_$(1)))
+
+# Routed timing by clock, one corner a session, from the final SPEF
+TIMING_CORNERS := slow:SS fast:FF
+.PHONY: $(foreach level,$(LEVELS),timing-$(level))
+define timing_rule
+timing-$(1): $(BUILD)/$(1)/final/done $(PROJECT_FLOW)/common/final_timing.tcl
+	$(foreach corner,$(TIMING_CORNERS),\
+	  cd $(PROJECT_ROOT) && CORNER=$(word 1,$(subst :, ,$(corner))) \
+	  CORNER_LIBS="$(call asap7_libs,L R SL,$(word 2,$(subst :, ,$(corner)))) $(call corner_macro_libs,$(1),$(word 1,$(subst :, ,$(corner))))" \
+	  FINAL=$(BUILD)/$(1)/final OUT=$(BUILD)/$(1)/final SDC=$(LEVEL_SDC_$(1)) \
+	  $(OPENROAD_EXE) -exit $(PROJECT_FLOW)/common/final_timing.tcl \
+	    > $(BUILD)/$(1)/final/timing_$(word 1,$(subst :, ,$(corner))).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/final/timing_$(word 1,$(subst :, ,$(corner))).log; exit 1; };)
+	cat $(BUILD)/$(1)/final/timing_slow.txt $(BUILD)/$(1)/final/timing_fast.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call timing_rule,$(level))))
+
+# Routed layout pictures for the documents
+.PHONY: $(foreach level,$(LEVELS),picture-routed-$(level))
+define picture_routed_rule
+picture-routed-$(1): $(BUILD)/$(1)/final/done
+	rm -f $(BUILD)/$(1)/final/routed.png
+	LEVEL=$(1) DEF=$(BUILD)/$(1)/final/final.def LEFS="$(LAYOUT_LEFS_$(1))" \
+	  IMAGE=$(BUILD)/$(1)/final/routed.png WIDTH=$(PICTURE_WIDTH_$(1)) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -exit $(PROJECT_FLOW)/common/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(1)/final/picture.log; exit 1; }
+	test -s $(BUILD)/$(1)/final/routed.png || { tail -5 $(BUILD)/$(1)/final/picture.log; exit 1; }
+	cp $(BUILD)/$(1)/final/routed.png $(PROJECT_ROOT)/doc/images/$(1)_routed.png
+	ls -l $(PROJECT_ROOT)/doc/images/$(1)_routed.png
+endef
+$(foreach level,$(LEVELS),$(eval $(call picture_routed_rule,$(level))))
