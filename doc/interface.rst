@@ -22,22 +22,24 @@ north edge.
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=============== ===== ===================================================================
-port            dir   use
-=============== ===== ===================================================================
-``clk_core``    in    1.2 GHz core clock (period 833.3 ps)
-``scan_clk``    in    100 MHz scan shift clock, used only when ``test_mode`` is 1
-``rst_n``       in    reset of the whole block, active low, asynchronous assertion
-``rst_dec_n``   in    reset of the decoder-bus domain alone, active low
-``test_mode``   in    1 in scan shift: ``scan_clk`` drives every register
-``scan_en``     in    scan shift enable
-``scan_in[7:0]``  in  scan chain inputs
-``scan_out[7:0]`` out scan chain outputs
-=============== ===== ===================================================================
+================= ===== ============================================================
+port              dir   use
+================= ===== ============================================================
+``clk_core``      in    1.2 GHz core clock (period 833.3 ps)
+``scan_clk``      in    100 MHz scan shift clock, used only when ``test_mode`` is 1
+``rst_n``         in    reset of the whole block, active low, asynchronous assertion
+``rst_dec_n``     in    reset of the decoder-bus domain alone, active low
+``test_mode``     in    1 in scan shift: ``scan_clk`` drives every register
+``scan_en``       in    scan shift enable
+``scan_in[7:0]``  in    scan chain inputs
+``scan_out[7:0]`` out   scan chain outputs
+================= ===== ============================================================
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation. The scan
-ports are declared in the RTL at both levels. Until the chains are stitched in
-the layout, ``scan_out`` is driven low.
+ports are declared in the RTL at both levels, where ``scan_out`` is driven
+low. The chains are stitched in the layout, eight at each level, and each top
+chain runs through the top's own registers and then the same chain of every
+partition in turn.
 
 PHY slice n (n = 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~
