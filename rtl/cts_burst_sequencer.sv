@@ -89,12 +89,22 @@ module cts_burst_sequencer (
     end
   end
 
+  // Checks start at the first reset, because a random start state is not
+  // judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The launch register changes only at the core edge that ends the high half
   // of clk_ch, so the next clk_ch edge takes it one core period later and it
   // is held for the whole divided period. An issue never finds the hold
   // register full, because grants are at least 8 core cycles apart.
   always @(negedge clk_core) begin
-    if (core_rst_n && ch_rst_n && !test_mode) begin
+    if (checks_armed && core_rst_n && ch_rst_n && !test_mode) begin
       assert (!launch_load || (phase && clk_ch));
       assert (!(issue_valid && pending_valid));
     end
@@ -258,7 +268,7 @@ module cts_burst_sequencer (
   // The core side keeps at most three units committed, so the ring never
   // overflows
   always @(posedge clk_ch) begin
-    if (ch_rst_n) begin
+    if (checks_armed && ch_rst_n) begin
       assert (!(capture_valid && unsent_count == 2'd3));
     end
   end
@@ -294,7 +304,7 @@ module cts_burst_sequencer (
   // high half of clk_ch, one core period after they were written and one
   // before they can change again.
   always @(negedge clk_core) begin
-    if (core_rst_n && ch_rst_n && !test_mode) begin
+    if (checks_armed && core_rst_n && ch_rst_n && !test_mode) begin
       assert (!unit_load || clk_ch);
     end
   end

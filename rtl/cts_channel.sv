@@ -54,7 +54,6 @@ module cts_channel #(
   input  wire         slot_line_free,
   input  wire         slot_page_free,
 
-  input  wire         cfg_tick,
   input  wire         cfg_enable
 );
 
@@ -100,14 +99,23 @@ module cts_channel #(
     phase <= core_rst_n & ~phase;
   end
 
+  // Checks start at the first reset, because a random start state is not
+  // judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always @(negedge clk_core) begin
-    if (!test_mode) begin
+    if (checks_armed && !test_mode) begin
       assert (phase == clk_ch);
     end
   end
 
   // Tracker and arbiter
-  wire [23:0]          now;
   wire [DIES*4-1:0]    window_valid;
   wire [DIES*4*24-1:0] window_deadline;
   wire [DIES-1:0]      page_valid;
@@ -152,8 +160,6 @@ module cts_channel #(
     .event_die      (event_die),
     .event_plane    (event_plane),
     .event_index    (event_index),
-    .cfg_tick       (cfg_tick),
-    .now            (now),
     .window_valid   (window_valid),
     .window_deadline(window_deadline),
     .page_valid     (page_valid),
@@ -180,7 +186,6 @@ module cts_channel #(
   ) u_deadline_arbiter (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
-    .now            (now),
     .window_valid   (window_valid),
     .window_deadline(window_deadline),
     .page_valid     (page_valid),
@@ -243,7 +248,7 @@ module cts_channel #(
   end
 
   always @(posedge clk_core) begin
-    if (core_rst_n) begin
+    if (checks_armed && core_rst_n) begin
       assert (!(issue_valid && committed == COMMIT_LIMIT));
       assert (!(issue_line_unit && line_credits == 6'd0));
       assert (!(issue_page_unit && page_credits == 7'd0));

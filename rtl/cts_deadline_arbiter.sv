@@ -2,16 +2,13 @@
 // Stage 1 finds each die's best of five, stage 2 the best of each group of
 // four dies, stage 3 the channel's winner, and stage 4 registers the grant.
 // Every comparison is the signed 24-bit difference of two deadlines, with
-// ties resolved by the candidate's place in the service order, so the time
-// counter itself is not needed.
+// ties resolved by the candidate's place in the service order, so the
+// partition needs no time counter of its own.
 module cts_deadline_arbiter #(
   parameter DIES = 16
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [23:0]          now,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  wire [DIES*4-1:0]    window_valid,
   input  wire [DIES*4*24-1:0] window_deadline,
   input  wire [DIES-1:0]      page_valid,

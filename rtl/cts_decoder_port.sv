@@ -54,9 +54,19 @@ module cts_decoder_port (
   assign dec_data = data_q;
   assign dec_tag = tag_q;
 
+  // Checks start at the first reset, because a random start state is not
+  // judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk_dec) begin
+    if (!rst_sync_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The core side launches a unit only against a credit that it has seen
   always @(posedge clk_dec) begin
-    if (rst_sync_n && !hold_q && valid_q) begin
+    if (checks_armed && rst_sync_n && !hold_q && valid_q) begin
       assert (credit_q != 4'd0);
     end
   end

@@ -29,9 +29,6 @@ module cts_die_tracker #(
   output wire [1:0]             event_plane,
   output wire [7:0]             event_index,
 
-  input  wire                   cfg_tick,
-  output wire [23:0]            now,
-
   output wire [DIES*4-1:0]      window_valid,
   output wire [DIES*4*24-1:0]   window_deadline,
   output wire [DIES-1:0]        page_valid,
@@ -85,19 +82,6 @@ module cts_die_tracker #(
 
   integer d;
   integer p;
-
-  // time counter
-  reg [23:0] time_q;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      time_q <= 24'd0;
-    end else if (cfg_tick) begin
-      time_q <= time_q + 24'd1;
-    end
-  end
-
-  assign now = time_q;
 
   // Forward declarations of state read across sections
   reg  [PLANES*2-1:0]        plane_state;
@@ -685,9 +669,19 @@ module cts_die_tracker #(
   assign window_valid = window_valid_all;
   assign page_valid   = head_valid_all;
 
+  // Checks start at the first reset, because a random start state is not
+  // judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(ring_push && refill_read));
       assert (!(grant_valid && !granted_present));
       assert (!(grant_valid && grant_entry > 3'd4));

@@ -39,7 +39,6 @@ module cts_ftl_ingress (
   output wire [31:0]  req_last,
   output wire [95:0]  req_deadline,
   output wire [31:0]  req_index,
-  output wire [3:0]   cfg_tick,
   output wire [3:0]   cfg_enable
 );
 
@@ -66,7 +65,6 @@ module cts_ftl_ingress (
   reg  [8:0]  page_share;
   reg  [7:0]  tick_count;
   reg  [23:0] now;
-  reg         tick;
 
   wire tick_due = tick_count >= tick_div;
 
@@ -74,9 +72,7 @@ module cts_ftl_ingress (
     if (!rst_core_n) begin
       tick_count <= 8'd0;
       now <= 24'd0;
-      tick <= 1'b0;
     end else begin
-      tick <= tick_due;
       if (tick_due) begin
         tick_count <= 8'd0;
         now <= now + 24'd1;
@@ -256,21 +252,17 @@ module cts_ftl_ingress (
     dispatch_word <= {partition_kind, packet_die, packet_plane, packet_line, packet_last, deadline, alloc_index};
   end
 
-  // tick and enable registers for the partitions
-  reg [3:0] tick_near;
+  // enable registers for the partitions
   reg [3:0] enable_near;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
-      tick_near <= 4'd0;
       enable_near <= 4'd0;
     end else begin
-      tick_near <= {4{tick}};
       enable_near <= channel_enable;
     end
   end
 
-  assign cfg_tick   = tick_near;
   assign cfg_enable = enable_near;
 
   // buffers beside the partitions

@@ -155,7 +155,6 @@ module cts_group (
   wire [31:0]  unit_segment;
   wire [3:0]   slot_line_free;
   wire [3:0]   slot_page_free;
-  wire [3:0]   cfg_tick;
   wire [3:0]   cfg_enable;
 
   // FTL link
@@ -183,7 +182,6 @@ module cts_group (
     .req_last         (req_last),
     .req_deadline     (req_deadline),
     .req_index        (req_index),
-    .cfg_tick         (cfg_tick),
     .cfg_enable       (cfg_enable)
   );
 
@@ -305,7 +303,6 @@ module cts_group (
     .unit_segment  (unit_segment[7:0]),
     .slot_line_free(slot_line_free[0]),
     .slot_page_free(slot_page_free[0]),
-    .cfg_tick      (cfg_tick[0]),
     .cfg_enable    (cfg_enable[0])
   );
 
@@ -349,7 +346,6 @@ module cts_group (
     .unit_segment  (unit_segment[15:8]),
     .slot_line_free(slot_line_free[1]),
     .slot_page_free(slot_page_free[1]),
-    .cfg_tick      (cfg_tick[1]),
     .cfg_enable    (cfg_enable[1])
   );
 
@@ -393,7 +389,6 @@ module cts_group (
     .unit_segment  (unit_segment[23:16]),
     .slot_line_free(slot_line_free[2]),
     .slot_page_free(slot_page_free[2]),
-    .cfg_tick      (cfg_tick[2]),
     .cfg_enable    (cfg_enable[2])
   );
 
@@ -437,7 +432,6 @@ module cts_group (
     .unit_segment  (unit_segment[31:24]),
     .slot_line_free(slot_line_free[3]),
     .slot_page_free(slot_page_free[3]),
-    .cfg_tick      (cfg_tick[3]),
     .cfg_enable    (cfg_enable[3])
   );
   /* verilator lint_on PINCONNECTEMPTY */

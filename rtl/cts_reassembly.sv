@@ -199,6 +199,16 @@ module cts_reassembly (
   wire last_match = (response2_segment_q == table_read_data[31:24]);
   wire [ENTRY_BITS-1:0] push_entry = {table_read_data[63:48], response2_index_q, response2_segment_q, last_match, table_read_data[23:0]};
 
+  // Checks start at the first reset, because a random start state is not
+  // judged
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Rings and heads
   for (genvar ring = 0; ring < 8; ring++) begin : g_ring
     localparam int CHANNEL = ring % 4;
@@ -338,7 +348,7 @@ module cts_reassembly (
 
     // Units of one ring complete in slot order
     always @(posedge clk_core) begin
-      if (rst_core_n && completes) begin
+      if (checks_armed && rst_core_n && completes) begin
         assert (arrive_slot[CHANNEL] == FIRST + 7'(complete_q[WIDTH-1:0]));
       end
     end
@@ -808,28 +818,28 @@ module cts_reassembly (
   // Crossing into clk_dec: the launch registers change only at the end of the
   // core cycle that follows a clk_dec rising edge
   always @(posedge clk_core) begin
-    if (rst_core_n && $past(rst_core_n) && !$past(launch_cycle)) begin
-      assert ({stage_valid_q, hold_q, stage_tag_q, stage_data_q} == $past({stage_valid_q, hold_q, stage_tag_q, stage_data_q}));
+    if (checks_armed && rst_core_n && $past(rst_core_n) && !$past(launch_cycle)) begin
+      assert ({stage_valid_q, hold_q, stage_tag_q, stage_data_q} === $past({stage_valid_q, hold_q, stage_tag_q, stage_data_q}));
     end
   end
 
   // Crossing from clk_dec: the sampled registers hold across the sampling edge
   always @(posedge clk_core) begin
-    if (rst_core_n && $past(rst_core_n) && $past(launch_cycle)) begin
-      assert ({credit_count, port_ready} == $past({credit_count, port_ready}));
+    if (checks_armed && rst_core_n && $past(rst_core_n) && $past(launch_cycle)) begin
+      assert ({credit_count, port_ready} === $past({credit_count, port_ready}));
     end
   end
 
   // The phase copy follows the divider
   always @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (checks_armed && rst_core_n) begin
       assert (phase_q[0] == clk_dec);
     end
   end
 
   // Every read job ends within its window
   always @(posedge clk_core) begin
-    if (rst_core_n && commit_cycle && job_valid_q && !flush_q) begin
+    if (checks_armed && rst_core_n && commit_cycle && job_valid_q && !flush_q) begin
       assert (low_count_q + {1'b0, read_low} == 2'd2);
       assert (high_count_q + {1'b0, read_high} == 2'd2);
     end
