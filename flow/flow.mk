@@ -28,7 +28,8 @@ level_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 level_orfs = WORK_HOME=$(BUILD)/$(1)/orfs DESIGN_CONFIG=$(PROJECT_FLOW)/$(1)/config.mk \
   SDC_FILE=$(PROJECT_ROOT)/$(LEVEL_SDC_$(1))
 layout_scripts = $(PROJECT_FLOW)/$(1)/config.mk $(wildcard $(PROJECT_FLOW)/$(1)/*.tcl) \
-  $(PROJECT_FLOW)/common/scan_swap.tcl $(PROJECT_FLOW)/common/scan_stitch.tcl
+  $(PROJECT_FLOW)/common/scan_swap.tcl $(PROJECT_FLOW)/common/scan_stitch.tcl \
+  $(PROJECT_FLOW)/common/scan_enable_tree.tcl
 
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) check-floorplan-$(level))
 .NOTINTERMEDIATE: $(foreach level,$(LEVELS),$(foreach stage,floorplan place,$(BUILD)/$(level)/$(stage)/inputs.sha))

@@ -6,9 +6,11 @@ ROUTED_CHANNEL_VIEWS_DIR ?= $(BUILD)/cts_channel/views
 
 route_orfs = WORK_HOME=$(BUILD)/$(1)/orfs DESIGN_CONFIG=$(PROJECT_FLOW)/$(1)/route.mk \
   SDC_FILE=$(PROJECT_ROOT)/$(LEVEL_SDC_$(1)) LEVEL_SDC=$(PROJECT_ROOT)/$(LEVEL_SDC_$(1)) \
+  LEVEL_SHIFT_SDC=$(PROJECT_ROOT)/constraints/$(1)/shift.sdc \
   $(if $(filter cts_group,$(1)),CHANNEL_ABSTRACT_DIR=$(ROUTED_CHANNEL_VIEWS_DIR) CHANNEL_GDS=$(BUILD)/cts_channel/final/final.gds)
 route_scripts = $(PROJECT_FLOW)/$(1)/route.mk \
-  $(wildcard $(PROJECT_FLOW)/common/cts_*.tcl) $(PROJECT_FLOW)/common/clock_report.tcl
+  $(wildcard $(PROJECT_FLOW)/common/cts_*.tcl) $(PROJECT_FLOW)/common/clock_report.tcl \
+  $(PROJECT_ROOT)/constraints/$(1)/func.sdc $(PROJECT_ROOT)/constraints/$(1)/shift.sdc
 
 .PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) final-$(level) handoff-$(level)) \
   views-cts_channel
@@ -47,7 +49,21 @@ $(BUILD)/%/route/done: $(BUILD)/%/grt/done
 	  > $(@D)/route.log 2>&1 || { tail -40 $(@D)/route.log; exit 1; }
 	@grep -E 'Elapsed|Maximum resident' $(@D)/route.time
 	grep -E 'DRT-0199|violations' $(BUILD)/$*/orfs/logs/asap7/$*/base/5_2_route.log | tail -4
+	$(call router_drc_check,$*)
 	touch $@
+
+# Router DRC
+# The router's last report must exist and be empty, unless signoff/pending
+# lists the level's key router_drc_LEVEL with the count and cause.
+router_drc_check = report=$(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt; \
+	  test -f $$report || { echo "router DRC: no report $$report"; exit 1; }; \
+	  count=$$(grep -c -i 'violation' $$report); \
+	  if [ -s $$report ] && [ $$count -eq 0 ]; then echo "router DRC: unread report $$report"; exit 1; fi; \
+	  if [ $$count -gt 0 ]; then \
+	    if grep -qE '^router_drc_$(1)[[:space:]]' $(PROJECT_ROOT)/signoff/pending; then \
+	      echo "router DRC: $$count violations in $(1), listed in signoff/pending"; \
+	    else echo "router DRC: $$count violations in $(1)"; exit 1; fi; \
+	  else echo "router DRC: clean in $(1)"; fi
 
 # Metal fill, final database and report, GDS by the KLayout merge, and the
 # files that sign-off reads

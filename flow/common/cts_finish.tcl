@@ -37,10 +37,80 @@ proc register_leaf_nets {net} {
   return $leaves
 }
 
+# Divider at the root
+# The tree builder may hang the divider registers or the bypass leg below
+# buffers of its own, which delays the divided clocks against the core side.
+# They go back onto the net that feeds the pad chain, the point at which the
+# pad chain was measured, and buffers left without loads are removed.
+set block [ord::get_db_block]
+set root ""
+foreach inst [$block getInsts] {
+  if {![string match clock_pad* [$inst getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set head 1
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match clock_pad* [[$iterm getInst] getName]]} {
+      set head 0
+    }
+  }
+  if {$head} {
+    set root $input_net
+  }
+}
+puts "pad chain fed by [$root getName]"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match *_divider.g_ratio*.u_state* $name] && [string match DFF* $master]} {
+    set iterm [$inst findITerm CLK]
+  } elseif {[string match *_divider.u_bypass0* $name]} {
+    set iterm [$inst findITerm A]
+  } else {
+    continue
+  }
+  if {[$iterm getNet] ne $root} {
+    puts "divider sink $name moved from [[$iterm getNet] getName] to the root"
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $root
+    $inst setDoNotTouch $kept
+  }
+}
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set loads 0
+    if {[$output getNet] ne "NULL"} {
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          incr loads
+        }
+      }
+      incr loads [llength [[$output getNet] getBTerms]]
+    }
+    if {$loads == 0} {
+      set net [$output getNet]
+      puts "clock buffer [$inst getName] left without loads, removed"
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      set removed 1
+    }
+  }
+}
+
 # SRAM clock pins onto the register tree
 # An SRAM pin on a leaf net loads that leaf and comes late, so it is hung one
 # level up, behind a buffer of its own in place of the leaf buffer.
-set block [ord::get_db_block]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
   set iterm [[$block findInst $inst_name] findITerm clk]
@@ -82,5 +152,22 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Hold in mode shift
+# In shift the divided registers take scan_clk through the bypass legs, and
+# every port is timed against scan_clk, so paths that func never sees (PHY
+# inputs into divided registers) can miss hold there. The router keeps one
+# mode at a time, so shift is read, its hold repaired, and func read again.
+if {$::env(SHIFT_HOLD_REPAIR)} {
+  read_sdc -mode shift $::env(LEVEL_SHIFT_SDC)
+  estimate_parasitics -placement
+  report_worst_slack -min -digits 1
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+  read_sdc -mode func $::env(LEVEL_SDC)
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
 source $::env(PROJECT_FLOW)/common/clock_report.tcl

@@ -35,29 +35,25 @@ proc driver_pin {net} {
 set mux [get_cells *_divider.u_mux]
 set divided [get_cells *_divider.u_divided]
 set mux_name [get_full_name $mux]
-set root_net [get_nets -of_objects [pin_of $mux B1]]
-set divider_flops {}
-foreach cell [get_cells -of_objects [get_pins -of_objects $root_net -filter "direction == input"]] {
-  if {[string match *_divider.g_ratio*.u_state* [get_full_name $cell]]} {
-    lappend divider_flops $cell
-  }
-}
+set divider_flops [get_cells -filter "ref_name =~ DFF*" *_divider.g_ratio*.u_state*]
+set root_net [get_nets -of_objects [pin_of [lindex $divider_flops 0] CLK]]
 puts "clock root [get_full_name $root_net], divider flops [llength $divider_flops]"
 
 # Bypass leg
 # Placement's buffer removal takes out the two buffers that the wrapper
 # instantiates on the bypass leg. Put them back under their own names and
-# keep them, because they set the offset in mode shift.
+# keep them, because they set the offset in mode shift. Their cell is chosen
+# below, once the divider has been measured.
 set bypass_pin [pin_of $mux B1]
+set prefix [string range $mux_name 0 [expr {[string last . $mux_name] - 1}]]
 if {[llength [get_cells -quiet *_divider.u_bypass1*]] == 0} {
-  set prefix [string range $mux_name 0 [expr {[string last . $mux_name] - 1}]]
   set second [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $bypass_pin \
     -buffer_name $prefix.u_bypass1 -net_name $prefix.bypass]
   set first [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [pin_of $second A] \
     -buffer_name $prefix.u_bypass0 -net_name $prefix.bypass_mid]
-  set_dont_touch [list $first $second]
   puts "bypass leg restored: [get_full_name $first] [get_full_name $second]"
 }
+set bypass_cells [list [get_cells *_divider.u_bypass0*] [get_cells *_divider.u_bypass1*]]
 
 # SRAM clock pins
 # The tree builder puts macros on a tree of their own, which clocks them well
@@ -74,12 +70,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "SRAM clock pins taken off: [llength $::sram_clock_pins]"
 
 # Core side behind the pad chain, three stages to start with
+# A partition's clock pin stays on the root, because the partition pads its
+# own registers behind its own divider. The tree then delivers it early by
+# the insertion delay of its timing view.
 set core_loads {}
 foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
   set cell [get_cells -of_objects $pin]
-  if {[lsearch -exact $divider_flops $cell] < 0 && ![string match *_divider.u_bypass* [get_full_name $cell]]} {
-    lappend core_loads $pin
+  if {[lsearch -exact $divider_flops $cell] >= 0 || [string match *_divider.u_bypass* [get_full_name $cell]]} {
+    continue
   }
+  if {[[[ord::get_db_block] findInst [get_full_name $cell]] isBlock]} {
+    puts "partition clock pin on the root: [get_full_name $pin]"
+    continue
+  }
+  lappend core_loads $pin
 }
 set pad_stages [list [insert_buffer -buffer_cell $::clock_pad_cell -load_pins $core_loads \
   -buffer_name clock_pad -net_name clock_core]]
@@ -129,6 +133,44 @@ while {[llength $pad_stages] < $best_count} {
   add_pad_stage
 }
 set_dont_touch $pad_stages
+
+# Bypass cell
+# The two bypass buffers stand in for the divider register's clock-to-output
+# and its inverter. The cell whose pair comes closest to that delay at both
+# corners is taken.
+foreach corner {slow fast} {
+  set register_delay($corner) [expr {[arc_delay [pin_of $flop CLK] $flop_out $corner]
+    + [arc_delay [pin_of $divided A] [pin_of $divided Y] $corner]}]
+}
+set best_cell ""
+set best_error 1e9
+foreach candidate {BUFx4_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R} {
+  foreach cell $bypass_cells {
+    replace_cell $cell $candidate
+  }
+  set error 0.0
+  foreach corner {slow fast} {
+    set leg_delay($corner) 0.0
+    foreach cell $bypass_cells {
+      set leg_delay($corner) [expr {$leg_delay($corner) + [arc_delay [pin_of $cell A] [pin_of $cell Y] $corner]}]
+    }
+    set miss [expr {abs($leg_delay($corner) - $register_delay($corner))}]
+    if {$miss > $error} {
+      set error $miss
+    }
+  }
+  puts [format "bypass leg %s: %.1f ps slow, %.1f ps fast, against %.1f and %.1f" $candidate \
+    $leg_delay(slow) $leg_delay(fast) $register_delay(slow) $register_delay(fast)]
+  if {$error < $best_error} {
+    set best_error $error
+    set best_cell $candidate
+  }
+}
+foreach cell $bypass_cells {
+  replace_cell $cell $best_cell
+}
+set_dont_touch $bypass_cells
+puts "bypass leg cell $best_cell, worse miss [format %.1f $best_error] ps"
 unset_clock_transition [all_clocks]
 
 foreach corner {slow fast} {

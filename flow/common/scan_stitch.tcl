@@ -273,3 +273,5 @@ foreach lockup $lockups {
 close $report
 puts "scan_stitch: [llength $ordered] flops in $chain_count chains, [llength $lockups] lockup latches,\
   trees [join [lmap tree $trees {format "%s (%d)" $tree $::scan_tree_size($tree)}] {, }]"
+
+source $::env(PROJECT_FLOW)/common/scan_enable_tree.tcl

@@ -10,6 +10,10 @@ export PRE_CTS_TCL = $(PROJECT_FLOW)/common/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -max_skew 40
+# Hold is repaired in mode shift too (cts_finish.tcl). Without it the PHY
+# read data missed hold into the divided registers by 37 ps at sign-off
+# (run cts_channel-signoff-slack-3).
+export SHIFT_HOLD_REPAIR = 1
 
 # Routing
 # The design repair on global-route parasitics aims 10% under the slew limit.

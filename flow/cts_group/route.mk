@@ -10,6 +10,10 @@ export PRE_CTS_TCL = $(PROJECT_FLOW)/common/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -max_skew 60
+# Hold is not repaired in mode shift here. At the top it put hold buffers
+# on the PHY feed-throughs, which then missed setup in func by 66 ps
+# (run cts_group-route-4).
+export SHIFT_HOLD_REPAIR = 0
 
 # Routing
 # The design repair on global-route parasitics aims 10% under the slew limit.
