@@ -1,4 +1,4 @@
-# Channel partition: 51.84 x 196.56 um, two queue SRAMs, routed to M5
+# Channel partition: 49.248 x 196.56 um, two queue SRAMs, routed to M5
 
 export DESIGN_NAME = cts_channel
 export DESIGN_NICKNAME = cts_channel
@@ -21,8 +21,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # top, mirrored or not, keeps its rows and pins on the top's grid. The target
 # is 64% of the core (cells, taps and SRAMs) after routing, which leaves about
 # 60% at placement.
-export DIE_AREA = 0 0 51.84 196.56
-export CORE_AREA = 1.08 1.08 50.76 195.48
+export DIE_AREA = 0 0 49.248 196.56
+export CORE_AREA = 1.08 1.08 48.168 195.48
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/cts_channel/macro_place.tcl
 # Rows are cut round each macro, so no cell stands in its keep-out. The x
 # keep-out faces the pins and is the wider one, to leave the M4 pins

@@ -20,8 +20,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CHANNEL_ABSTRACT_DIR
 # Floorplan
 # The core keeps the platform's four-row margin inside the die, trimmed to
 # whole sites and rows.
-export DIE_AREA = 0 0 406 212
-export CORE_AREA = 1.08 1.08 404.892 210.87
+export DIE_AREA = 0 0 395.712 212
+export CORE_AREA = 1.08 1.08 394.578 210.87
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/cts_group/macros.tcl
 # Rows end 2 um beside every macro, the keep-out on an SRAM's pin side.
 export MACRO_PLACE_HALO = 2 2

@@ -39,7 +39,7 @@ set channels [instances_of cts_channel]
 if {[llength $channels] != 4} {
   error "macros: expected 4 cts_channel instances, found [llength $channels]"
 }
-foreach name $channels x {4 66 240 302} orientation {R0 R0 MY MY} {
+foreach name $channels x {3.9 63.5 235.0 294.2} orientation {R0 R0 MY MY} {
   place_on_grid $name $x 8 $orientation
 }
 
@@ -59,7 +59,7 @@ foreach name [lrange $channels 2 3] {
 }
 
 # Reassembly SRAMs
-# Two rows of two facing pairs in the centre column (124 to 234 um). A pair
+# Two rows of two facing pairs in the centre column (118.8 to 228.8 um). A pair
 # is one channel's low and high words, and its pins (on the west edge in R0)
 # face the logic column between them, so the low one is mirrored. Channels 0
 # and 1 take the western pairs, 2 and 3 the eastern ones. The lower row leaves
@@ -69,7 +69,7 @@ set buffers [instances_of fakeram_256x128]
 if {[llength $buffers] != 8} {
   error "macros: expected 8 fakeram_256x128 instances, found [llength $buffers]"
 }
-foreach n {0 1 2 3} pair {{125.3 155.0} {125.3 155.0} {186.5 216.2} {186.5 216.2}} y {21.6 114.5 21.6 114.5} {
+foreach n {0 1 2 3} pair {{120.1 149.8} {120.1 149.8} {181.3 211.0} {181.3 211.0}} y {21.6 114.5 21.6 114.5} {
   foreach word {low high} x $pair orientation {MY R0} {
     set name [lsearch -inline -glob $buffers "*data_${word}${n}*"]
     if {$name eq ""} {
@@ -86,4 +86,4 @@ set tables [instances_of fakeram_256x64]
 if {[llength $tables] != 1} {
   error "macros: expected 1 fakeram_256x64 instance, found [llength $tables]"
 }
-place_on_grid [lindex $tables 0] 385 100 R0
+place_on_grid [lindex $tables 0] 374.6 100 R0
