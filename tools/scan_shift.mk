@@ -1,9 +1,9 @@
-# Scan shift simulation of each placed level in Verilator, included by tools/tools.mk
+# Scan shift simulation of each routed level in Verilator, included by tools/tools.mk
 
 VERILATOR ?= verilator
 SCAN_SHIFT_DIR = $(BUILD)/$(1)/scan_shift
-SCAN_SHIFT_NETLISTS_cts_channel = $(BUILD)/cts_channel/place/placed.v
-SCAN_SHIFT_NETLISTS_cts_group = $(BUILD)/cts_group/place/placed.v $(BUILD)/cts_channel/place/placed.v
+SCAN_SHIFT_NETLISTS_cts_channel = $(BUILD)/cts_channel/final/final.v
+SCAN_SHIFT_NETLISTS_cts_group = $(BUILD)/cts_group/final/final.v $(BUILD)/cts_channel/final/final.v
 SCAN_SHIFT_SRAMS = fakeram7_128x64 fakeram_256x64 fakeram_256x128
 SCAN_SHIFT_DEFINES_cts_group = +define+SCAN_TOP
 # Two-state, every flop starting from a random value. The C++ is built at -O1,
@@ -30,7 +30,7 @@ scan_shift_sim = /usr/bin/time -f '%e s, %M kB' -o $(1)/run.time \
 SCAN_SHIFT_LEVELS := cts_channel cts_group
 .PHONY: $(foreach level,$(SCAN_SHIFT_LEVELS),scan-shift-$(level)) scan-shift-case-cts_channel
 define scan_shift_rule
-scan-shift-$(1): $(BUILD)/$(1)/place/done $(if $(filter cts_group,$(1)),$(BUILD)/cts_channel/place/done)
+scan-shift-$(1): $(BUILD)/$(1)/final/done $(if $(filter cts_group,$(1)),$(BUILD)/cts_channel/final/done)
 	$(call scan_shift_build,$(1),$(call SCAN_SHIFT_DIR,$(1)),$(SCAN_SHIFT_NETLISTS_$(1)))
 	$(call scan_shift_sim,$(call SCAN_SHIFT_DIR,$(1))); status=$$$$?; tail -10 $(call SCAN_SHIFT_DIR,$(1))/sim.log; \
 	  echo "build $$$$(cat $(call SCAN_SHIFT_DIR,$(1))/build.time), run $$$$(cat $(call SCAN_SHIFT_DIR,$(1))/run.time)"; \
@@ -42,11 +42,11 @@ $(foreach level,$(SCAN_SHIFT_LEVELS),$(eval $(call scan_shift_rule,$(level))))
 # The shift check must fail on a netlist with one scan connection cut
 SCAN_SHIFT_CASE = $(PROJECT_ROOT)/tests/cases/scan_shift_bad_cut.v.sed
 SCAN_SHIFT_CASE_DIR = $(BUILD)/cts_channel/scan_shift_case
-scan-shift-case-cts_channel: $(BUILD)/cts_channel/place/done
+scan-shift-case-cts_channel: $(BUILD)/cts_channel/final/done
 	mkdir -p $(SCAN_SHIFT_CASE_DIR)
-	sed -f $(SCAN_SHIFT_CASE) $(BUILD)/cts_channel/place/placed.v > $(SCAN_SHIFT_CASE_DIR)/placed.v
-	! cmp -s $(BUILD)/cts_channel/place/placed.v $(SCAN_SHIFT_CASE_DIR)/placed.v
-	$(call scan_shift_build,cts_channel,$(SCAN_SHIFT_CASE_DIR),$(SCAN_SHIFT_CASE_DIR)/placed.v)
+	sed -f $(SCAN_SHIFT_CASE) $(BUILD)/cts_channel/final/final.v > $(SCAN_SHIFT_CASE_DIR)/final.v
+	! cmp -s $(BUILD)/cts_channel/final/final.v $(SCAN_SHIFT_CASE_DIR)/final.v
+	$(call scan_shift_build,cts_channel,$(SCAN_SHIFT_CASE_DIR),$(SCAN_SHIFT_CASE_DIR)/final.v)
 	@expect=$$(sed -n 's/^# expect: //p' $(SCAN_SHIFT_CASE)); \
 	$(call scan_shift_sim,$(SCAN_SHIFT_CASE_DIR)); status=$$?; \
 	if [ $$status -ne 0 ] && grep -qF "$$expect" $(SCAN_SHIFT_CASE_DIR)/sim.log; then \

@@ -92,7 +92,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the final netlist with the RTL
 # At the top the partitions' scan_in pins are compared as outputs of the
 # black boxes. They carry the chains, which the RTL ties low, so the copy of
 # the netlist ties them low again, as scan_out is left out.
@@ -120,7 +120,7 @@ comma := ,
 space := $(empty) $(empty)
 
 .PHONY: $(foreach level,cts_channel cts_group,equivalence-$(level))
-equivalence-cts_channel equivalence-cts_group: equivalence-%: $(BUILD)/%/place/done
+equivalence-cts_channel equivalence-cts_group: equivalence-%: $(BUILD)/%/final/done
 	$(eval equiv_dir := $(realpath $(BUILD))/$*/equivalence)
 	rm -rf $(equiv_dir) && mkdir -p $(equiv_dir)/in
 	cp -r $(BUILD)/$*/synth/stages $(equiv_dir)/in/stages
@@ -131,7 +131,7 @@ equivalence-cts_channel equivalence-cts_group: equivalence-%: $(BUILD)/%/place/d
 	  || { tail -20 $(equiv_dir)/ref.log; exit 1; }
 	$(if $(SYNTH_BLACKBOX_$*),for stage in $(equiv_dir)/in/stages/*.v; do cat $(equiv_dir)/in/ref.v.boxes >> $$stage; done)
 	python3 $(PROJECT_ROOT)/flow/common/drop_ports.py --top $* --port scan_out \
-	  $(BUILD)/$*/place/placed.v $(if $(SYNTH_BLACKBOX_$*),| perl -0pe "s/\.scan_in\(\{[^}]*\}\)/.scan_in(8'd0)/g") \
+	  $(BUILD)/$*/final/final.v $(if $(SYNTH_BLACKBOX_$*),| perl -0pe "s/\.scan_in\(\{[^}]*\}\)/.scan_in(8'd0)/g") \
 	  > $(equiv_dir)/in/net.v
 	printf '%s\n' \
 	  "input_paths:" \
@@ -158,3 +158,4 @@ equivalence-cts_channel equivalence-cts_group: equivalence-%: $(BUILD)/%/place/d
 	  if [ $$status -ne 0 ]; then echo "equivalence-$*: FAIL (eqcheck exit $$status)"; exit 1; fi
 	@echo "equivalence-$*: PASS"
 include $(PROJECT_ROOT)/tools/scan_shift.mk
+include $(PROJECT_ROOT)/tools/xsim.mk
