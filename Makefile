@@ -9,15 +9,17 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
 include model/model.mk
+include flow/metrics.mk
 
-.PHONY: all test bench mutants early equivalence check-floorplan check-layout scan-shift synth place signoff help
+.PHONY: all test bench mutants early routed equivalence check-floorplan check-layout scan-shift synth place signoff \
+  own-checks own-checks-ci help
 
 all: place
 
 # Sign-off checks that need only the sources
 bench: $(addprefix bench-,$(LEVELS))
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff-bench-$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-bench-$*
 
 mutants: $(addprefix mutants-,$(LEVELS))
 mutants-%:
@@ -34,14 +36,42 @@ scan-shift: $(addprefix scan-shift-,$(LEVELS)) scan-shift-case-cts_channel
 early: $(addprefix early-,$(LEVELS))
 early-%: place-%
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place/placed.def --out $(BUILD)/signoff-early-$*
+early-cts_group: views-cts_channel
 
-# Whole sign-off, partition first
-signoff: place
-	signoff run signoff/cts_channel.toml --out $(BUILD)/signoff/cts_channel
-	signoff run signoff/cts_group.toml --out $(BUILD)/signoff/cts_group
+# Routed levels: connectivity, macros, supplies, constraints and slack, with
+# every miss that signoff/pending lists taken as open
+ROUTED_CHECKS = placement,macros,grid,routing,constrained,sdc,exceptions,slack
+routed: $(addprefix routed-,$(LEVELS))
+routed-%: final-%
+	signoff run signoff/$*.toml --only $(ROUTED_CHECKS) --out $(BUILD)/signoff-routed-$*
+routed-cts_group: views-cts_channel
+
+# The project's own checks
+# A check that misses passes only while signoff/pending lists its target's
+# name as the key, with the figure and cause.
+OWN_CHECKS_CI = scan-shift xsim metrics-slvt metrics-utilization metrics-channels
+OWN_CHECKS = $(OWN_CHECKS_CI) flat-timing crossing-skew clock-targets
+own-%:
+	@$(MAKE) --no-print-directory $* || \
+	  { grep -qE '^$*[[:space:]]' $(PROJECT_ROOT)/signoff/pending && echo "$*: open, listed in signoff/pending"; } || \
+	  { echo "$*: FAIL, not listed in signoff/pending"; exit 1; }
+own-checks-ci: $(addprefix own-,$(OWN_CHECKS_CI))
+own-checks: $(addprefix own-,$(OWN_CHECKS))
+
+# Whole sign-off of every level from its GDS, partition first, then the
+# project's own checks. Every part runs, and the target fails at the end if
+# any of them failed.
+signoff: final-cts_channel views-cts_channel final-cts_group
+	status=0; \
+	signoff run signoff/cts_channel.toml --out $(BUILD)/signoff/cts_channel || status=1; \
+	signoff run signoff/cts_group.toml --out $(BUILD)/signoff/cts_group || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 # Everything CI runs
-test: bench mutants place early check-layout check-floorplan equivalence scan-shift
+test: bench mutants place early check-layout check-floorplan routed equivalence own-checks-ci \
+  metrics-cases xsim-cases
 
 help:
-	@echo "make bench | mutants | synth | place | early | check-layout | check-floorplan | equivalence | model | test"
+	@echo "make bench | mutants | synth | place | final-<level> | routed | early | check-layout | check-floorplan"
+	@echo "     equivalence | own-checks | signoff | model | test"

@@ -18,10 +18,20 @@ $(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/cts/done))
 $(foreach level,$(LEVELS),$(eval grt-$(level): $(BUILD)/$(level)/grt/done))
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/route/done))
 $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final/done))
-$(BUILD)/cts_group/cts/done: $(BUILD)/cts_channel/views/done
+$(BUILD)/cts_group/cts/inputs.sha: $(BUILD)/cts_channel/views/done
+.NOTINTERMEDIATE: $(foreach level,$(LEVELS),$(BUILD)/$(level)/cts/inputs.sha)
 
 # Clock tree, with setup and hold repaired after it
-$(BUILD)/%/cts/done: $(BUILD)/%/place/done $(call route_scripts,%)
+# The stage reruns when the placed database, the scripts, the constraints or,
+# at the top, the partition's views change in content.
+route_inputs = $(call level_results,$(1))/3_place.odb $(call route_scripts,$(1)) \
+  $(if $(filter cts_group,$(1)),$(ROUTED_CHANNEL_VIEWS_DIR)/cts_channel.lef \
+  $(foreach corner,slow typical fast,$(ROUTED_CHANNEL_VIEWS_DIR)/cts_channel_$(corner).lib) \
+  $(BUILD)/cts_channel/final/final.gds)
+$(BUILD)/%/cts/inputs.sha: $(BUILD)/%/place/done FORCE
+	$(call write_stamp,'$(DONT_USE_CELLS)',$(call route_inputs,$*))
+
+$(BUILD)/%/cts/done: $(BUILD)/%/cts/inputs.sha
 	mkdir -p $(@D)
 	/usr/bin/time -v -o $(@D)/cts.time \
 	  $(ORFS_MAKE) $(call route_orfs,$*) do-cts > $(@D)/cts.log 2>&1 \

@@ -1,0 +1,5 @@
+# check: slvt
+# input: partition
+# expect: cannot judge
+# The DEF ends inside COMPONENTS
+/^END COMPONENTS/,$d
