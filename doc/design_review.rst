@@ -53,18 +53,23 @@ named ``test=...`` are testbench runs (see ``verification.rst``).
    * - R8
      - The first partition size left no room for placement growth, and the columns did not fit the outline.
      - high
-     - The sizes are derived again from the first synthesis (partition 51.84 x 196.56 um, outline 406 x 212 um).
-     - floorplan check at placement
+     - The sizes are derived again from the first synthesis, and then from the routed partition at 64% (partition 49.248 x 196.56 um, outline 395.712 x 212 um).
+     - floorplan check at placement; ``make metrics`` (utilization and channels after routing)
    * - R9
      - The partition's timing view has no arcs for the ``phy_`` pins, so the top cannot time the PHY ports.
      - high
      - The partition closes ``phy_`` against ``phy_clk`` at its pins, and the top bounds each feed-through from a clock on the partition's ``phy_clk`` pin.
-     - early sign-off of the top; flat timing of the PHY ports (not run yet)
+     - early sign-off of the top; ``make flat-timing`` (PHY ports at the top's pins)
    * - R10
      - The divider's delay is under-matched in ``func`` and not matched in ``shift``, leaving up to 89 ps at crossing pairs.
      - medium
-     - The core tree is padded by the measured divider delay, and the bypass leg carries two matching buffers.
-     - crossing offsets of the routed levels (``func`` only so far)
+     - The core tree is padded by the measured divider delay, the bypass leg carries two buffers chosen to match the divider register, and both go back to the root after the tree is built.
+     - ``make crossing-skew`` (every pair, both modes, SS and FF)
+   * - R11
+     - The partition's copy of the time counter has no reader, because the arbiter orders deadlines by their signed difference alone. Synthesis removes it and leaves ``cfg_tick`` an unread input, so the partition carries a dead port and register in its RTL.
+     - low
+     - The partition's counter and ``cfg_tick`` are removed. The top keeps the only counter, for the absolute deadlines.
+     - the structure check of the whole sign-off; every testbench run
    * - S1
      - The decoder has no clock or phase from the block. If its own divide-by-4 starts one core cycle late it samples 833 ps early and takes wrong data, and ``dec_credit`` fails the same way in the other direction.
      - high

@@ -451,7 +451,6 @@ port                             dir   use
 ``unit_segment[7:0]``            out   segment of the request
 ``slot_line_free``               in    returns one line slot, a single-cycle pulse
 ``slot_page_free``               in    returns one page slot, a single-cycle pulse
-``cfg_tick``                     in    the time counter advances, a single-cycle pulse
 ``cfg_enable``                   in    ``CHANNEL_ENABLE`` bit of this channel
 ================================ ===== ====================================================
 

@@ -173,17 +173,27 @@ Clock tree
 
 The insertion delay targets are 650 ps for ``clk_core`` and 765 ps for the
 divided clocks, measured from the ``clk_core`` port. Each divided clock
-starts late by the divider's clock-to-output and mux delay, 91 to 118 ps at SS
-with LVT cells, and every crossing pair must stay within 60 ps inside a level.
-So each divider is clocked from the root of its level's core tree, and the
-core tree below that tap is padded by the divider delay measured at each
-corner (three to four buffer stages at SS). The bypass leg carries two clock
-buffers that match the divider's clock-to-output, so the offset also holds in
-mode ``shift``. The SRAM clock pins hang on the register tree. The top's tree
-delivers ``clk_core`` to each partition's clock pin early by that partition's
-own insertion delay, taken from its timing view, so the partition's registers
-and the top's registers see the same arrival within the 120 ps across the
-hierarchy.
+starts late by the divider's clock-to-output and mux delay, about 140 ps at
+SS, and every crossing pair must stay within 60 ps inside a level. So each
+divider is clocked from the root of its level's core tree, and the core tree
+below that tap is padded by the divider delay measured at each corner (five
+``BUFx4`` stages, 143.5 ps at SS and 72.8 ps at FF against 140.3 and 71.7).
+The tree builder is free to hang any sink below buffers of its own, so after
+the tree is built the divider registers and the bypass leg are put back on
+the net that feeds the pad chain.
+
+The bypass leg carries two clock buffers that stand in for the divider
+register's clock-to-output and inverter, so the offset also holds in mode
+``shift``. Their cell is chosen at the tree step by measurement: in the
+partition two ``HB3xp67`` cells give 110.2 ps at SS against 111.6 ps for the
+register and inverter. The SRAM clock pins hang on the register tree, one
+level above a leaf.
+
+At the top the partitions' clock pins stay on the root, ahead of the pad
+chain, because each partition pads its own registers behind its own
+divider. The tree delivers ``clk_core`` to each pin early by the insertion
+delay of the partition's timing view (about 400 ps at SS), so the
+partition's registers and the top's registers see about the same arrival.
 
 Sizing
 ------
@@ -210,50 +220,59 @@ window entries and 16 page heads) and about 12,700 the arbiter. The whole
 design holds about 4 x 32,700 + 31,000 = 161,800 synthesized cells and 17
 SRAMs.
 
-Partition area at the first synthesis:
+Partition size and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is sized so that it stands at 64% after routing, counting its
+cells and taps over the core less the two SRAMs and their row keep-outs
+(3 um on the pin side and the far side, 1.62 um above and below). The first
+routed partition, 51.84 x 196.56 um, stood at 60.1% (run
+``cts_channel-route-3``), so it was made narrower at the same height:
 
 ====================================== ============= ======================================
 item                                   area (um2)    note
 ====================================== ============= ======================================
-placed cells, taps and port buffers    5,111         run ``cts_channel-place-1``
-growth to routing, about 8%            410           clock tree, hold buffers, repair
-two ``fakeram7_128x64``                722
-sum                                    6,243
-core at 64% utilization                9,755         cells, taps and macros over the core
+routed cells and taps                  5,230         run ``cts_channel-route-4``
+two ``fakeram7_128x64`` with keep-outs 980           722 without
+core, 47.088 x 194.4 um                9,154
+utilization                            63.98%        5,230 / (9,154 - 980)
 ====================================== ============= ======================================
 
-The partition is therefore 52 x 198 um, with a core of about 49.8 x 195.8 um
-inside the platform's margin. At placement it stands near 60%. Its height
-matches the top's centre column, which must hold two rows of 84 um SRAMs.
+The partition is 49.248 x 196.56 um, a whole number of sites and of M3 to M5
+tracks. Its height matches the top's centre column, which must hold two rows
+of 84 um SRAMs.
+
+The outline is **395.712 x 212 um (83,891 um2, 1.87:1)**, from the partitions,
+the channels and the two columns of the floorplan below. It is fixed at RTL
+freeze.
 
 Floorplan
 ---------
 
-The outline is 406 x 212 um (1.9:1). Every column runs from y = 8 to 206 um,
-above the 8 um south strip and below a 6 um north margin that holds the
-narrow pins.
+Every column runs from y = 8.64 to 205.2 um, above the 8 um south strip and
+below a 6.8 um north margin that holds the narrow pins.
 
-=========== ============= ============ =====================================================
-region      x (um)        size (um)    contents
-=========== ============= ============ =====================================================
-P0          4 to 56       52 x 198     ``u_channel0``
-P1          66 to 118     52 x 198     ``u_channel1``, 10 um channel to P0
-centre      124 to 234    110 x 198    reassembly SRAMs in two rows of four, pins of facing
-                                       pairs toward shared logic columns; staging, decoder
-                                       registers and the ``clk_dec`` divider at the south
-P2          240 to 292    52 x 198     ``u_channel2``, mirrored about the y axis so that its
-                                       centre-facing pins face the centre
-P3          302 to 354    52 x 198     ``u_channel3``, mirrored, 10 um channel to P2
-east        360 to 402    42 x 198     FTL link registers at the south, ingress, request
-                                       table, response, configuration
-south strip all           8 tall       port buffers of every south-edge pin
-=========== ============= ============ =====================================================
+=========== ============== ============ =====================================================
+region      x (um)         size (um)    contents
+=========== ============== ============ =====================================================
+P0          3.9 to 53.1    49.2 x 196.6 ``u_channel0``
+P1          63.5 to 112.8  49.2 x 196.6 ``u_channel1``, 10.4 um channel to P0
+centre      118.8 to 228.8 110 x 196.6  reassembly SRAMs in two rows of four, pins of facing
+                                        pairs toward shared logic columns; staging, decoder
+                                        registers and the ``clk_dec`` divider at the south
+P2          235.2 to 284.5 49.2 x 196.6 ``u_channel2``, mirrored about the y axis so that its
+                                        centre-facing pins face the centre
+P3          294.4 to 343.7 49.2 x 196.6 ``u_channel3``, mirrored, 9.9 um channel to P2
+east        352.2 to 394.2 42 x 196.6   FTL link registers at the south, ingress, request
+                                        table, response, configuration
+south strip all            8.64 tall    port buffers of every south-edge pin
+=========== ============== ============ =====================================================
 
-Channels between partitions and columns are 6 to 10 um, within the 12 um
+Channels between partitions and columns are 6 to 10.4 um, within the 12 um
 limit. Every wide pin sits on the south edge, from west to east: PHY0, PHY1,
 the decoder bus, PHY2, PHY3, the FTL link, each group under its column. That
-is 4 x 83 + 551 + 164 = 1,047 pins on 406 um, with the 551 decoder pins on
-110 um at four M5 tracks each. Inside a partition the sequencer and the PHY
+is 4 x 83 + 551 + 164 = 1,047 pins on 396 um, with the 551 decoder pins on
+106 um at four M5 tracks each. Inside a partition the sequencer and the PHY
 pins are in the south, the die windows and the arbiter in the middle, and the
 queue SRAMs against the west edge beside the windows, facing east. The
 ``unit_`` pins sit low on the side facing the centre and the ``req_`` pins
@@ -275,8 +294,9 @@ to those pins before (runs ``cts_channel-route-1`` and ``cts_group-route-1``).
 
 The plan's first floorplan (partitions of 72 x 226 um in a 484 x 240 um
 outline) was sized for 60,000 cells per partition. Placed in it, the
-partition stood at 34% (run ``cts_channel-place-1``), so the sizes above
-replace it. The outline is fixed at RTL freeze from the routed partitions.
+partition stood at 34% (run ``cts_channel-place-1``), and the first derived
+size (51.84 x 196.56 um in 406 x 212 um) routed at 60.1%, so the sizes above
+replace both.
 
 Budgets
 -------

@@ -73,8 +73,7 @@ where                       signals
                             ``slot_page_free``, ``cfg_enable``
 =========================== ===============================================================
 
-Data, tags, indices and ``scan_out`` are not watched. ``cfg_tick`` is left out
-because the RTL is dropping it.
+Data, tags, indices and ``scan_out`` are not watched.
 
 The checker samples at every rising and falling edge of ``clk_core``, before that
 edge's own updates. Each sample is therefore the settled value of the half cycle
@@ -101,37 +100,26 @@ few kit cells that the clock wrappers instantiate. The SRAMs are ``tb/sram/*.sv`
 Results
 -------
 
-The figures below are from 23 December 2026, on 4 threads, compile included. The
-netlist runs used the final netlists built on 22 December, whose partitions still
-have ``cfg_tick``.
+From ``make xsim xsim-cases`` on 4 threads, compile included, on the RTL of
+commit ``cf799c0`` and the final netlists of runs ``cts_channel-route-4`` and
+``cts_group-route-5``:
 
 ============ ================ ============ ========== ========== ==========
 run          test             simulated    clk_core   wall time  memory
                                            cycles
 ============ ================ ============ ========== ========== ==========
-RTL          ``reset_both``   11,043 ns    13,253     1.6-2.0 s  0.5 GB
-RTL          ``reset_core``   2,678 ns     3,213      0.5-0.7 s  0.3 GB
-netlist      ``reset_both``   11,043 ns    13,253     4.9-5.9 s  0.9 GB
-netlist      ``reset_core``   2,678 ns     3,213      3.0-3.4 s  0.8 GB
+RTL          ``reset_both``   11,043 ns    13,253     1.9 s      0.7 GB
+RTL          ``reset_core``   2,678 ns     3,213      0.5 s      0.3 GB
+netlist      ``reset_both``   11,043 ns    13,253     5.8 s      0.8 GB
+netlist      ``reset_core``   2,678 ns     3,213      4.2 s      0.9 GB
 ============ ================ ============ ========== ========== ==========
 
-The whole top netlist runs fast enough, so the netlist run is not shortened. On
-the netlist, all 76 signals were known in every sample in both tests, and the bench
-passed. The other eight tests (``workload``, ``preempt``, ``order``, ``reset_dec``,
-``reset_min``, ``stall``, ``errors`` and ``full``) also passed on the netlist, in 4
-to 6 s each. ``xsim-channel`` is the partition-level run in addition to it. It needs
-only the partition's layout, so it can run while the top's netlist lags behind. On
-23 December it ran the rebuilt partition netlist, which no longer has ``cfg_tick``,
-in 4.1 s and 2.9 s. There the bench and the check passed, but the RTL assertion
-below failed.
-
-On the RTL, the bench passes and all 76 signals are known, but ``xsim-rtl`` fails.
-The clk_dec crossing check in ``rtl/cts_reassembly.sv`` (``{stage_valid_q, hold_q,
-stage_tag_q, stage_data_q} == $past(...)``) compares with ``==``. As long as
-``stage_data_q`` has not been written, it is X, so the comparison gives X and the
-assertion fails: 103 times in ``reset_both`` and 857 times in ``reset_core``.
-``xsim-channel`` fails the same way. With ``===``, which also counts an X that
-stays X as unchanged, all these runs pass.
+All 76 signals were known in every sample of every run, and the bench passed.
+The whole top netlist runs fast enough, so the netlist run is not shortened.
+Before that commit, the RTL runs failed on the two "value held" assertions of
+the ``clk_dec`` crossing in ``cts_reassembly``, which compared with ``==``: an
+unwritten data word is X, so the comparison was X. They now compare with
+``===``.
 
 Bad inputs
 ----------
@@ -150,4 +138,4 @@ case                                             expected failure
 ================================================ ==============================================
 
 Each case runs ``reset_core`` with ``+watchdog_cycles=8000``, because a broken
-design can stall the bench, and takes 4 to 7 s. All three fail as they must.
+design can stall the bench, and takes 9 to 23 s. All three fail as they must.
