@@ -22,3 +22,9 @@ cts_group-route-1,2026-12-22,cts_group,route,26.9,0,-31.0,38,0,63072,61227,90457
 cts_channel-route-2,2026-12-22,cts_channel,route,16.0,0,9.4,0,0,5961,36499,9045731-dirty
 cts_group-route-2,2026-12-22,cts_group,route,-0.2,-0.2,-10.8,39,0,62923,58859,9045731-dirty
 cts_group-route-3,2026-12-22,cts_group,route,11.1,0,-10.8,21,0,62701,57305,9045731-dirty
+cts_channel-signoff-whole-0,2026-12-23,cts_channel,signoff,29.7,0,-37.4,,,,,3f2db31
+cts_channel-route-3,2026-12-23,cts_channel,route,,,,,0,,,cf799c0-dirty
+cts_channel-route-4,2026-12-23,cts_channel,route,-1.6,-3.7,5.6,3,0,5952,36352,cf799c0-dirty
+cts_channel-signoff-slack-4,2026-12-23,cts_channel,signoff-slack,,,,,,,,cf799c0-dirty
+cts_group-route-4,2026-12-23,cts_group,route,-133.7,-2325.5,9.4,29,0,,63278,cf799c0-dirty
+cts_group-route-5,2026-12-23,cts_group,route,6.2,0,7.5,45,0,60789,58867,cf799c0-dirty

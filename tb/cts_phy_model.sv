@@ -83,13 +83,18 @@ module cts_phy_model #(
     else if (!phy_rst_n) reset_edges <= reset_edges + 1;
   end
 
+  // The state before the first release of phy_rst_n is not judged, because
+  // the netlist runs start from random register values
+  bit released = 0;
+
   always @(posedge phy_rst_n) begin
     if (rst_n && reset_edges < 8)
       model.fail($sformatf("phy%0d_rst_n rose after %0d phy%0d_clk cycles, at least 8 required", CHANNEL, reset_edges, CHANNEL));
+    released = 1;
   end
 
   always @(posedge phy_clk) begin
-    if (!phy_rst_n && cmd_valid)
+    if (released && !phy_rst_n && cmd_valid)
       model.fail($sformatf("phy%0d_cmd_valid is 1 while phy%0d_rst_n is 0", CHANNEL, CHANNEL));
   end
 
