@@ -837,6 +837,87 @@ module cts_tb;
     end
   endtask
 
+  // Answers that the ingress decides itself (BAD_KIND, BAD_CONFIG, RANGE and FULL for
+  // PAGE_SHARE) queue behind a held response link and must leave in link order. With
+  // PAGE_SHARE at 0 every PAGE in range is refused FULL by the ingress, and a PAGE that
+  // also runs past line 255 gets RANGE, the first code of the list. Dies stay below 8,
+  // which every DIES has.
+  task automatic ingress_answers_held();
+    logic [31:0] want [$];
+    logic [31:0] got [$];
+    int bad_kinds [4] = '{0, 6, 9, 15};
+    int tags [$];
+    longint taken_before;
+
+    send_config(2, 0);
+    wait_quiet();
+    ftl.response_mode = 1;
+    response_log.delete();
+    log_responses = 1;
+    taken_before = scoreboard.packets_taken;
+    for (int i = 0; i < 16; i++) begin
+      int c;
+      int d;
+      int p;
+      int tag;
+      c = i % 4;
+      d = (3 * i) % 8;
+      p = (i / 4) % 4;
+      case (i % 4)
+        0: begin
+          ftl.push(make_packet(bad_kinds[(i / 4) % 4], c, d, p, 0, 0, 0, 0, 0));
+          want.push_back({4'(RSP_ERROR), 2'(c), 4'(d), 2'(p), 4'(ERROR_BAD_KIND), 16'd0});
+        end
+        1: begin
+          tag = new_tag();
+          tags.push_back(tag);
+          ftl.push(make_packet(KIND_LINE, c, d, p, 10 + i, 1 + i, 100, tag, 0));
+          want.push_back({4'(RSP_REJECT), 2'(c), 4'(d), 2'(p), 4'(REJECT_RANGE), 16'(tag)});
+        end
+        2: begin
+          send_config(3 + 17 * i, i);
+          want.push_back({4'(RSP_ERROR), 2'd0, 4'd0, 2'd0, 4'(ERROR_BAD_CONFIG), 16'd0});
+        end
+        default: begin
+          tag = new_tag();
+          tags.push_back(tag);
+          if ((i / 4) % 2 == 0) begin
+            ftl.push(make_packet(KIND_PAGE, c, d, p, 200 + i, 60, 100, tag, 0));
+            want.push_back({4'(RSP_REJECT), 2'(c), 4'(d), 2'(p), 4'(REJECT_RANGE), 16'(tag)});
+          end else begin
+            ftl.push(make_packet(KIND_PAGE, c, d, p, 16 * i, 3, 100, tag, 0));
+            want.push_back({4'(RSP_REJECT), 2'(c), 4'(d), 2'(p), 4'(REJECT_FULL), 16'(tag)});
+          end
+        end
+      endcase
+    end
+    cycles(300);
+    if (ftl_rsp_valid !== 1'b1)
+      model.fail("no response offered while 16 ingress answers wait behind the held response link");
+    $display("ingress answers held: the link took %0d of 16 packets while the response link was held",
+             scoreboard.packets_taken - taken_before);
+    ftl.response_mode = 0;
+    wait_quiet();
+    log_responses = 0;
+
+    foreach (response_log[i]) begin
+      logic [31:0] word;
+      word = response_log[i];
+      if ((word[31:28] == RSP_ERROR && (word[19:16] == ERROR_BAD_KIND || word[19:16] == ERROR_BAD_CONFIG)) ||
+          (word[31:28] == RSP_REJECT && word[15:0] inside {tags}))
+        got.push_back(word);
+    end
+    if (got.size() != want.size()) begin
+      model.fail($sformatf("%0d ingress answers seen, %0d sent", got.size(), want.size()));
+    end else begin
+      foreach (want[i])
+        if (got[i] != want[i])
+          model.fail($sformatf("ingress answer %0d is %h, %h expected in link order", i, got[i], want[i]));
+    end
+    send_config(2, 192);
+    wait_link();
+  endtask
+
   // stalled credits and a stalled response link
   task automatic run_stall();
     int urgent;
@@ -874,6 +955,9 @@ module cts_tb;
     cycles(3000);
     ftl.response_mode = 0;
     wait_quiet();
+
+    // answers of the ingress held in its own queue
+    ingress_answers_held();
 
     // random response ready
     ftl.response_mode = 2;
