@@ -63,6 +63,11 @@ set_input_delay {*}$phy_reference -min 0 $phy_inputs
 set_output_delay {*}$phy_reference -max [expr {$phy_budget + $strip_share}] $phy_outputs
 set_output_delay {*}$phy_reference -min [expr {-$strip_share}] $phy_outputs
 
+# The strip's 60 ps hold only a sharp edge at these pins. With a slow edge the
+# top's first buffer alone took 70 ps (run cts_group-signoff-whole-1), so the
+# outputs get a slew limit of their own.
+set_max_transition 40 $phy_outputs
+
 # Ports to and from the top's clk_core registers: the top keeps top_share of
 # the cycle, the partition the rest less the uncertainty.
 set top_share 400

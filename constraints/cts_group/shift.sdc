@@ -36,8 +36,10 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fak
 set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 10 [all_outputs]
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+  set_load 10 [all_outputs]
+}
 
 # every data port on scan_clk, 40% of the period outside
 set shift_share 4000
