@@ -10,10 +10,10 @@ route_orfs = WORK_HOME=$(BUILD)/$(1)/orfs DESIGN_CONFIG=$(PROJECT_FLOW)/$(1)/rou
   $(if $(filter cts_group,$(1)),CHANNEL_ABSTRACT_DIR=$(ROUTED_CHANNEL_VIEWS_DIR) CHANNEL_GDS=$(BUILD)/cts_channel/final/final.gds)
 route_scripts = $(PROJECT_FLOW)/$(1)/route.mk \
   $(wildcard $(PROJECT_FLOW)/common/cts_*.tcl) $(PROJECT_FLOW)/common/clock_report.tcl \
+  $(PROJECT_FLOW)/common/route_eco.tcl \
   $(PROJECT_ROOT)/constraints/$(1)/func.sdc $(PROJECT_ROOT)/constraints/$(1)/shift.sdc
 
-.PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) final-$(level) handoff-$(level)) \
-  views-cts_channel
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) final-$(level) handoff-$(level))
 $(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/cts/done))
 $(foreach level,$(LEVELS),$(eval grt-$(level): $(BUILD)/$(level)/grt/done))
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/route/done))
@@ -87,17 +87,20 @@ $(BUILD)/%/final/done: $(BUILD)/%/route/done
 	ls -l $(@D)/final.def $(@D)/final.gds
 	touch $@
 
-# Routed partition views for the top: LEF, and Liberty from one session a corner
+# Routed views of each level: LEF, and Liberty from one session a corner.
+# The partition's are what the top reads; the top's are for the chip.
 VIEW_CORNERS := slow:SS typical:TT fast:FF
-views-cts_channel: $(BUILD)/cts_channel/views/done
+.PHONY: $(foreach level,$(LEVELS),views-$(level))
+$(foreach level,$(LEVELS),$(eval views-$(level): $(BUILD)/$(level)/views/done))
+$(BUILD)/cts_group/views/done: $(BUILD)/cts_channel/views/done
 
-$(BUILD)/cts_channel/views/done: $(BUILD)/cts_channel/final/done $(PROJECT_FLOW)/common/views.tcl \
-  $(PROJECT_ROOT)/$(LEVEL_SDC_cts_channel)
+$(BUILD)/%/views/done: $(BUILD)/%/final/done $(PROJECT_FLOW)/common/views.tcl \
+  $(PROJECT_ROOT)/constraints/%/func.sdc
 	mkdir -p $(@D)
 	$(foreach corner,$(VIEW_CORNERS),\
-	  cd $(PROJECT_ROOT) && LEVEL=cts_channel CORNER=$(word 1,$(subst :, ,$(corner))) \
-	  CORNER_LIBS="$(call asap7_libs,L R SL,$(word 2,$(subst :, ,$(corner)))) $(LEVEL_MACRO_LIBS_cts_channel)" \
-	  FINAL=$(BUILD)/cts_channel/final OUT=$(@D) SDC=$(LEVEL_SDC_cts_channel) \
+	  cd $(PROJECT_ROOT) && LEVEL=$* CORNER=$(word 1,$(subst :, ,$(corner))) \
+	  CORNER_LIBS="$(call asap7_libs,L R SL,$(word 2,$(subst :, ,$(corner)))) $(call corner_macro_libs,$*,$(word 1,$(subst :, ,$(corner))))" \
+	  FINAL=$(BUILD)/$*/final OUT=$(@D) SDC=$(LEVEL_SDC_$*) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(OPENROAD_EXE) -exit $(PROJECT_FLOW)/common/views.tcl \
 	    > $(@D)/views_$(word 1,$(subst :, ,$(corner))).log 2>&1 \
@@ -107,15 +110,18 @@ $(BUILD)/cts_channel/views/done: $(BUILD)/cts_channel/final/done $(PROJECT_FLOW)
 
 # Hand-off of each level: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 define handoff_rule
-handoff-$(1): $(BUILD)/$(1)/final/done $(if $(filter cts_channel,$(1)),$(BUILD)/cts_channel/views/done)
+handoff-$(1): $(BUILD)/$(1)/final/done $(BUILD)/$(1)/views/done
 	rm -rf $(BUILD)/handoff/$(1) && mkdir -p $(BUILD)/handoff/$(1)
 	cp $(BUILD)/$(1)/final/final.gds $(BUILD)/handoff/$(1)/$(1).gds
 	cp $(BUILD)/$(1)/final/final.v $(BUILD)/handoff/$(1)/$(1).v
 	cp $(BUILD)/$(1)/final/final.spef $(BUILD)/handoff/$(1)/$(1).spef
-	cp $(PROJECT_ROOT)/$(LEVEL_SDC_$(1)) $(BUILD)/handoff/$(1)/$(1).sdc
-	$(if $(filter cts_channel,$(1)),cp $(BUILD)/cts_channel/views/*.lef $(BUILD)/cts_channel/views/*.lib $(BUILD)/handoff/$(1)/)
+	cp $(PROJECT_ROOT)/constraints/$(1)/func.sdc $(BUILD)/handoff/$(1)/$(1)_func.sdc
+	cp $(PROJECT_ROOT)/constraints/$(1)/shift.sdc $(BUILD)/handoff/$(1)/$(1)_shift.sdc
+	cp $(BUILD)/$(1)/views/*.lef $(BUILD)/$(1)/views/*.lib $(BUILD)/handoff/$(1)/
 	ls -l $(BUILD)/handoff/$(1)
 endef
+.PHONY: handoff
+handoff: $(addprefix handoff-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 
 # Macro views at a corner: the SRAMs' only view, and the routed partition's

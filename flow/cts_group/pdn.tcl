@@ -10,15 +10,21 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+# M8 carries no signals, so its straps stand every 10 um: the partitions draw
+# their current through their thin M5 straps to the nearest M8 crossing, and
+# at a 20 um pitch VSS dropped 2.6% at u_channel2 (run
+# cts_group-signoff-whole-1) against the top's 2%.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # The stack from M5 to M8 passes V6, whose default via arrays break the deck's
 # cut spacing, and M8 to M9 breaks the GDS wire check the same way. Both get
-# an explicit cut pitch.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# an explicit cut pitch. A stack as tall as the 1.6 um M8 strap leaves M6
+# pads taller than the deck's 640 nm (M6.W.2, run cts_group-signoff-whole-1),
+# so these stacks keep to six rows of cuts.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs: their rails are on M4, crossed by M5 straps of their own
@@ -26,10 +32,10 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} \
   -halo {1 1 1 1} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 # Partitions: their own straps end on M5, and the top drops onto them from M8.
 # M6 and M7 above them carry only these drops.
 define_pdn_grid -name partition -macro -cells cts_channel \
   -halo {1 1 1 1} -voltage_domains CORE
-add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6

@@ -23,6 +23,12 @@ export SLEW_MARGIN = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# Timing ECO on the extracted routed design, in both modes where the
+# clock-tree step repairs both
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/common/route_eco.tcl
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 5
+
 # Finish
 # The partition's own GDS goes into the merge in place of its abstract.
 export ADDITIONAL_GDS = $(CHANNEL_GDS)
