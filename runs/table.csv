@@ -28,3 +28,11 @@ cts_channel-route-4,2026-12-23,cts_channel,route,-1.6,-3.7,5.6,3,0,5952,36352,cf
 cts_channel-signoff-slack-4,2026-12-23,cts_channel,signoff-slack,,,,,,,,cf799c0-dirty
 cts_group-route-4,2026-12-23,cts_group,route,-133.7,-2325.5,9.4,29,0,,63278,cf799c0-dirty
 cts_group-route-5,2026-12-23,cts_group,route,6.2,0,7.5,45,0,60789,58867,cf799c0-dirty
+cts_channel-signoff-whole-1,2026-12-23,cts_channel,signoff,6.6,0,6.1,,,,,d4857b6-dirty
+cts_group-signoff-whole-1,2026-12-23,cts_group,signoff,-36.7,,-6.0,,,,,d4857b6-dirty
+cts_channel-route-5,2026-12-23,cts_channel,route,-23.5,-485.1,9.2,,0,,,bd65949-dirty
+cts_channel-signoff-slack-5,2026-12-23,cts_channel,signoff-slack,-16.9,,,,,,,bd65949-dirty
+cts_group-route-6,2026-12-23,cts_group,route,4.7,0,-1.7,8,0,,,bd65949-dirty
+cts_group-signoff-slack-6,2026-12-23,cts_group,signoff-slack,-16.7,,1.5,,,,,bd65949-dirty
+cts_channel-route-6,2026-12-23,cts_channel,route,-78.5,-2079.5,9.1,,0,,,bd65949-dirty
+cts_channel-route-7,2026-12-23,cts_channel,route,12.1,0,10.8,,0,,,bd65949-dirty

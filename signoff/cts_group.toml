@@ -2,6 +2,9 @@
 include = "signoff/cts_group.limits.toml"
 design = "designs/cts_group.json"
 patience = 4
+# The PHY clocks at the top are the partitions' clk_ch, divided from clk_core
+# inside them, so they keep a fixed phase to clk_core
+related_clocks = [["clk_core", "clk_ch0"], ["clk_core", "clk_ch1"], ["clk_core", "clk_ch2"], ["clk_core", "clk_ch3"]]
 
 [files]
 synth = "build/cts_group/synth/synth.v"
@@ -37,9 +40,9 @@ sdc = ["constraints/cts_group/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_channel*/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement; the RTL declares the ports and drives scan_out low"
+reason = "scan chains are stitched by location after the first global placement; the RTL declares the ports and drives scan_out low, and ties the partitions' scan_in low where the layout runs each chain through the top's registers into them"
 
 # The decoder bus is timed against dec_clk, the clk_dec forwarded on its port,
 # so it takes the clk_dec limits
@@ -64,6 +67,18 @@ reason = "the else arm is a command held while phy_cmd_ready is 0; a PHY within 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock tree or enters a partition; transparent while the clock is low, they hold the last bit for half a cycle"
+
+[[allow]]
+what = "unread_input"
+names = ["ftl_req_data[9]", "ftl_req_data[10]", "ftl_req_data[11]", "ftl_req_data[12]", "ftl_req_data[13]", "ftl_req_data[14]", "ftl_req_data[15]", "ftl_req_data[16]", "ftl_req_data[17]", "ftl_req_data[18]", "ftl_req_data[19]", "ftl_req_data[20]", "ftl_req_data[21]", "ftl_req_data[22]", "ftl_req_data[23]", "ftl_req_data[24]", "ftl_req_data[25]", "ftl_req_data[26]", "ftl_req_data[27]", "ftl_req_data[28]", "ftl_req_data[29]", "ftl_req_data[30]", "ftl_req_data[31]", "ftl_req_data[32]", "ftl_req_data[33]", "ftl_req_data[34]", "ftl_req_data[35]", "ftl_req_data[36]", "ftl_req_data[37]", "ftl_req_data[38]", "ftl_req_data[39]", "ftl_req_data[40]", "ftl_req_data[41]", "ftl_req_data[42]", "ftl_req_data[43]", "ftl_req_data[44]", "ftl_req_data[45]", "ftl_req_data[46]", "ftl_req_data[47]", "ftl_req_data[88]", "ftl_req_data[89]", "ftl_req_data[90]", "ftl_req_data[91]", "ftl_req_data[92]", "ftl_req_data[93]", "ftl_req_data[94]", "ftl_req_data[95]", "ftl_req_data[104]", "ftl_req_data[105]", "ftl_req_data[106]", "ftl_req_data[107]", "ftl_req_data[110]", "ftl_req_data[111]", "ftl_req_data[116]", "ftl_req_data[117]", "ftl_req_data[118]", "ftl_req_data[119]", "ftl_req_data[122]", "ftl_req_data[123]"]
+reason = "bits that no packet kind defines, which the FTL sends as 0 and the block ignores, and CONFIG data above the widest register (9 bits); see the request packet table of the interface"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_channel*.rst_n"]
+modes = ["func"]
+reason = "each partition releases rst_n through two-stage synchronizers of its own, which the partition's whole sign-off checks as a reset crossing"
 
 [[crossing]]
 scheme = "reset"
