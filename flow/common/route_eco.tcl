@@ -7,25 +7,14 @@
 
 set ::clock_tree_built 1
 
-# The buffers at the ports stay, because every port must meet a buffer, and
-# the setup repair would take the one on rst_n out
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
-}
+# Setup repair takes out no buffer here, because every port must meet one,
+# and it had removed the one on rst_n
+set repair_args [list -skip_buffer_removal]
 set extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 read_sdc -mode func $::env(LEVEL_SDC)
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args $extract_args
+  -extract_args $extract_args -repair_args $repair_args
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -33,11 +22,48 @@ report_worst_slack -min -digits 1
 # bypass legs. Setup in func is checked again afterwards.
 if {$::env(SHIFT_HOLD_REPAIR)} {
   read_sdc -mode shift $::env(LEVEL_SHIFT_SDC)
-  repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extract_args
+  repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extract_args -repair_args $repair_args
   report_worst_slack -min -digits 1
   read_sdc -mode func $::env(LEVEL_SDC)
   repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -extract_args $extract_args
+    -extract_args $extract_args -repair_args $repair_args
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 }
+
+# Port buffers
+# The repair can hang loads straight on an input port (it did with the reset
+# synchronizers on rst_n), and every port must meet a buffer. Such loads get
+# a buffer of their own, routed incrementally. Clock ports feed their trees
+# and are left alone.
+global_route -start_incremental
+set unbuffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [string match *clk* [$bterm getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      lappend loads [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] > 0} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+      -buffer_name port_buffer -net_name port_buffer]
+    set_dont_touch $buffer
+    lappend unbuffered [$bterm getName]
+  }
+}
+puts "port buffers added: [llength $unbuffered] $unbuffered"
+if {[llength $unbuffered] > 0} {
+  detailed_placement
+}
+global_route -end_incremental
+if {[llength $unbuffered] > 0} {
+  detailed_route
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
