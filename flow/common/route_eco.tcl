@@ -20,7 +20,7 @@ report_worst_slack -min -digits 1
 
 # Hold in mode shift, where the divided registers take scan_clk through the
 # bypass legs. Setup in func is checked again afterwards.
-if {$::env(SHIFT_HOLD_REPAIR)} {
+if {$::env(ECO_SHIFT_HOLD)} {
   read_sdc -mode shift $::env(LEVEL_SHIFT_SDC)
   repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extract_args -repair_args $repair_args
   report_worst_slack -min -digits 1

@@ -87,3 +87,25 @@ if {[llength $tables] != 1} {
   error "macros: expected 1 fakeram_256x64 instance, found [llength $tables]"
 }
 place_on_grid [lindex $tables 0] 374.6 100 R0
+
+# Near stage of each event link
+# The first register stage of each channel's event link stands by that
+# partition's event_ pins, so the long way to the response logic in the east
+# column is register to register. Left to the placer, channel 0's stood
+# 235 um from its pins, and the credit logic behind that wire missed setup by
+# 36 ps (run cts_group-route-9). Each box is in the channel beside the pins.
+foreach n {0 1 2 3} box {{53.6 110 63.0 150} {113.2 110 118.4 150} {229.2 110 234.8 150} {285.0 110 294.0 150}} {
+  set region [odb::dbRegion_create $block near_events$n]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region near_events$n]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_ftl_response.g_channel\\\[$n\\\].near_*" [string map {\\ ""} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "macros: near stage of channel $n, $members registers in ($box)"
+}

@@ -28,6 +28,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/common/route_eco.tcl
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
+# Hold in shift is left to sign-off at the top: with the near stages placed
+# by their partitions it passes there (cts_group-signoff-slack-10).
+export ECO_SHIFT_HOLD = 0
 
 # Finish
 # The partition's own GDS goes into the merge in place of its abstract.
