@@ -88,6 +88,12 @@ PHY outputs         670 + 60 = 730           -60 (hold past the clock leg)
 PHY inputs          670 + 2 x 60 = 790       0
 =================== ======================== ==============================
 
+The PHY outputs also carry a slew limit of 40 ps at the partition's pins.
+The strip's 60 ps hold only if the partition drives each output from a
+buffer at its pin. Without the limit the view drove them from deep inside
+the partition, with a 160 ps edge into 28 fF, and the top's first buffer
+alone took 70 ps (run ``cts_group-signoff-whole-1``).
+
 For example, ``phy_rd_data`` arrives at the partition's pin at most 790 ps
 after ``phy_clk`` at that pin, which leaves 1,666.6 - 790 - 50 = 826.6 ps for
 the path to the first register.
@@ -183,8 +189,19 @@ Known gaps
   inputs without an input delay. Sign-off's early runs pass ``constrained``
   on both levels with these constraints (runs ``cts_channel-early-2`` and
   ``cts_group-early-2``), so nothing was added for them.
-* The clocks ``clk_chN`` clock no register of the top. Whether the whole
-  sign-off run accepts that has not been seen, because only early runs were
-  made at the top.
-* ``strip_share`` is an allowance. The flat-timing script has not yet
-  measured the strip legs at SS and FF.
+* The clocks ``clk_chN`` clock no register of the top. The whole sign-off
+  of the top accepts them (run ``cts_group-signoff-whole-2``), with
+  ``clk_chN`` related to clk_core in its configuration.
+* ``strip_share`` is an allowance. It is not measured on its own: the whole
+  sign-off of the top times each strip leg against it.
+
+Budgets after routing
+---------------------
+
+The port budgets count from the mean clock arrival of the registers, which
+the SDC helper takes when the SDC is read. The flow reads the SDC again after
+the tree is built and again after detailed routing, where the timing ECO
+(``flow/common/route_eco.tcl``) repairs on extracted wires. In run
+``cts_channel-route-6`` the routed partition missed setup by 78.4 ps on its
+``req_`` inputs, against the reference read after routing, and one round of
+the ECO closed it (+12.2 ps, run ``cts_channel-route-7``).

@@ -318,6 +318,18 @@ once on the data and once on the forwarded clock. The other partition ports
 share one ``clk_core`` period with the top's side of the path. The derivation
 of every port budget is in ``constraints.rst``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``cf799c0`` (23 December 2026). Its last changes
+came from the whole sign-off: the partition's time counter and ``cfg_tick``
+had no reader (structure check, review row R11), the assertions fired on the
+random start state of the gate-level runs, and two "value held" checks
+compared with ``==`` where four-state runs need ``===``. The outline frozen
+with it is 395.712 x 212 um (83,891 um2), from the routed partition at
+63.98%. A later change to ``rtl/`` needs a reason from a report, a review or
+a failing test, given in its commit and in ``runs/``.
+
 Verification
 ------------
 

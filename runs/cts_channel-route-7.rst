@@ -34,8 +34,9 @@ The flow now reads the SDC again after detailed routing, so that the port
 budgets follow the routed tree, and runs the router's own repair on
 extracted wires (``flow/common/route_eco.tcl``), in ``func``, then hold in
 ``shift`` and ``func`` again. In run ``cts_channel-route-7`` it took setup
-from -78.4 to +12.2 ps in one round, with hold at +10.8 ps and no pin over a
-limit:
+from -78.4 ps (measured after the SDC was read again, so the miss was not
+the stale reference alone) to +12.2 ps in one round, with hold at +10.8 ps
+and no pin over a limit:
 
 ============================ ================ ================
 figure                       before the ECO   after the ECO

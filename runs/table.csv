@@ -36,3 +36,9 @@ cts_group-route-6,2026-12-23,cts_group,route,4.7,0,-1.7,8,0,,,bd65949-dirty
 cts_group-signoff-slack-6,2026-12-23,cts_group,signoff-slack,-16.7,,1.5,,,,,bd65949-dirty
 cts_channel-route-6,2026-12-23,cts_channel,route,-78.5,-2079.5,9.1,,0,,,bd65949-dirty
 cts_channel-route-7,2026-12-23,cts_channel,route,12.1,0,10.8,,0,,,bd65949-dirty
+cts_channel-route-8,2026-12-23,cts_channel,route,12.2,0,10.8,,0,,,cd18762-dirty
+cts_channel-signoff-slack-8,2026-12-23,cts_channel,signoff-slack,,,,,,,,cd18762-dirty
+cts_group-route-9,2026-12-23,cts_group,route,-36.1,-74.5,9.4,,0,,,cd18762-dirty
+cts_group-signoff-slack-9,2026-12-23,cts_group,signoff-slack,-37.5,,-5.1,,,,,cd18762-dirty
+cts_group-route-10,2026-12-23,cts_group,route,19.6,0,9.7,,0,,,ad03868
+cts_group-signoff-slack-10,2026-12-23,cts_group,signoff-slack,,,,,,,,ad03868

@@ -39,10 +39,10 @@ name = "shift"
 sdc = ["constraints/cts_group/shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_channel*/scan_in*"]
+hold = { scan_en = 0, "u_channel*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement; the RTL declares the ports and drives scan_out low, and ties the partitions' scan_in low where the layout runs each chain through the top's registers into them"
+reason = "scan chains are stitched by location after the first global placement; the RTL declares the ports and drives scan_out low. It ties the partitions' scan_in low, where the layout runs each chain through the top's registers into them; with scan_en at 0 a partition does not read scan_in, which its own sign-off proves"
 
 # The decoder bus is timed against dec_clk, the clk_dec forwarded on its port,
 # so it takes the clk_dec limits

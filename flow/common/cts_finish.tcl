@@ -148,6 +148,70 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
+# Divided against core registers
+# The pad chain matches the divider, but the core tree below it is deeper
+# than the divided tree, so the divided registers came up to 106 ps early at
+# their crossing pairs (run cts_channel-route-8). Pad stages are taken off the
+# head of the chain, or added there, by the difference of the two trees'
+# mean arrivals at the slow corner.
+proc mean_clock_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+if {$::env(BALANCE_DIVIDED) ne ""} {
+  set divided_clock $::env(BALANCE_DIVIDED)
+  set offset [expr {[mean_clock_arrival clk_core] - [mean_clock_arrival $divided_clock]}]
+  set head ""
+  foreach inst [$block getInsts] {
+    if {[string match clock_pad* [$inst getName]] && [[$inst findITerm A] getNet] eq $root} {
+      set head $inst
+    }
+  }
+  set stage [expr {[arc_delay [get_pins [$head getName]/A] [get_pins [$head getName]/Y] slow]}]
+  set stages [expr {round($offset / $stage)}]
+  puts [format "clock balance: core registers %.1f ps after %s, pad stage %.1f ps, %+d stages" \
+    $offset $divided_clock $stage [expr {-$stages}]]
+  while {$stages > 0} {
+    set head_net [[$head findITerm Y] getNet]
+    set next ""
+    foreach iterm [$head_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [string match clock_pad* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    $head setDoNotTouch 0
+    $next setDoNotTouch 0
+    [$next findITerm A] disconnect
+    [$head findITerm A] disconnect
+    odb::dbInst_destroy $head
+    odb::dbNet_destroy $head_net
+    [$next findITerm A] connect $root
+    $next setDoNotTouch 1
+    set head $next
+    incr stages -1
+  }
+  while {$stages < 0} {
+    $head setDoNotTouch 0
+    set head [insert_buffer -buffer_cell $::clock_pad_cell -load_pins [get_pins [$head getName]/A] \
+      -buffer_name clock_pad -net_name clock_pad]
+    set_dont_touch $head
+    set head [$block findInst [get_full_name $head]]
+    incr stages
+  }
+  estimate_parasitics -placement
+  puts [format "clock balance: core registers %.1f ps after %s" \
+    [expr {[mean_clock_arrival clk_core] - [mean_clock_arrival $divided_clock]}] $divided_clock]
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

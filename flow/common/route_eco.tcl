@@ -1,9 +1,9 @@
 # Timing ECO on the routed design (POST_DETAIL_ROUTE_TCL)
 # The repairs before routing work on estimated wires, and the port budgets of
-# the SDC that the flow carries were frozen when the tree was built. Both
-# levels ended routing up to 23 ps short of setup or hold at sign-off, so the
-# routed design is repaired once more on extracted wires, with the SDC read
-# again so that the budgets follow the routed tree.
+# the SDC that the flow carries were frozen when the tree was built. The
+# partition ended routing 78 ps short of setup (run cts_channel-route-6), so
+# the routed design is repaired once more on extracted wires, with the SDC
+# read again so that the budgets follow the routed tree.
 
 set ::clock_tree_built 1
 

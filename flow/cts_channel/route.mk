@@ -9,6 +9,9 @@ include $(PROJECT_FLOW)/cts_channel/config.mk
 export PRE_CTS_TCL = $(PROJECT_FLOW)/common/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The pad chain is trimmed after the tree so that the divided registers and
+# the core registers arrive together (cts_finish.tcl).
+export BALANCE_DIVIDED = clk_ch
 export CTS_ARGS = -max_skew 40
 # Hold is repaired in mode shift too (cts_finish.tcl). Without it the PHY
 # read data missed hold into the divided registers by 37 ps at sign-off

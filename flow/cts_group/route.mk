@@ -9,6 +9,9 @@ include $(PROJECT_FLOW)/cts_group/config.mk
 export PRE_CTS_TCL = $(PROJECT_FLOW)/common/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The top keeps its pad chain as measured: trimming it would move its
+# registers against the partitions, which the tree balanced.
+export BALANCE_DIVIDED = 
 export CTS_ARGS = -max_skew 60
 # Hold is not repaired in mode shift here. At the top it put hold buffers
 # on the PHY feed-throughs, which then missed setup in func by 66 ps
