@@ -71,7 +71,7 @@ flat_env = MODE=$(3) CORNER=$(1) CORNER_LIBS="$(strip $(call flat_libs,$(1),$(2)
 # read; 'done' only when the session ended normally, so a crash reruns.
 define flat_session
 	@mkdir -p $(4)
-	@rm -f $(4)/*.status $(4)/*.row
+	@rm -f $(4)/*.status $(4)/*.row $(4)/*.txt
 	@echo "flat session $(3) $(1) -> $(4)"
 	@cd $(PROJECT_ROOT) && $(call flat_env,$(1),$(2),$(3),$(4)) REPORTS="$(5)" $(6) \
 	  /usr/bin/time -v -o $(4)/session.time \
@@ -127,7 +127,9 @@ crossing-skew: $(FLAT_DONE)
 	$(call flat_verdict,crossing)
 
 clock-targets: $(FLAT_DONE)
-	@{ for run in $(FLAT_RUNS); do cat $(REPORTS_DIR)/$$run/targets.row 2>/dev/null || echo "$$run: no result"; echo; done; \
+	@{ echo "Per run: insertion (mode corner tree clocks max_ps (late) limit status register), then"; \
+	  echo "skew (mode corner tree level regs min mean max (late) spread limit status); ps, func judged."; echo; \
+	  for run in $(FLAT_RUNS); do cat $(REPORTS_DIR)/$$run/targets.row 2>/dev/null || echo "$$run: no result"; echo; done; \
 	} > $(REPORTS_DIR)/clock_targets.txt
 	@cat $(REPORTS_DIR)/clock_targets.txt
 	$(call flat_verdict,targets)

@@ -103,11 +103,27 @@ proc ::flat::write_rows {channel title summary count} {
   }
 }
 
-# Full paths of the worst endpoints into the paths file
+# Full paths of the worst endpoints, queued for the paths file. report_checks
+# writes to a file by its own redirection only, so they are written once the
+# summary is closed (write_queued_paths).
 proc ::flat::write_full_paths {channel title delay rows count} {
+  variable path_queue
   foreach row [lrange $rows 0 [expr {$count - 1}]] {
     lassign $row slack start end
+    lappend path_queue [list $title $delay $start $end]
+  }
+}
+
+proc ::flat::write_queued_paths {file} {
+  variable path_queue
+  if {![info exists path_queue]} {
+    return
+  }
+  foreach item $path_queue {
+    lassign $item title delay start end
+    set channel [open $file a]
     puts $channel "==== $title"
+    close $channel
     set from [get_pins -quiet $start]
     if {$from eq ""} {
       set from [get_ports $start]
@@ -116,12 +132,10 @@ proc ::flat::write_full_paths {channel title delay rows count} {
     if {$to eq ""} {
       set to [get_ports $end]
     }
-    sta::with_output_to_variable text {
-      report_checks -path_delay $delay -from $from -to $to -format full_clock_expanded \
-        -fields {slew cap input_pin} -digits 1
-    }
-    puts $channel $text
+    report_checks -path_delay $delay -from $from -to $to -format full_clock_expanded \
+      -fields {slew cap input_pin} -digits 1 >> $file
   }
+  set path_queue {}
 }
 
 proc ::flat::write_status {name failures} {
@@ -337,6 +351,7 @@ proc ::flat::timing_report {} {
   }
   close $text
   close $paths
+  write_queued_paths [file join $out timing_paths.txt]
   set channel [open [file join $out timing.row] w]
   puts $channel [format "%-6s %-5s %9s %11s %5s %9s %11s %5s %9s %9s %9s %9s  %s" [env MODE] [env CORNER] {*}$row $status]
   close $channel

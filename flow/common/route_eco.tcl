@@ -14,7 +14,7 @@ set extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 read_sdc -mode func $::env(LEVEL_SDC)
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args $extract_args -repair_args $repair_args
+  -extract_args $extract_args -repair_args $repair_args {*}$::env(ECO_EXTRA_ARGS)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

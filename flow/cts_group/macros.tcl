@@ -109,3 +109,23 @@ foreach n {0 1 2 3} box {{53.6 110 63.0 150} {113.2 110 118.4 150} {229.2 110 23
   }
   puts "macros: near stage of channel $n, $members registers in ($box)"
 }
+
+# Core reset synchronizer
+# Its output releases the clk_dec divider, which is clocked at the root of
+# the tree, about 580 ps before the synchronizer's own registers. Standing in
+# the middle of the die it reached the divider through six buffers and missed
+# setup by 14 ps (run cts_group-route-11), so it is kept beside the divider,
+# below the clk_core pin.
+set region [odb::dbRegion_create $block core_reset]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round(205.0 * $dbu)}] [expr {round(190.0 * $dbu)}] \
+  [expr {round(235.0 * $dbu)}] [expr {round(205.0 * $dbu)}]
+set group [odb::dbGroup_create $region core_reset]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match "u_core_reset_sync.*" [string map {\\ ""} [$inst getName]]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "macros: core reset synchronizer, $members cells by the clk_dec divider"

@@ -10,11 +10,14 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-# M8 carries no signals, so its straps stand every 10 um: the partitions draw
-# their current through their thin M5 straps to the nearest M8 crossing, and
-# at a 20 um pitch VSS dropped 2.6% at u_channel2 (run
-# cts_group-signoff-whole-1) against the top's 2%.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 4.0
+# M8 carries no signals, so it has narrow straps at a fine pitch: the
+# partitions draw their current through their thin M5 straps and the via
+# stacks where M8 crosses them. At 1.6 um every 20 um VSS dropped 2.6% at
+# u_channel2 against the top's 2% (run cts_group-signoff-whole-1), and with
+# those stacks cut to six rows, every 10 um, 3.2% (cts_group-signoff-whole-2).
+# Straps of 0.6 um every 5 um give four times the stacks, each within the
+# deck's 640 nm for M6.
+add_pdn_stripe -grid top -layer M8 -width 0.6 -spacing 1.0 -pitch 5.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -31,6 +31,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/common/route_eco.tcl
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
+# At the top the repair may also shorten late nets and move the clocks of
+# late registers where a miss is narrow: without, the clk_dec divider's run
+# input stayed 14 ps short (run cts_group-route-11).
+export ECO_EXTRA_ARGS = -more_rounds -all_gains
 # Hold in shift is left to sign-off at the top: with the near stages placed
 # by their partitions it passes there (cts_group-signoff-slack-10).
 export ECO_SHIFT_HOLD = 0
