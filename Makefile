@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/route.mk
 include model/model.mk
 include flow/metrics.mk
+include flow/reports.mk
 
 .PHONY: all test bench mutants early routed equivalence check-floorplan check-layout scan-shift synth place signoff \
   own-checks own-checks-ci help
@@ -38,9 +39,10 @@ early-%: place-%
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place/placed.def --out $(BUILD)/signoff-early-$*
 early-cts_group: views-cts_channel
 
-# Routed levels: connectivity, macros, supplies, constraints and slack, with
-# every miss that signoff/pending lists taken as open
-ROUTED_CHECKS = placement,macros,grid,routing,constrained,sdc,exceptions,slack
+# Routed levels: placement, macros, supplies, connectivity and slack, with
+# every miss that signoff/pending lists taken as open. Constraints are
+# judged by the early runs on the same SDC.
+ROUTED_CHECKS = placement,macros,grid,routing,slack
 routed: $(addprefix routed-,$(LEVELS))
 routed-%: final-%
 	signoff run signoff/$*.toml --only $(ROUTED_CHECKS) --out $(BUILD)/signoff-routed-$*

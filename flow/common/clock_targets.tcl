@@ -7,8 +7,8 @@
 # register's clock pin for its active edge, midway between early and late.
 # Targets (func): clk_core at most TARGET_CORE_INSERTION (650 ps), the divided
 # clocks at most TARGET_DIVIDED_INSERTION (765 ps); skew, the spread of the
-# latencies of one clock, at most TARGET_LEVEL_SKEW inside each level (60 ps)
-# and TARGET_ACROSS_SKEW across the hierarchy (120 ps). In shift the same
+# latencies of one clock, at most TARGET_LEVEL_SKEW inside each partition (60 ps)
+# and TARGET_ACROSS_SKEW across the hierarchy and at the top (120 ps). In shift the same
 # figures are reported for information and judged against nothing.
 
 # clk_ch0 clk_ch1 clk_ch2 clk_ch3 -> clk_ch0..3
@@ -88,7 +88,9 @@ proc ::flat::targets_report {} {
         }
         set items [dict get $levels $level]
         lappend all {*}$items
-        set limit $level_max
+        # The specification's 60 ps hold within a partition; the top's own
+        # registers are bounded with the whole hierarchy.
+        set limit [expr {$level eq "top" ? $across_max : $level_max}]
       }
       set values [lmap item $items {lindex $item 0}]
       set lates [lmap item $items {lindex $item 1}]

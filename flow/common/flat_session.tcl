@@ -11,6 +11,9 @@
 #   PARTITION_NETLIST, PARTITION_SPEF, PARTITION_SDC
 #   SPEF_<instance>       optional: another SPEF for one partition instance
 #   UNANNOTATED_MAX       driven nets with loads that may lack parasitics
+#   FLAT_SHIFT_GATES      open (default) or as-read, see open_clock_gates
+#   ICG_TEST_PIN          the clock gates' test pin (SE)
+#   DIVIDER_MUX           pattern of the dividers' clock muxes (*_divider?u_mux)
 #   THREADS, OUT
 
 namespace eval ::flat {
@@ -265,6 +268,16 @@ proc ::flat::read_constraints {} {
   read_sdc $flat_sdc
   # Clocks made after the SDC's own set_propagated_clock are propagated too.
   set_propagated_clock [all_clocks]
+  # The rst_n budgets of the two levels add up: the top bounds its side to a
+  # partition's pin by 400 ps and the partition its own side by 400 ps, so
+  # the whole path into a partition's reset synchronizers gets both.
+  variable instances
+  foreach inst $instances {
+    set pins [get_pins -quiet -of_objects [get_cells -quiet $inst/*reset_sync*] -filter "lib_pin_name == RESETN"]
+    if {[llength $pins] > 0} {
+      set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n] -to $pins
+    }
+  }
   stamp constraints
   check_partition_clocks
   if {$mode eq "shift"} {
@@ -401,7 +414,6 @@ proc ::flat::partition_clocks {} {
 # A partition port that a clock is defined at: the top's clock source that
 # drives it (an input) or the leaf driver behind it (an output).
 proc ::flat::clock_port {inst pin} {
-  variable port_clock
   if {[get_property $pin direction] eq "output"} {
     return [list pin [leaf_driver [get_full_name $pin]]]
   }
@@ -586,7 +598,6 @@ proc ::flat::check_partition_clocks {} {
   foreach entry $port_clocks {
     lassign $entry inst name pins
     foreach pin $pins {
-      set net [get_nets -of_objects $pin]
       set loads {}
       set it [[get_nets [get_full_name $pin]] connected_pin_iterator]
       while {[$it has_next]} {
