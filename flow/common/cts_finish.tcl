@@ -79,6 +79,28 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch $kept
   }
 }
+# At the top the divider registers stand apart from the root net's driver,
+# whose edge at them reached 340 ps against the 320 ps limit (run
+# cts_group-route-12), so they and the bypass leg get a buffer of their own.
+if {$::env(DIVIDER_BUFFER)} {
+  set divider_pins {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {[string match *_divider.g_ratio*.u_state* $name] && [string match DFF* $master]} {
+      lappend divider_pins [get_pins $name/CLK]
+    } elseif {[string match *_divider.u_bypass0* $name]} {
+      $inst setDoNotTouch 0
+      lappend divider_pins [get_pins $name/A]
+    }
+  }
+  set divider_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $divider_pins \
+    -buffer_name clock_divider_root -net_name clock_divider_root]
+  set_dont_touch $divider_buffer
+  set_dont_touch [get_cells *_divider.u_bypass0*]
+  puts "divider sinks behind [get_full_name $divider_buffer]"
+}
+
 set removed 1
 while {$removed} {
   set removed 0

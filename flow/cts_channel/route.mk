@@ -12,6 +12,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The pad chain is trimmed after the tree so that the divided registers and
 # the core registers arrive together (cts_finish.tcl).
 export BALANCE_DIVIDED = clk_ch
+export DIVIDER_BUFFER = 0
 export CTS_ARGS = -max_skew 40
 # Hold is repaired in mode shift too (cts_finish.tcl). Without it the PHY
 # read data missed hold into the divided registers by 37 ps at sign-off

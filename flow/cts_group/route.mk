@@ -12,6 +12,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The top keeps its pad chain as measured: trimming it would move its
 # registers against the partitions, which the tree balanced.
 export BALANCE_DIVIDED = 
+export DIVIDER_BUFFER = 1
 export CTS_ARGS = -max_skew 60
 # Hold is not repaired in mode shift here. At the top it put hold buffers
 # on the PHY feed-throughs, which then missed setup in func by 66 ps
@@ -30,7 +31,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # clock-tree step repairs both
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/common/route_eco.tcl
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 5
+# Hold is repaired to 10 ps at the top: with 5 ps the FTL inputs missed
+# hold by up to 14 ps at sign-off (run cts_group-signoff-slack-11), and with
+# 15 ps their setup missed by 14 ps (run cts_group-route-13).
+export ECO_HOLD_MARGIN = 10
 # At the top the repair may also shorten late nets and move the clocks of
 # late registers where a miss is narrow: without, the clk_dec divider's run
 # input stayed 14 ps short (run cts_group-route-11).
