@@ -42,3 +42,13 @@ cts_group-route-9,2026-12-23,cts_group,route,-36.1,-74.5,9.4,,0,,,cd18762-dirty
 cts_group-signoff-slack-9,2026-12-23,cts_group,signoff-slack,-37.5,,-5.1,,,,,cd18762-dirty
 cts_group-route-10,2026-12-23,cts_group,route,19.6,0,9.7,,0,,,ad03868
 cts_group-signoff-slack-10,2026-12-23,cts_group,signoff-slack,,,,,,,,ad03868
+cts_channel-signoff-whole-2,2026-12-23,cts_channel,signoff,19.8,0,10.8,,,,,ad03868
+cts_group-signoff-whole-2,2026-12-23,cts_group,signoff,,,,,,,,ad03868
+cts_channel-route-9,2026-12-23,cts_channel,route,11.4,0,11.0,2,0,5996,36576,874c27b
+cts_channel-signoff-whole-3,2026-12-23,cts_channel,signoff,14.5,0,10.9,,,,,874c27b
+cts_group-route-11,2026-12-23,cts_group,route,-13.7,-31.1,6.0,,0,,,874c27b
+cts_group-route-12,2026-12-23,cts_group,route,10.9,0,5.3,,0,,,4cfb9b6
+cts_group-signoff-slack-11,2026-12-23,cts_group,signoff-slack,0.2,,-14.0,,,,,4cfb9b6
+cts_group-route-13,2026-12-23,cts_group,route,-12.8,,,,0,,,4cfb9b6-dirty
+cts_group-route-14,2026-12-23,cts_group,route,-12.0,-17.0,9.7,114,0,61377,65487,1cf7705
+cts_group-signoff-slack-12,2026-12-23,cts_group,signoff-slack,,,,,,,,1cf7705
