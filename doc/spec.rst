@@ -182,6 +182,14 @@ The tree builder is free to hang any sink below buffers of its own, so after
 the tree is built the divider registers and the bypass leg are put back on
 the net that feeds the pad chain.
 
+The pad chain matches the divider, but the core tree below it is deeper than
+the divided tree. After the tree is built the partition therefore compares
+the mean arrival of its core and divided registers at SS and takes pad
+stages off the chain by the difference: three stages came off in run
+``cts_channel-route-9``, which left the core registers 7.6 ps after the
+divided ones. At the top the divider's registers and bypass leg hang on a
+buffer of their own, because they stand apart from the root net's driver.
+
 The bypass leg carries two clock buffers that stand in for the divider
 register's clock-to-output and inverter, so the offset also holds in mode
 ``shift``. Their cell is chosen at the tree step by measurement: in the
@@ -281,7 +289,17 @@ edge.
 
 Partitions route up to M5 and have power straps up to M5 only, so M6 and M7
 above them are free for the top's wires. The top routes up to M7 and has its
-power mesh on M8 and M9.
+power mesh on M8 and M9. M8 carries 0.6 um straps every 5 um, because each
+partition draws its current through the via stacks where M8 crosses its M5
+straps.
+
+Two kinds of top-level logic have placement regions. The first register
+stage of each channel's event link (``u_ftl_response.g_channel[N].near_*``)
+stands in the channel beside its partition's ``event_`` pins, so that the
+long way to the response logic in the east column is register to register.
+The core reset synchronizer stands beside the ``clk_dec`` divider below the
+``clk_core`` pin, because its output releases the divider, which is clocked
+at the root of the tree about 580 ps before the synchronizer.
 
 Two placement rules keep macro pins on their routing tracks. The queue
 SRAMs' M4 pins are on the 48 nm tracks only when an SRAM's origin is 4 plus a
