@@ -152,84 +152,48 @@ them and fails if any case is not caught.
 Figures of the last run
 -----------------------
 
-Run of 23 December 2026, 02:54 to 03:08 UTC, on the top's final netlist and
-SPEF of 02:36 UTC (``build/cts_group/final/final.v``, 7,359,532 bytes;
-``final.spef``, 91,413,123 bytes) and the partition's of 02:31 UTC
-(``build/cts_channel/final/final.v``, 4,888,092 bytes; ``final.spef``,
-47,746,804 bytes, read for each of ``u_channel0..3``), with
-``constraints/cts_group/{func,shift}.sdc`` and
-``constraints/cts_channel/{func,shift}.sdc`` as in the work tree then. Each
-report's head names the files it read, with their dates and sizes. Figures
-in ps.
+``make -j2 flat-timing crossing-skew clock-targets FLAT_FINAL_DEPS=`` on 23
+December 2026 on the final layouts of runs ``cts_channel-route-9`` and
+``cts_group-route-14`` (commit ``1cf7705``), with other runs sharing the
+machine; the four sessions took 14 to 19 minutes each. The per-corner
+crossing-skew reports and the timing and target summaries are committed as
+``runs/crossing-skew-slow.txt``, ``runs/crossing-skew-fast.txt`` and
+``runs/flat-timing-and-clock-targets.txt``. Figures in ps.
 
-``make -j4 flat-timing crossing-skew clock-targets`` took 13 min 38 s
-(sessions: func SS 13:38, shift SS 11:41, func FF 8:16, shift FF 8:31, one
-thread each, 4.9 to 6.7 GB each), and the three targets then only read the
-results, so any one of them alone takes the same. Of a session, about 30 s
-go to reading Liberty, netlists and SPEF, 2.5 to 4 min to the SDCs (the
-``at_mean_arrival`` calls each update the whole timing), 1.5 min in shift to
-the clock gates, 1 to 3 min each to the three reports.
-``make -j4 timing-report-cases`` took 9 min 29 s (the three that stop at reading,
-under 40 s each; the other three 3 min 48 s to 9 min 28 s).
+===== ====== ========= ========= ==== ======== ========= ==== ========= ======== ========= ========
+mode  corner setup WNS setup TNS miss hold WNS hold TNS  miss PHY setup PHY hold bnd setup bnd hold
+===== ====== ========= ========= ==== ======== ========= ==== ========= ======== ========= ========
+func  SS     -36.0     -65.6     2    -93.3    -13,058.5 183  409.7     132.0    11.6      73.7
+func  FF     177.8     0         0    -34.7    -4,401.9  183  671.3     62.0     355.9     45.1
+shift SS     262.3     0         0    -109.0   -15,933.4 183  5,334.7   58.2     422.7     58.2
+shift FF     328.9     0         0    -50.8    -7,338.8  183  5,616.2   9.9      621.6     9.9
+===== ====== ========= ========= ==== ======== ========= ==== ========= ======== ========= ========
 
-Flat timing (``build/reports/flat_timing.txt``):
+The PHY ports and every path across the partition boundary pass. The misses
+are the top's FTL ports: setup from the core reset synchronizer to
+``ftl_req_ready`` and ``ftl_rsp_valid``, and hold from the FTL inputs. In the
+flat session their budgets count from the mean arrival of all clk_core
+registers, the partitions' included (about 700 ps at SS), while the top's own
+registers stand at 766 to 839 ps. The top's whole sign-off, which times the
+ports against its own registers, passes them.
 
-===== ====== ========= ========= ==== ======== ======== ==== ========= ======== ========= ======== ======
-mode  corner setup WNS setup TNS miss hold WNS hold TNS miss PHY setup PHY hold bnd setup bnd hold result
-===== ====== ========= ========= ==== ======== ======== ==== ========= ======== ========= ======== ======
-func  SS     -32.7     -56.0     2    12.1     0        0    405.8     80.6     -32.7     80.6     FAIL
-func  FF     178.1     0         0    9.9      0        0    671.0     38.3     178.1     38.3     PASS
-shift SS     -32.7     -56.0     2    -20.6    -20.6    1    5,325.6   57.3     -32.7     57.3     FAIL
-shift FF     178.1     0         0    -0.7     -0.9     2    5,604.1   20.6     178.1     20.6     FAIL
-===== ====== ========= ========= ==== ======== ======== ==== ========= ======== ========= ======== ======
+Crossing skew: every pair passes in func at both corners (worst 23.4 at the
+top at FF, -21.1 in the partitions at SS) and in shift at FF. In shift at SS
+six clk_core to clk_dec pairs at the top reach 64.9 against 60, and the four
+scan links across the hierarchy reach -117.7 against 120.
 
-The two setup misses at SS are ``rst_n`` to ``u_channel0``'s
-``u_core_reset_sync`` (-32.7 and -23.3): the top's ``set_max_delay 400
--from rst_n``, written to end at the partition's pin, here spans the top's
-buffer chain (336 ps) and the partition's path to its synchronizers as well,
-which the partition budgets with another 400 ps of its own. The shift hold
-misses are paths from top input ports, whose minimum input delay is 0
-against scan_clk's mean arrival (``ftl_rsp_ready`` to
-``u_ftl_response.out_head_valid``, -20.6 at SS; ``phy3_rd_data`` into
-``u_channel3``, -0.7 at FF). The worst clk_core path inside a partition has
-12.6 at SS.
+============ ============= =================== =============== ==========
+corner       clock         insertion (limit)   skew in a level across
+============ ============= =================== =============== ==========
+SS           clk_core      839.0 (650)         20.9 partition  226.0
+                                               72.9 top
+SS           clk_ch0..3    629.8 (765)         8.8             29.6
+SS           clk_dec       807.8 (765)         14.6            -
+FF           clk_core      439.2               18.9 partition  100.6
+                                               40.6 top
+FF           clk_ch0..3    355.6               16.1            30.5
+FF           clk_dec       419.1               14.9            -
+============ ============= =================== =============== ==========
 
-Crossing skew (``build/reports/crossing_skew_slow.txt``, ``..._fast.txt``):
-
-===== ====== ================ =========================== ============= ======
-mode  corner top (556 pairs)  each partition (362 pairs)  across        result
-===== ====== ================ =========================== ============= ======
-func  SS     -58.4, 0 over    -105.0 to -109.5, all over  0 pairs       FAIL
-func  FF     -45.5, 0 over    -63.1 to -64.5, 202 over    0 pairs       FAIL
-shift SS     -129.9, 556 over -111.7 to -116.2, all over  4 pairs, 62.6 FAIL
-shift FF     -73.6, 38 over   -59.9 to -61.3, 0 or 1 over 4 pairs, 47.7 FAIL
-===== ====== ================ =========================== ============= ======
-
-In every partition the divided tree arrives about 90 ps before the core tree
-at SS (clk_ch 546 against clk_core 640 mean in func), so each of the 322
-clk_ch to clk_core pairs has +86 to +90 and the worst pairs, from the lockup
-latch ``scan_lockup_7_0`` on its falling edge, about -107. The partition's
-own single-level latencies say the same (clk_ch 356, clk_core 448). No pair
-crosses the hierarchy in func, as planned; in shift 4 scan links do (a
-partition's divided-tree lockup latch to the next partition's chain).
-
-Insertion delay and skew, func (``build/reports/clock_targets.txt``):
-
-====== ========== ================ ======================= =========== ======
-corner tree       insertion (max)  skew in each level      skew across result
-====== ========== ================ ======================= =========== ======
-SS     clk_core   731.2 (over 650) top 68.5 (over 60),     106.1       FAIL
-                                   partitions 25.7 to 30.2
-SS     clk_ch0..3 555.3            6.8                     16.6        ok
-SS     clk_dec    675.2            24.5                    -           ok
-FF     clk_core   393.9            top 30.1,               50.9        ok
-                                   partitions 18.6
-FF     clk_ch0..3 313.0            14.0                    26.1        ok
-FF     clk_dec    350.2            8.8                     -           ok
-====== ========== ================ ======================= =========== ======
-
-The latest clk_core register is ``u_ftl_response.g_channel[1].head[8]`` at
-731.2 (780.9 late); a partition's clk_core registers sit at 625 to 662,
-which includes about 190 ps of the top's tree to the partition's pin. The
-SRAM clock pins reach 760.5 at the top (estimate). In shift (information)
-the core tree reaches 753.4 at SS and the divided trees 608.0 and 638.0.
+The partitions' registers stand at 613 to 654 and the top's at 766 to 839 at
+SS, which gives the insertion and the skew across the hierarchy that miss.
