@@ -83,14 +83,14 @@ Channel
 Figures
 -------
 
-From ``make metrics`` on the routed layouts of runs ``cts_channel-route-4``
-and ``cts_group-route-5``:
+From ``make metrics`` on the routed layouts of runs ``cts_channel-route-9``
+and ``cts_group-route-14``:
 
 ============================ ==================================== =============
 check                        figure                               limit
 ============================ ==================================== =============
-SLVT share                   partition 2.5%, top 6.0%, whole 3.5% at most 32%
-partition utilization        63.98% (57.9% at placement)          64 +/- 2%
+SLVT share                   partition 4.3%, top 5.5%, whole 4.7% at most 32%
+partition utilization        64.52% after routing                 64 +/- 2%
 widest channel               10.368 um (``u_channel0`` to          at most 12 um
                              ``u_channel1``)
 ============================ ==================================== =============
