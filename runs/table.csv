@@ -53,3 +53,5 @@ cts_group-route-13,2026-12-23,cts_group,route,-12.8,,,,0,,,4cfb9b6-dirty
 cts_group-route-14,2026-12-23,cts_group,route,-12.0,-17.0,9.7,114,0,61377,65487,1cf7705
 cts_group-signoff-slack-12,2026-12-23,cts_group,signoff-slack,,,,,,,,1cf7705
 ci-3,2026-12-23,both,ci,,,,,0,,,7785359
+cts_group-signoff-whole-3,2026-12-23,cts_group,signoff,1.6,0,1.6,,,,,1cf7705
+flat-reports-1,2026-12-23,both,flat-timing,-36.0,-65.6,-93.3,,,,,1cf7705
