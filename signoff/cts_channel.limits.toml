@@ -29,3 +29,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.100]
+
+# Partition outline fixed at RTL freeze: 49.248 x 196.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 9681

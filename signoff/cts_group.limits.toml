@@ -83,3 +83,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_line_rate"
 min = 0.995
+
+# Outline fixed at RTL freeze: 395.712 x 212 um
+[[goal]]
+figure = "die_area_um2"
+max = 83891
