@@ -27,6 +27,7 @@ $(BUILD)/cts_group/cts/inputs.sha: $(BUILD)/cts_channel/views/done
 route_inputs = $(call level_results,$(1))/3_place.odb $(call route_scripts,$(1)) \
   $(if $(filter cts_group,$(1)),$(ROUTED_CHANNEL_VIEWS_DIR)/cts_channel.lef \
   $(foreach corner,slow typical fast,$(ROUTED_CHANNEL_VIEWS_DIR)/cts_channel_$(corner).lib) \
+  $(ROUTED_CHANNEL_VIEWS_DIR)/cts_channel_latency_slow.txt \
   $(BUILD)/cts_channel/final/final.gds)
 $(BUILD)/%/cts/inputs.sha: $(BUILD)/%/place/done FORCE
 	$(call write_stamp,'$(DONT_USE_CELLS)',$(call route_inputs,$*))

@@ -234,6 +234,86 @@ if {$::env(BALANCE_DIVIDED) ne ""} {
     [expr {[mean_clock_arrival clk_core] - [mean_clock_arrival $divided_clock]}] $divided_clock]
 }
 
+# Early clock for the core reset synchronizer
+# The clk_dec divider is clocked at the root, about 600 ps before the core
+# tree's leaves, and takes its run input from this synchronizer, which missed
+# setup by 51 ps on a leaf (run cts_group-route-17). Its registers move up the
+# tree to the first net that comes EARLY_RESET_SYNC ps before their leaf. The
+# reset they release reaches the other registers through its own buffers, so
+# hold there is repaired below as usual.
+if {$::env(EARLY_RESET_SYNC) ne ""} {
+  set sync_pins [get_pins u_core_reset_sync.stage*/CLK]
+  set leaf_arrival [get_property [lindex $sync_pins 0] arrival_max_rise]
+  set net [$block findNet [get_full_name [get_nets -of_objects [lindex $sync_pins 0]]]]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set input_net [[[$driver getInst] findITerm A] getNet]
+    set driver_pin [get_pins [string map {\\ ""} [[$driver getInst] getName]]/A]
+    set net $input_net
+    if {[get_property $driver_pin arrival_max_rise] <= $leaf_arrival - $::env(EARLY_RESET_SYNC)} {
+      break
+    }
+  }
+  foreach pin $sync_pins {
+    set iterm [$block findITerm [get_full_name $pin]]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  puts [format "reset synchronizer: leaf at %.1f ps, now on %s at %.1f ps" $leaf_arrival [$net getName] \
+    [get_property [lindex $sync_pins 0] arrival_max_rise]]
+}
+
+# Partitions against the top's registers
+# A partition's registers stand its view's mean latency after its clock pin.
+# Whole buffers go ahead of the partitions' root buffer, or ahead of the core
+# side's, while the two means at the slow corner differ by more than one.
+if {$::env(PARTITION_LATENCY) ne ""} {
+  set handle [open $::env(PARTITION_LATENCY)]
+  set text [read $handle]
+  close $handle
+  if {![regexp {mean_ps ([0-9.]+)} $text -> partition_latency]} {
+    error "no mean latency in $::env(PARTITION_LATENCY)"
+  }
+  proc partition_arrival {} {
+    set total 0.0
+    set pins [get_pins u_channel*/clk_core]
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+  }
+  set partition_root [get_cells clock_partition_root*]
+  set core_root [get_cells clock_core_root*]
+  set offset [expr {[mean_clock_arrival clk_core] - [partition_arrival] - $partition_latency}]
+  set pad [get_full_name [lindex [get_cells clock_pad*] 0]]
+  set stage [arc_delay [get_pins $pad/A] [get_pins $pad/Y] slow]
+  set stages [expr {int($offset / $stage)}]
+  puts [format "partition balance: top registers %.1f ps, partition pins %.1f ps plus %.1f ps, stage %.1f ps, %+d stages" \
+    [mean_clock_arrival clk_core] [partition_arrival] $partition_latency $stage $stages]
+  set target [expr {$stages > 0 ? $partition_root : $core_root}]
+  for {set count 0} {$count < abs($stages)} {incr count} {
+    set inst [$block findInst [get_full_name $target]]
+    $inst setDoNotTouch 0
+    set next [insert_buffer -buffer_cell $::clock_pad_cell -load_pins [get_pins [get_full_name $target]/A] \
+      -buffer_name clock_balance -net_name clock_balance]
+    $inst setDoNotTouch 1
+    set_dont_touch $next
+    set target $next
+  }
+  estimate_parasitics -placement
+  puts [format "partition balance: top registers %.1f ps, partition registers %.1f ps" \
+    [mean_clock_arrival clk_core] [expr {[partition_arrival] + $partition_latency}]]
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

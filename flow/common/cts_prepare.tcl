@@ -129,8 +129,28 @@ for {set count 3} {$count <= 8} {incr count} {
     set best_count $count
   }
 }
+# A level may fix the count. At the top the tree builder balances the
+# divided tree against the core tree itself, through the divider, so the
+# chain only delayed every register (run cts_group-route-15).
+if {$::env(CLOCK_PAD_STAGES) ne ""} {
+  set best_count $::env(CLOCK_PAD_STAGES)
+}
 while {[llength $pad_stages] < $best_count} {
   add_pad_stage
+}
+while {[llength $pad_stages] > $best_count} {
+  set head [[ord::get_db_block] findInst [get_full_name [lindex $pad_stages 0]]]
+  set input_net [[$head findITerm A] getNet]
+  set output_net [[$head findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $output_net
+  set pad_stages [lrange $pad_stages 1 end]
 }
 set_dont_touch $pad_stages
 
@@ -142,41 +162,129 @@ foreach corner {slow fast} {
   set register_delay($corner) [expr {[arc_delay [pin_of $flop CLK] $flop_out $corner]
     + [arc_delay [pin_of $divided A] [pin_of $divided Y] $corner]}]
 }
-set best_cell ""
+# The two cells may differ: at the top a pair of one kind missed by 10 ps at
+# the slow corner (run cts_group-route-14).
+set bypass_candidates {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L \
+  HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}
+set best_pair {}
 set best_error 1e9
-foreach candidate {BUFx4_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R} {
-  foreach cell $bypass_cells {
-    replace_cell $cell $candidate
-  }
-  set error 0.0
-  foreach corner {slow fast} {
-    set leg_delay($corner) 0.0
-    foreach cell $bypass_cells {
-      set leg_delay($corner) [expr {$leg_delay($corner) + [arc_delay [pin_of $cell A] [pin_of $cell Y] $corner]}]
+foreach first $bypass_candidates {
+  foreach second $bypass_candidates {
+    replace_cell [lindex $bypass_cells 0] $first
+    replace_cell [lindex $bypass_cells 1] $second
+    set error 0.0
+    foreach corner {slow fast} {
+      set leg_delay($corner) 0.0
+      foreach cell $bypass_cells {
+        set leg_delay($corner) [expr {$leg_delay($corner) + [arc_delay [pin_of $cell A] [pin_of $cell Y] $corner]}]
+      }
+      set miss [expr {abs($leg_delay($corner) - $register_delay($corner))}]
+      if {$miss > $error} {
+        set error $miss
+      }
     }
-    set miss [expr {abs($leg_delay($corner) - $register_delay($corner))}]
-    if {$miss > $error} {
-      set error $miss
+    if {$error < $best_error} {
+      set best_error $error
+      set best_pair [list $first $second]
+      set best_delay [list $leg_delay(slow) $leg_delay(fast)]
     }
-  }
-  puts [format "bypass leg %s: %.1f ps slow, %.1f ps fast, against %.1f and %.1f" $candidate \
-    $leg_delay(slow) $leg_delay(fast) $register_delay(slow) $register_delay(fast)]
-  if {$error < $best_error} {
-    set best_error $error
-    set best_cell $candidate
   }
 }
-foreach cell $bypass_cells {
-  replace_cell $cell $best_cell
-}
+replace_cell [lindex $bypass_cells 0] [lindex $best_pair 0]
+replace_cell [lindex $bypass_cells 1] [lindex $best_pair 1]
 set_dont_touch $bypass_cells
-puts "bypass leg cell $best_cell, worse miss [format %.1f $best_error] ps"
+puts [format "bypass leg cells %s: %.1f ps slow, %.1f ps fast, against %.1f and %.1f, worse miss %.1f ps" \
+  [join $best_pair " + "] {*}$best_delay $register_delay(slow) $register_delay(fast) $best_error]
 unset_clock_transition [all_clocks]
 
 foreach corner {slow fast} {
   puts [format "clock pad %s: divider and mux %.1f ps, stage %.1f ps, %d stages %.1f ps" $corner \
     $divider_delay($corner) $stage_delay($corner) [llength $pad_stages] \
     [expr {[llength $pad_stages] * $stage_delay($corner)}]]
+}
+
+# Root split
+# At the top the root net runs to the four partitions across the die and to
+# the pad chain and divider. The tree builder hung the pad chain and divider
+# on an INVx1 leaf 90 um from the clock mux, which took 161 ps with a 313 ps
+# edge (run cts_group-route-14). The core side now gets a root buffer of its
+# own beside the mux, with the pad chain next to it, and the partitions' pins
+# get a tree of their own behind a second root buffer.
+if {$::env(CLOCK_ROOT_SPLIT)} {
+  set block [ord::get_db_block]
+  set partition_pins {}
+  foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
+    if {[[$block findInst [get_full_name [get_cells -of_objects $pin]]] isBlock]} {
+      lappend partition_pins $pin
+    }
+  }
+  set core_root_pins [list [pin_of [lindex $pad_stages 0] A] [pin_of [lindex $bypass_cells 0] A]]
+  foreach flop $divider_flops {
+    lappend core_root_pins [pin_of $flop CLK]
+  }
+  set kept {}
+  foreach cell [list [lindex $pad_stages 0] [lindex $bypass_cells 0]] {
+    lappend kept [$block findInst [get_full_name $cell]]
+  }
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  set core_root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins $core_root_pins \
+    -buffer_name clock_core_root -net_name clock_core_root]
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  set partition_root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins $partition_pins \
+    -buffer_name clock_partition_root -net_name clock_partitions]
+  set_dont_touch [list $core_root $partition_root]
+
+  # Each pair of partitions gets a strong buffer between its clock pins on
+  # the north edge: the tree builder had put BUFx2 leaves there, and the
+  # partitions' long trees make their pins the ones that must come first.
+  foreach side {west east} {
+    set side_pins {}
+    set total_x 0
+    set pin_y 0
+    foreach pin $partition_pins {
+      set iterm [$block findITerm [get_full_name $pin]]
+      lassign [$iterm getAvgXY] found x y
+      if {($side eq "west") == ($x < [[$block getDieArea] xMax] / 2)} {
+        lappend side_pins $pin
+        set total_x [expr {$total_x + $x}]
+        set pin_y $y
+      }
+    }
+    if {[llength $side_pins] == 0} {
+      continue
+    }
+    set side_buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins $side_pins \
+      -buffer_name clock_partition_$side -net_name clock_partitions_$side]
+    [$block findInst [get_full_name $side_buffer]] setLocation [expr {int($total_x / [llength $side_pins])}] \
+      [expr {$pin_y + 1000}]
+    set_dont_touch $side_buffer
+  }
+
+  # The mux and both root buffers go beside the clock port on the north
+  # edge, where the partitions' pins are: placement had put the mux 60 um
+  # into the die. The divider stays by its run input. The pad chain runs in a column from there to the
+  # middle of the die, where the core tree starts. All are legalized after
+  # the tree.
+  set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+  set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set root_y [expr {[$port_box yMin] - 4000}]
+  set root_cells [list $mux_name [get_full_name $core_root] [get_full_name $partition_root]]
+  foreach name $root_cells {
+    [$block findInst $name] setLocation $root_x $root_y
+  }
+  set step [expr {($::env(CLOCK_PAD_END_Y) * 1000 - $root_y) / [llength $pad_stages]}]
+  set index 0
+  foreach stage $pad_stages {
+    incr index
+    [$block findInst [get_full_name $stage]] setLocation $root_x [expr {int($root_y + $index * $step)}]
+  }
+  puts [format "root split: %d partition pins, root cells and %d pad stages from (%.1f, %.1f) to y %.1f" \
+    [llength $partition_pins] [llength $pad_stages] [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}] \
+    $::env(CLOCK_PAD_END_Y)]
 }
 
 # Estimates of the tree's wires on M5, where the tree is routed

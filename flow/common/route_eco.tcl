@@ -8,8 +8,21 @@
 set ::clock_tree_built 1
 
 # Setup repair takes out no buffer here, because every port must meet one,
-# and it had removed the one on rst_n
-set repair_args [list -skip_buffer_removal]
+# and it had removed the one on rst_n. It also leaves the clock tree as the
+# tree step built and balanced it: no clock changes at its finish, and every
+# cell that drives a clock net is kept.
+set repair_args [list -skip_buffer_removal -skip_last_gasp]
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"
+        && ![$inst isDoNotTouch]} {
+      lappend clock_cells [get_cells [string map {\\ ""} [$inst getName]]]
+    }
+  }
+}
+set_dont_touch $clock_cells
+puts "clock cells kept by the repair: [llength $clock_cells]"
 set extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 read_sdc -mode func $::env(LEVEL_SDC)
@@ -30,6 +43,8 @@ if {$::env(ECO_SHIFT_HOLD)} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 }
+
+unset_dont_touch $clock_cells
 
 # Port buffers
 # The repair can hang loads straight on an input port (it did with the reset

@@ -19,3 +19,19 @@ write_timing_model -library_name $::env(LEVEL)_$::env(CORNER) \
 if {$::env(CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(LEVEL).lef
 }
+
+# Mean clk_core register latency from the clock pin, which the top's tree
+# balances against its own registers
+set total 0.0
+set count 0
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+if {$count == 0} {
+  puts "Error: no clk_core registers in $::env(LEVEL)"
+  exit 1
+}
+set latency [open $::env(OUT)/$::env(LEVEL)_latency_$::env(CORNER).txt w]
+puts $latency [format "clk_core registers %d mean_ps %.1f" $count [expr {$total / $count}]]
+close $latency

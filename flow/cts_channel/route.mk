@@ -13,6 +13,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the core registers arrive together (cts_finish.tcl).
 export BALANCE_DIVIDED = clk_ch
 export DIVIDER_BUFFER = 0
+export CLOCK_PAD_STAGES = 
+export EARLY_RESET_SYNC = 
+export CLOCK_ROOT_SPLIT = 0
+export PARTITION_LATENCY = 
 export CTS_ARGS = -max_skew 40
 # Hold is repaired in mode shift too (cts_finish.tcl). Without it the PHY
 # read data missed hold into the divided registers by 37 ps at sign-off

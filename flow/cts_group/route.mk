@@ -12,7 +12,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The top keeps its pad chain as measured: trimming it would move its
 # registers against the partitions, which the tree balanced.
 export BALANCE_DIVIDED = 
-export DIVIDER_BUFFER = 1
+# The pad chain and divider get a root buffer of their own beside the clock
+# mux, and the partitions' pins a tree of their own (cts_prepare.tcl). The
+# tree builder balances the divided tree against the core tree through the
+# divider, so one pad stage is kept, in the middle of the die where the core
+# tree starts.
+export CLOCK_PAD_STAGES = 
+export EARLY_RESET_SYNC = 300
+export CLOCK_ROOT_SPLIT = 1
+export CLOCK_PAD_END_Y = 110
+export PARTITION_LATENCY = $(CHANNEL_ABSTRACT_DIR)/cts_channel_latency_slow.txt
+export DIVIDER_BUFFER = 0
 export CTS_ARGS = -max_skew 60
 # Hold is not repaired in mode shift here. At the top it put hold buffers
 # on the PHY feed-throughs, which then missed setup in func by 66 ps
@@ -35,10 +45,7 @@ export ECO_SETUP_MARGIN = 10
 # hold by up to 14 ps at sign-off (run cts_group-signoff-slack-11), and with
 # 15 ps their setup missed by 14 ps (run cts_group-route-13).
 export ECO_HOLD_MARGIN = 10
-# At the top the repair may also shorten late nets and move the clocks of
-# late registers where a miss is narrow: without, the clk_dec divider's run
-# input stayed 14 ps short (run cts_group-route-11).
-export ECO_EXTRA_ARGS = -more_rounds -all_gains
+export ECO_EXTRA_ARGS = -more_rounds
 # Hold in shift is left to sign-off at the top: with the near stages placed
 # by their partitions it passes there (cts_group-signoff-slack-10).
 export ECO_SHIFT_HOLD = 0
