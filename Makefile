@@ -11,6 +11,7 @@ include flow/route.mk
 include model/model.mk
 include flow/metrics.mk
 include flow/reports.mk
+include flow/ir.mk
 
 .PHONY: all test bench mutants early routed equivalence check-floorplan check-layout scan-shift synth place signoff \
   own-checks own-checks-ci help
@@ -52,7 +53,8 @@ routed-cts_group: views-cts_channel
 # A check that misses passes only while signoff/pending lists its target's
 # name as the key, with the figure and cause.
 OWN_CHECKS_CI = scan-shift xsim metrics-slvt metrics-utilization metrics-channels
-OWN_CHECKS = $(OWN_CHECKS_CI) flat-timing crossing-skew clock-targets
+# ir-spread reads the whole sign-off's power and current reports.
+OWN_CHECKS = $(OWN_CHECKS_CI) flat-timing crossing-skew clock-targets ir-spread ir-spread-cases
 own-%:
 	@$(MAKE) --no-print-directory $* || \
 	  { grep -qE '^$*[[:space:]]' $(PROJECT_ROOT)/signoff/pending && echo "$*: open, listed in signoff/pending"; } || \
