@@ -165,6 +165,53 @@ foreach entry $::sram_clock_pins {
   puts "SRAM clock $inst_name behind a buffer on [$parent getName]"
 }
 
+# Partition trunk
+# The partitions' pins hang on a root buffer beside the mux and, for each
+# pair, a strong buffer between its two pins on the north edge. Their long
+# trees make them the pins that must come first.
+if {[llength $::partition_clock_pins] > 0} {
+  set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+  set mux_net [[[$block findInst u_core_clock_mux.u_mux] findITerm Y] getNet]
+  proc clock_buffer {name master input_net x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    return $inst
+  }
+  set partition_root [clock_buffer clock_partition_root $buffer_master $mux_net $::clock_root_x $::clock_root_y]
+  set trunk_net [[$partition_root findITerm Y] getNet]
+  foreach side {west east} {
+    set side_pins {}
+    set total_x 0
+    set pin_y 0
+    foreach name $::partition_clock_pins {
+      set iterm [$block findITerm $name]
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {($side eq "west") == ($x < [[$block getDieArea] xMax] / 2)} {
+        lappend side_pins $iterm
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set total_x [expr {$total_x + $pin_x}]
+      }
+    }
+    if {[llength $side_pins] == 0} {
+      continue
+    }
+    set side_buffer [clock_buffer clock_partition_$side $buffer_master $trunk_net \
+      [expr {int($total_x / [llength $side_pins])}] [expr {$pin_y + 1000}]]
+    foreach iterm $side_pins {
+      $iterm connect [[$side_buffer findITerm Y] getNet]
+    }
+  }
+  puts "partition trunk: [llength $::partition_clock_pins] partition clock pins behind clock_partition_root"
+}
+
 # Port budgets follow the tree, so the SDC is read again with it built
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
@@ -291,7 +338,7 @@ if {$::env(PARTITION_LATENCY) ne ""} {
     }
     return [expr {$total / [llength $pins]}]
   }
-  set partition_root [get_cells clock_partition_root*]
+  set partition_root [get_cells clock_partition_root]
   set core_root [get_cells clock_core_root*]
   set offset [expr {[mean_clock_arrival clk_core] - [partition_arrival] - $partition_latency}]
   set pad [get_full_name [lindex [get_cells clock_pad*] 0]]

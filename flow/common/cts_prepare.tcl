@@ -207,16 +207,21 @@ foreach corner {slow fast} {
 # At the top the root net runs to the four partitions across the die and to
 # the pad chain and divider. The tree builder hung the pad chain and divider
 # on an INVx1 leaf 90 um from the clock mux, which took 161 ps with a 313 ps
-# edge (run cts_group-route-14). The core side now gets a root buffer of its
-# own beside the mux, with the pad chain next to it, and the partitions' pins
-# get a tree of their own behind a second root buffer.
+# edge (run cts_group-route-14), and it delayed the top's registers to meet
+# the partitions' registers by the latency of their views. The core side now
+# gets a root buffer of its own beside the mux, and the partitions' pins come
+# off the clock until the tree stands. cts_finish.tcl gives them a trunk of
+# their own and balances them against the top's registers.
+set ::partition_clock_pins {}
 if {$::env(CLOCK_ROOT_SPLIT)} {
   set block [ord::get_db_block]
-  set partition_pins {}
   foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
     if {[[$block findInst [get_full_name [get_cells -of_objects $pin]]] isBlock]} {
-      lappend partition_pins $pin
+      lappend ::partition_clock_pins [get_full_name $pin]
     }
+  }
+  foreach name $::partition_clock_pins {
+    [$block findITerm $name] disconnect
   }
   set core_root_pins [list [pin_of [lindex $pad_stages 0] A] [pin_of [lindex $bypass_cells 0] A]]
   foreach flop $divider_flops {
@@ -234,57 +239,24 @@ if {$::env(CLOCK_ROOT_SPLIT)} {
   foreach inst $kept {
     $inst setDoNotTouch 1
   }
-  set partition_root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins $partition_pins \
-    -buffer_name clock_partition_root -net_name clock_partitions]
-  set_dont_touch [list $core_root $partition_root]
+  set_dont_touch $core_root
 
-  # Each pair of partitions gets a strong buffer between its clock pins on
-  # the north edge: the tree builder had put BUFx2 leaves there, and the
-  # partitions' long trees make their pins the ones that must come first.
-  foreach side {west east} {
-    set side_pins {}
-    set total_x 0
-    set pin_y 0
-    foreach pin $partition_pins {
-      set iterm [$block findITerm [get_full_name $pin]]
-      lassign [$iterm getAvgXY] found x y
-      if {($side eq "west") == ($x < [[$block getDieArea] xMax] / 2)} {
-        lappend side_pins $pin
-        set total_x [expr {$total_x + $x}]
-        set pin_y $y
-      }
-    }
-    if {[llength $side_pins] == 0} {
-      continue
-    }
-    set side_buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins $side_pins \
-      -buffer_name clock_partition_$side -net_name clock_partitions_$side]
-    [$block findInst [get_full_name $side_buffer]] setLocation [expr {int($total_x / [llength $side_pins])}] \
-      [expr {$pin_y + 1000}]
-    set_dont_touch $side_buffer
-  }
-
-  # The mux and both root buffers go beside the clock port on the north
-  # edge, where the partitions' pins are: placement had put the mux 60 um
-  # into the die. The divider stays by its run input. The pad chain runs in a column from there to the
-  # middle of the die, where the core tree starts. All are legalized after
-  # the tree.
+  # The mux goes beside the clock port on the north edge, where the
+  # partitions' pins are: placement had put it 60 um into the die. The core
+  # root and the pad chain stand together by the divider, which stays by its
+  # run input, so that the chain's wires are as short as where it was
+  # measured. All are legalized after the tree.
   set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-  set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-  set root_y [expr {[$port_box yMin] - 4000}]
-  set root_cells [list $mux_name [get_full_name $core_root] [get_full_name $partition_root]]
-  foreach name $root_cells {
-    [$block findInst $name] setLocation $root_x $root_y
+  set ::clock_root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set ::clock_root_y [expr {[$port_box yMin] - 4000}]
+  [$block findInst $mux_name] setLocation $::clock_root_x $::clock_root_y
+  lassign [[$block findInst [get_full_name [lindex $divider_flops 0]]] getLocation] divider_x divider_y
+  foreach cell [concat [list $core_root] $pad_stages] {
+    [$block findInst [get_full_name $cell]] setLocation $divider_x $divider_y
   }
-  set step [expr {($::env(CLOCK_PAD_END_Y) * 1000 - $root_y) / [llength $pad_stages]}]
-  set index 0
-  foreach stage $pad_stages {
-    incr index
-    [$block findInst [get_full_name $stage]] setLocation $root_x [expr {int($root_y + $index * $step)}]
-  }
-  puts [format "root split: %d partition pins, root cells and %d pad stages from (%.1f, %.1f) to y %.1f" \
-    [llength $partition_pins] [llength $pad_stages] [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}] \
-    $::env(CLOCK_PAD_END_Y)]
+  puts [format "root split: %d partition pins off the clock, mux at (%.1f, %.1f), core root and %d pad stages at (%.1f, %.1f)" \
+    [llength $::partition_clock_pins] [expr {$::clock_root_x / 1000.0}] [expr {$::clock_root_y / 1000.0}] \
+    [llength $pad_stages] [expr {$divider_x / 1000.0}] [expr {$divider_y / 1000.0}]]
 }
 
 # Estimates of the tree's wires on M5, where the tree is routed

@@ -3,27 +3,24 @@
 include $(PROJECT_FLOW)/cts_group/config.mk
 
 # Clock tree
-# Each partition's clock pin is a sink whose insertion delay the tree builder
-# takes from the partition's timing view, so routed views give the tree its
-# early arrival at the pin.
+# The partitions' pins come off the clock while the tree is built and then
+# hang on a trunk of their own, balanced against the top's registers by the
+# mean register latency of the partition's slow view. The core side and the
+# divider get a root buffer of their own, and the core reset synchronizer an
+# early net (cts_prepare.tcl, cts_finish.tcl).
 export PRE_CTS_TCL = $(PROJECT_FLOW)/common/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The top keeps its pad chain as measured: trimming it would move its
-# registers against the partitions, which the tree balanced.
-export BALANCE_DIVIDED = 
-# The pad chain and divider get a root buffer of their own beside the clock
-# mux, and the partitions' pins a tree of their own (cts_prepare.tcl). The
-# tree builder balances the divided tree against the core tree through the
-# divider, so one pad stage is kept, in the middle of the die where the core
-# tree starts.
-export CLOCK_PAD_STAGES = 
-export EARLY_RESET_SYNC = 300
 export CLOCK_ROOT_SPLIT = 1
-export CLOCK_PAD_END_Y = 110
 export PARTITION_LATENCY = $(CHANNEL_ABSTRACT_DIR)/cts_channel_latency_slow.txt
+export EARLY_RESET_SYNC = 300
+# The top keeps its pad chain as measured against the divider.
+export CLOCK_PAD_STAGES = 
+export BALANCE_DIVIDED = 
 export DIVIDER_BUFFER = 0
-export CTS_ARGS = -max_skew 60
+# Leaf clusters of up to 30 registers and 40 um take 20 ps off the top's
+# core tree (runs cts_group-route-19 to -22).
+export CTS_ARGS = -max_skew 60 -sink_clustering_size 30 -sink_clustering_max_diameter 40
 # Hold is not repaired in mode shift here. At the top it put hold buffers
 # on the PHY feed-throughs, which then missed setup in func by 66 ps
 # (run cts_group-route-4).
