@@ -29,7 +29,7 @@ named ``test=...`` are testbench runs (see ``verification.rst``).
      - Unsigned 16-bit keys put an overdue page last, signed keys put a far deadline first, and the FTL cannot see the block's time.
      - medium
      - The FTL sends a 16-bit budget, the ingress adds the time and keeps a 24-bit deadline, and order is by signed difference, exact for waits under 2^23 - 2^16 ticks.
-     - ``test=preempt`` (overdue entries); the wrap itself is not reached by any run
+     - ``test=preempt`` (overdue entries, budgets near the maximum); ``test=wrap`` (deadlines on both sides of the 24-bit wrap, the counter wrapping while requests wait, preemption, and an entry overdue across the wrap after a credit stall). The wrap run starts from a time counter that the bench writes, because no register sets it. The counter's count from reset to the wrap and the longest wait for which order is exact are not run.
    * - R4
      - With a 4-cycle PHY latency and the pick made at the slot boundary, the channel idles between units and the output rate falls to about 0.55.
      - medium

@@ -6,7 +6,9 @@ four PHY slices and the LDPC decoder would, and judges every result against a
 reference model written from the interface specification. It reaches into no
 part of the design, overrides no parameter and writes no file. The same bench is
 built once by Verilator and run once per plusargs entry. Every run starts from
-``rst_n``, runs its own traffic and then passes the same end check.
+``rst_n``, runs its own traffic and then passes the same end check. The run
+across the deadline wrap is the one exception: it is built with a module bound
+into the ingress that writes the time counter once (see Runs).
 
 Bench structure
 ---------------
@@ -22,6 +24,8 @@ file                        contents
 ``tb/cts_decoder_model.sv`` decoder clocked by ``dec_clk``, with its own reset and credit policy
 ``tb/cts_scoreboard.sv``    monitors on the FTL link and the PHY ports that feed the model
 ``tb/cts_tb.sv``            top ``cts_tb``: clocks, resets, the design as ``dut`` and the runs
+``tb/cts_time_start.sv``    for the wrap run only, bound into ``cts_ftl_ingress``: writes the time
+                            counter and moves the model's time once, after the first reset
 =========================== =====================================================================
 
 ``clk_core`` is driven from ``+period_ns``, which sign-off adds to every run. The
@@ -94,7 +98,8 @@ bench sees it.
 Runs
 ----
 
-Sign-off runs the bench once per entry below. Times are wall-clock seconds on
+Sign-off runs the bench once per entry below, the wrap run as an extra bench
+(see after the table). Times are wall-clock seconds on
 this machine for the build of this version, with the RTL as it stood when the
 runs were made.
 
@@ -140,7 +145,40 @@ plusargs                     what it drives and checks                          
                              ``TICK_DIV`` write that must leave ``CHANNEL_ENABLE`` alone
 ``+test=full``               line and page queue FULL on a held channel without blocking    --       0.4 s
                              another channel, PAGE_SHARE of 6
+``+test=wrap``               with ``+time_start=16776906``, from a time counter written     R3       1.3 s
+                             310 ticks before the 24-bit wrap: strict order of deadlines
+                             from 200 ticks before to 62 after it (ties of 2 lines and a
+                             page just past it, budgets near 65,535), a late LINE and PAGE
+                             with the bound of 3 commands against streaming pages whose
+                             deadlines lie past it, the counter wrapping while channel 0
+                             holds requests of both sides and then takes more, which
+                             must leave in strict order, and an overdue LINE from before
+                             the wrap that must leave before every page segment after a
+                             credit stall across it
 ============================ ============================================================== ======== ========
+
+The interface gives no way to set the time counter, and from reset the wrap
+lies at least 16,711,681 cycles away (``TICK_DIV`` at 0), about 28 minutes of
+simulation. The wrap run therefore starts the counter near the wrap. It is an
+extra bench in ``signoff/cts_group.toml`` and ``signoff/cts_channel.toml``,
+because the design's own bench may neither reach into the design nor hold more
+than twelve runs. ``tb/cts_time_start.sv`` is bound into ``cts_ftl_ingress``.
+At the first falling ``clk_core`` edge after the ingress leaves reset it writes
+``+time_start`` into the time counter and adds the same amount to the model's
+time. ``ftl_req_ready`` is still 0 then, so every deadline of the run counts
+from the new start. Each step waits for its time and fails if it starts late,
+and budgets are given as the ticks left to the wrap plus an offset, so every
+deadline lands where the step intends. The model needed no change, because it
+already keeps each deadline as a 24-bit sum and orders by the signed difference.
+
+Sign-off runs an extra bench in its coverage and mutant checks, which ``make
+bench``, ``make mutants`` and CI run, and not in its bench check, on the
+netlists or at a release. The mutant check of ``cts_group`` flattens the top,
+so the bind finds no ingress there. That entry carries ``+time_start_optional``,
+and the run then goes through the same steps at the same times without the
+wrap. A bind that matches no module is dropped without a message, so the
+partition's entry, whose ingress is never flattened, fails when the counter was
+not written.
 
 Every run ends with the table check. Decoder credits are withheld and 300 LINEs
 are offered over 32 loaded planes of all channels. The link must take 256 plus
@@ -152,7 +190,7 @@ The watchdog ends a run after 60,000 clk_core cycles. The longest passing run
 (``+test=stall +seed=2``, not in the list) took about 21,000 cycles. The twelve runs
 above took 22.4 s together in the last sign-off bench check (run
 ``cov-final-cts_group``); the times in the table were taken one after another on
-a loaded machine, 22.5 s in all.
+a loaded machine, 22.5 s in all. The wrap run takes about 9,500 cycles.
 
 Results
 -------
@@ -189,10 +227,33 @@ REJECT code changed                                 REJECT code not among those 
 a glitch on ``phy3_clk``                            phase shorter than one clk_core period
 =================================================== ===============================================
 
-The preemption bound has not been seen to fail on an injected fault. The strict
-order check failed on mutants of the arbiter and the page head (below). The generic
-order check and the output order check failed on the design itself (the stall run
-of the first version, above) and on bench faults found and corrected during development.
+The strict order check failed on mutants of the arbiter and the page head
+(below). The generic order check and the output order check failed on the design
+itself (the stall run of the first version, above) and on bench faults found and
+corrected during development.
+
+The wrap run was tried on three faults, each in a private copy of the repository
+built by Verilator with the bench's files. Each one makes a deadline compare
+unsigned. The twelve runs of the design's own bench all passed with each of
+them, and the wrap run failed with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - fault
+     - first failure of the wrap run
+   * - model: ``definitely_before`` orders by the plain difference of two deadlines
+     - ``channel 0 granted LINE tag 9 (... budget 93) segment 0 (deadline 16777017) before LINE tag 2 (... budget 335) (deadline 42 ...)``, a correct grant judged wrong
+   * - arbiter: ``earlier`` compares the keys as unsigned numbers
+     - ``channel 0 granted LINE tag 6 (... budget 295) segment 0 (deadline 2) before LINE tag 1 (... budget 275) (deadline 16777198 ...)``, and with the error limit raised also ``LINE tag 17 (... budget 20) issued after 45 other commands of its channel, at most 3 allowed``
+   * - output pick: ``not_later`` compares the deadlines as unsigned numbers
+     - ``decoder took PAGE tag 19 (... budget 3000) (deadline 2840) while LINE tag 21 (... budget 20) segment 0 (deadline 16777176) was complete``
+
+The second row is the only injected fault on which the preemption bound has been
+seen to fail. With the first fault in a private copy, sign-off's coverage check
+of ``cts_channel`` failed on the wrap run (``SIGNOFF FAIL``), which is how ``make
+bench`` and CI would see it.
 
 Mutants
 ~~~~~~~
@@ -248,7 +309,9 @@ item), with a bar of 90% of each at each level. ``make bench`` runs it with the
 bench check, so CI runs it too. The partition is counted where it stands in the
 top bench: its four instances count as one module. Before this table the
 misses were the same at both levels except the response path, which the
-partition does not hold.
+partition does not hold. The wrap run, which the check also counts, reaches no
+line or branch that the twelve runs miss, and the figures below stand with it
+(the checks of ``make bench`` at both levels, run with the wrap run in place).
 
 =============== ======================== ======================== =========================
 level           lines, before / after    branches, before / after uncovered after
@@ -314,6 +377,9 @@ the head entry register, which is covered.
 With the case and the exclusions, every run still passes at both levels and the
 mutants caught stay at 29 of 30 and 19 of 20 at each level (runs
 ``cov-bench-<level>``, ``cov-mutants-<level>`` and ``cov-final-<level>``).
+With the wrap run added the mutant check gives the same counts at both levels.
+At the top the run goes without the wrap there, and in the partition's check it
+wraps (see Runs).
 
 Points the specification leaves open
 ------------------------------------
@@ -351,15 +417,13 @@ The bench takes these readings, which a user of the block would expect.
 Known misses
 ------------
 
-* Deadlines across the 24-bit wrap are not run. The time counter would have to
-  pass 16,711,681 ticks, which is at least that many clk_core cycles with
-  ``TICK_DIV`` at 0, and the bench runs at about 10,000 cycles a second (about
-  28 minutes for one run). ``TICK_DIV`` at 0 is already the shortest tick, one
-  clk_core cycle, so no configuration register brings the wrap nearer, and the
-  partition's own time counter (removed from the RTL) never had a reader. Signed
-  order is covered only for overdue requests and for deadlines on both sides of
-  2^16. Line and branch coverage does not show this gap: the order is one signed
-  subtraction, whose branches are taken without a wrap.
+* The wrap is run only from a start value that the bench writes into the time
+  counter. The counter's own count from reset to the wrap is not run, and
+  neither is the bound on one request's wait (8,323,072 ticks), each of which
+  takes millions of cycles. The mutant check of ``cts_group`` runs the wrap run
+  without the wrap (see Runs), and no netlist runs it. Line and branch coverage
+  does not show what the wrap run adds: the order is one signed subtraction,
+  whose branches are taken without a wrap.
 * One branch is not reached (see Coverage): the implicit else of the page head's
   valid register, which only ``scan_en`` with the reset released can reach.
 * The order checks outside strict mode allow 80 cycles and 6 free slots, so a fault
@@ -428,3 +492,32 @@ frees. After ``rst_dec_n`` a unit to be sent again heads its ring and leaves
 by the usual pick, so the output-order check skips that ring until every
 expected repeat has arrived. Both make the order checks weaker in those
 windows (run ``bench-1`` in ``runs/``).
+
+Equivalence of the final netlists
+---------------------------------
+
+``make equivalence-<level>`` proves the final netlist of a level equal to its
+RTL with the equivalence checker (job and settings in ``tools/tools.mk``).
+Registers are matched by behaviour, the SRAMs and at the top the partitions are
+compared at their pins, ``scan_en`` is held at 0, ``scan_out`` is left out, and
+glitches and crossings are not judged. Where the reference holds an unknown
+value (x), the netlist must agree for every value it can take, at both levels.
+The top was first run with a weaker setting, under which an x of the reference
+may take whatever value matches the netlist (run ``equivalence-1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 24 20
+
+   * - level
+     - unknowns in the reference
+     - result
+     - not done
+   * - ``cts_group``
+     - The default arm of the priority muxes that load ``request_live_q`` (``cts_reassembly``) and ``candidate_head`` (``cts_request_table``). The hold mux around each takes over when neither condition is true, and the two conditions of each exclude each other. Reads of the five-entry source arrays of ``cts_ftl_response`` (word, tag and index) by the 3-bit ``chosen``, which only takes 0 to 4. No input reaches any of them. The ring read of ``cts_reassembly`` that passed its 96 entries in ``equivalence-1`` reads an array padded to 128 entries since commit ``77f5832``.
+     - Proved in 8.3 s on the final netlist of ``cts_group-route-14`` (``make equivalence-cts_group``, excerpt in ``tools/logs/``). A copy of that netlist with one AND2 made an OR2 failed, with a difference at ``dec_valid``.
+     - The places were found by reading the reference's cells (two x constants, and 22 index reads of which three can pass the end of their array) and the RTL. The netlists that CI's flow builds were not run with this setting here.
+   * - ``cts_channel``
+     - The default arm of the priority mux that loads ``grant_hold`` (``cts_deadline_arbiter``), of the same kind.
+     - Proved in 8.1 s on the final netlist of ``cts_channel-route-9``.
+     - The partition had this setting from its first run, and no failing copy was tried here.

@@ -85,6 +85,20 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the two-stage reset synchronizer of each domain"
 
+# The run across the 24-bit deadline wrap (doc/verification.rst, Runs). It
+# binds tb/cts_time_start.sv into cts_ftl_ingress to start the time counter
+# 310 ticks before the wrap, which the design's own bench may not do, and
+# fails if the counter was not written.
+[[extra_bench]]
+top = "cts_tb"
+files = ["rtl/cts_clock_mux.sv", "rtl/cts_sram_256x64.sv", "rtl/cts_sram_256x128.sv", "rtl/cts_ftl_ingress.sv",
+         "rtl/cts_request_table.sv", "rtl/cts_ftl_response.sv", "rtl/cts_decoder_port.sv", "rtl/cts_reassembly.sv",
+         "rtl/cts_group.sv", "model/cts_model.sv", "tb/cts_ftl_driver.sv", "tb/cts_phy_model.sv",
+         "tb/cts_clock_checker.sv", "tb/cts_decoder_model.sv", "tb/cts_scoreboard.sv", "tb/cts_tb.sv",
+         "tb/cts_time_start.sv"]
+plusargs = ["+test=wrap +time_start=16776906"]
+timescale = "1ns/1ps"
+
 # Coverage: branches that no input sequence within the interface reaches (doc/verification.rst, Coverage)
 [[coverage.exclude]]
 module = "cts_die_tracker"

@@ -52,6 +52,19 @@ modes = ["func"]
 period_ns = 3.3333
 uncertainty_ns = [0.008, 0.100]
 
+# The run across the 24-bit deadline wrap (doc/verification.rst, Runs). It
+# binds tb/cts_time_start.sv into cts_ftl_ingress to start the time counter
+# 310 ticks before the wrap, which the design's own bench may not do. The
+# mutant check flattens cts_group, so there the counter is not written and
+# the run goes through the same steps without the wrap; the partition's
+# entry, where the ingress is never flattened, requires the write.
+[[extra_bench]]
+top = "cts_tb"
+files = ["model/cts_model.sv", "tb/cts_ftl_driver.sv", "tb/cts_phy_model.sv", "tb/cts_clock_checker.sv",
+         "tb/cts_decoder_model.sv", "tb/cts_scoreboard.sv", "tb/cts_tb.sv", "tb/cts_time_start.sv"]
+plusargs = ["+test=wrap +time_start=16776906 +time_start_optional"]
+timescale = "1ns/1ps"
+
 # Coverage: branches that no input sequence within the interface reaches (doc/verification.rst, Coverage)
 [[coverage.exclude]]
 module = "cts_die_tracker"

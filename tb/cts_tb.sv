@@ -638,6 +638,122 @@ module cts_tb;
     wait_quiet();
   endtask
 
+  // Waits until the model's time reaches target, counted in 24-bit signed order
+  // so that a target past the wrap is reached after it. A step that starts late
+  // fails, because it would no longer straddle the wrap.
+  task automatic wait_time(int target);
+    if (signed24(model.time_estimate() - target) > 2)
+      model.fail($sformatf("wrap run: time %0d already past %0d", model.time_estimate(), target & 24'hFFFFFF));
+    while (signed24(model.time_estimate() - target) < 0) cycles(4);
+  endtask
+
+  // Deadline order, preemption and an overdue entry across the 24-bit wrap. The
+  // time counter starts at +time_start, written by tb/cts_time_start.sv, about
+  // 300 ticks before the wrap. Budgets are given as the ticks left to the wrap
+  // plus an offset, so each deadline lands at that offset from the wrap. Where
+  // +time_start_optional allows a counter left unwritten, the same steps run
+  // at the same times with no wrap between them.
+  task automatic run_wrap();
+    int start;
+    int wrap_time;
+    int ahead;
+    int urgent;
+    int stall_line;
+
+    if (!$value$plusargs("time_start=%d", start)) model.fail("wrap run without +time_start");
+    wrap_time = 0;
+    if (signed24(model.time_estimate() - start) < 0 || signed24(model.time_estimate() - start) > 4) begin
+      wrap_time = (-start) & 24'hFFFFFF;
+      if ($test$plusargs("time_start_optional"))
+        $display("wrap run: time counter not written (the design has no cts_ftl_ingress to bind to), time %0d",
+                 model.time_estimate());
+      else
+        model.fail($sformatf("wrap run: time counter not written, time %0d against +time_start=%0d",
+                             model.time_estimate(), start));
+    end
+
+    // strict order of deadlines on both sides of the wrap
+    wait_time(wrap_time - 300);
+    send_config(1, 4'b1110);
+    load_planes(4'b0001, 4, 2);
+    cycles(100);
+    model.strict_order[0] = 1;
+    ahead = signed24(wrap_time - model.time_estimate());
+    void'(send_line(0, 0, 0, 10, ahead - 18));
+    void'(send_line(0, 0, 1, 11, ahead + 42));
+    void'(send_line(0, 0, 0, 12, ahead - 38));
+    void'(send_line(0, 0, 1, 13, ahead + 62));
+    void'(send_page(0, 1, 0, 20, 1, ahead + 22));
+    void'(send_line(0, 1, 1, 21, ahead + 2));
+    void'(send_line(0, 2, 0, 30, 65535));
+    void'(send_page(0, 2, 1, 40, 2, 65000));
+    void'(send_line(0, 2, 0, 31, ahead - 200));
+
+    // ties just past the wrap: arrival order, then the line
+    void'(send_line(0, 3, 0, 50, ahead + 17));
+    void'(send_line(0, 3, 1, 51, ahead + 17));
+    void'(send_page(0, 3, 0, 60, 1, ahead + 17));
+    wait_link();
+    cycles(50);
+    send_config(1, 4'b1111);
+    wait_quiet();
+    model.strict_order[0] = 0;
+
+    // Pages whose deadlines lie past the wrap stream on die 2. A late LINE and a
+    // late PAGE with deadlines before the wrap are earlier, although their
+    // deadlines are the larger numbers.
+    for (int i = 0; i < 4; i++) void'(send_page(0, 2, 0, 32 * i, 15, 3000));
+    wait_link();
+    cycles(300);
+    urgent = send_line(0, 3, 0, 250, 20);
+    wait_link();
+    model.requests[urgent].check_bound = 1;
+    cycles(300);
+    urgent = send_page(0, 1, 1, 8, 1, 40);
+    wait_link();
+    model.requests[urgent].check_bound = 1;
+    wait_quiet();
+
+    // A page of channel 1 ends past the wrap and a LINE just before it. Credits
+    // are withheld until the LINE is overdue and the time has wrapped.
+    wait_time(wrap_time - 160);
+    load_planes(4'b0010, 2, 1);
+    decoder.credit_mode = 1;
+    void'(send_page(1, 0, 0, 0, 40, 3000));
+    wait_link();
+    cycles(200);
+    stall_line = send_line(1, 1, 0, 77, 5);
+    wait_link();
+
+    // Meanwhile channel 0 holds requests of both sides while the time wraps, and
+    // takes more after it. When the channel is enabled most of them are overdue,
+    // and they must leave in strict order.
+    wait_time(wrap_time - 60);
+    send_config(1, 4'b1110);
+    wait_link();
+    model.strict_order[0] = 1;
+    ahead = signed24(wrap_time - model.time_estimate());
+    void'(send_line(0, 0, 0, 70, ahead - 40));
+    void'(send_line(0, 0, 1, 71, ahead + 112));
+    void'(send_line(0, 1, 0, 72, ahead - 20));
+    void'(send_page(0, 1, 1, 80, 1, ahead + 30));
+    void'(send_line(0, 2, 0, 73, ahead + 70));
+    void'(send_page(0, 3, 1, 90, 0, ahead - 50));
+    wait_link();
+    wait_time(wrap_time + 100);
+    void'(send_line(0, 2, 1, 74, 0));
+    void'(send_line(0, 3, 0, 75, 50));
+    void'(send_page(0, 1, 0, 100, 1, 0));
+    wait_link();
+    send_config(1, 4'b1111);
+    wait_time(wrap_time + 130);
+    urgent_after_stall(stall_line);
+    wait_quiet();
+    model.strict_order[0] = 0;
+    unload_all();
+    wait_quiet();
+  endtask
+
   // units granted out of arrival order, every header checked
   task automatic run_order();
     send_config(1, 4'b0000);
@@ -1265,6 +1381,7 @@ module cts_tb;
     case (test)
       "workload": run_workload();
       "preempt": run_preempt();
+      "wrap": run_wrap();
       "order": run_order();
       "reset_core": run_reset_core();
       "reset_dec": run_reset_dec();
