@@ -108,12 +108,15 @@ EQUIV_CLOCKS_cts_channel = clk_core
 EQUIV_CLOCKS_cts_group = clk_core, scan_clk
 # The stage files of the top name cts_channel without defining it, so the
 # black boxes' ports are added to each copy, or eqcheck leaves the hints out.
-# In the top's reference a ring read in cts_reassembly can pass the end of
-# its 96 entries (findings: x Index), where the RTL leaves the value open, so
-# an x of the reference may take any value there. With golden_x free the
-# search ended undecided after 742 s.
+# Both levels hold the netlist to every value of an x in the reference. The
+# top's reference has x in two kinds of place that no input reaches: the
+# default arm of two priority muxes (findings: x Const), which the hold mux
+# around each never selects, and reads of the five-entry source arrays of
+# cts_ftl_response by a 3-bit pick (x Index), which only takes 0 to 4. The
+# ring read in cts_reassembly that passed its 96 entries, and first needed
+# golden_x dont_care here, reads a padded array since the RTL's fix.
 EQUIV_GOLDEN_X_cts_channel = free
-EQUIV_GOLDEN_X_cts_group = dont_care
+EQUIV_GOLDEN_X_cts_group = free
 EQUIV_LIBS_cts_channel = $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS_cts_channel)
 EQUIV_LIBS_cts_group = $(SYNTH_LIBS) $(filter-out %/cts_channel_slow.lib,$(SYNTH_MACRO_LIBS_cts_group))
 comma := ,
