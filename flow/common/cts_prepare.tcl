@@ -243,9 +243,9 @@ if {$::env(CLOCK_ROOT_SPLIT)} {
 
   # The mux goes beside the clock port on the north edge, where the
   # partitions' pins are: placement had put it 60 um into the die. The core
-  # root and the pad chain stand together by the divider, which stays by its
-  # run input, so that the chain's wires are as short as where it was
-  # measured. All are legalized after the tree.
+  # root and the pad chain stand together by the divider, where placement
+  # put it nearer the middle of the die, so that the chain's wires are as
+  # short as where it was measured. All are legalized after the tree.
   set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
   set ::clock_root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
   set ::clock_root_y [expr {[$port_box yMin] - 4000}]
@@ -254,7 +254,7 @@ if {$::env(CLOCK_ROOT_SPLIT)} {
   foreach cell [concat [list $core_root] $pad_stages] {
     [$block findInst [get_full_name $cell]] setLocation $divider_x $divider_y
   }
-  puts [format "root split: %d partition pins off the clock, mux at (%.1f, %.1f), core root and %d pad stages at (%.1f, %.1f)" \
+  puts [format "root split: %d partition pins off the clock, mux at (%.1f, %.1f), core root and %d pad stages by the divider at (%.1f, %.1f)" \
     [llength $::partition_clock_pins] [expr {$::clock_root_x / 1000.0}] [expr {$::clock_root_y / 1000.0}] \
     [llength $pad_stages] [expr {$divider_x / 1000.0}] [expr {$divider_y / 1000.0}]]
 }

@@ -6,14 +6,16 @@ include $(PROJECT_FLOW)/cts_group/config.mk
 # The partitions' pins come off the clock while the tree is built and then
 # hang on a trunk of their own, balanced against the top's registers by the
 # mean register latency of the partition's slow view. The core side and the
-# divider get a root buffer of their own, and the core reset synchronizer an
-# early net (cts_prepare.tcl, cts_finish.tcl).
+# divider get a root buffer of their own (cts_prepare.tcl, cts_finish.tcl).
+# The core reset synchronizer keeps its leaf: on an early net it broke
+# sign-off's port skew at rst_n by 276 ps (run cts_group-signoff-whole-4).
 export PRE_CTS_TCL = $(PROJECT_FLOW)/common/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_ROOT_SPLIT = 1
 export PARTITION_LATENCY = $(CHANNEL_ABSTRACT_DIR)/cts_channel_latency_slow.txt
-export EARLY_RESET_SYNC = 300
+export DIVIDER_RUN_DIRECT = 1
+export EARLY_RESET_SYNC = 
 # The top keeps its pad chain as measured against the divider.
 export CLOCK_PAD_STAGES = 
 export BALANCE_DIVIDED = 
