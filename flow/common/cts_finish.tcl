@@ -407,6 +407,48 @@ if {$::env(PARTITION_LATENCY) ne ""} {
     [mean_clock_arrival clk_core] [expr {[partition_arrival] + $partition_latency}]]
 }
 
+# Bypass leg in place
+# Measured on the placed wires, the top's bypass leg reached the divider's
+# mux 38 ps before the divided edge (run cts_group-route-29), which moves
+# the divided tree by that much in mode shift alone. The pair is chosen again
+# here, by the same rule as before the tree, against the divider's own path
+# as it now stands: from its register's clock pin to the mux, and from the
+# first bypass buffer's input to the mux.
+if {$::env(BYPASS_IN_PLACE)} {
+  set mux_name [get_full_name [get_cells *_divider.u_mux]]
+  set flop_name [get_full_name [lindex [get_cells -filter "ref_name =~ DFF*" *_divider.g_ratio*.u_state*] 0]]
+  set bypass_names [list [get_full_name [get_cells *_divider.u_bypass0*]] [get_full_name [get_cells *_divider.u_bypass1*]]]
+  proc leg_arrivals {mux_name flop_name first_bypass} {
+    set divided [expr {[get_property [get_pins $mux_name/A1] arrival_max_rise] - [get_property [get_pins $flop_name/CLK] arrival_max_rise]}]
+    set bypass [expr {[get_property [get_pins $mux_name/B1] arrival_max_rise] - [get_property [get_pins $first_bypass/A] arrival_max_rise]}]
+    return [list $divided $bypass]
+  }
+  foreach name $bypass_names {
+    [$block findInst $name] setDoNotTouch 0
+  }
+  set best_pair {}
+  set best_error 1e9
+  foreach first {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R} {
+    foreach second {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R} {
+      replace_cell [get_cells [lindex $bypass_names 0]] $first
+      replace_cell [get_cells [lindex $bypass_names 1]] $second
+      lassign [leg_arrivals $mux_name $flop_name [lindex $bypass_names 0]] divided bypass
+      if {abs($bypass - $divided) < $best_error} {
+        set best_error [expr {abs($bypass - $divided)}]
+        set best_pair [list $first $second]
+      }
+    }
+  }
+  replace_cell [get_cells [lindex $bypass_names 0]] [lindex $best_pair 0]
+  replace_cell [get_cells [lindex $bypass_names 1]] [lindex $best_pair 1]
+  foreach name $bypass_names {
+    [$block findInst $name] setDoNotTouch 1
+  }
+  lassign [leg_arrivals $mux_name $flop_name [lindex $bypass_names 0]] divided bypass
+  puts [format "bypass leg in place: %s, %.1f ps against the divider's %.1f ps (slow)" \
+    [join $best_pair " + "] $bypass $divided]
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -249,7 +249,8 @@ if {$::env(CLOCK_ROOT_SPLIT)} {
   set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
   set ::clock_root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
   set ::clock_root_y [expr {[$port_box yMin] - 4000}]
-  [$block findInst $mux_name] setLocation $::clock_root_x $::clock_root_y
+  [$block findInst [get_full_name [get_cells -of_objects [driver_pin $root_net]]]] setLocation \
+    $::clock_root_x $::clock_root_y
   lassign [[$block findInst [get_full_name [lindex $divider_flops 0]]] getLocation] divider_x divider_y
   foreach cell [concat [list $core_root] $pad_stages] {
     [$block findInst [get_full_name $cell]] setLocation $divider_x $divider_y

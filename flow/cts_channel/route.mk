@@ -14,6 +14,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BALANCE_DIVIDED = clk_ch
 export DIVIDER_BUFFER = 0
 export CLOCK_PAD_STAGES = 
+export BYPASS_IN_PLACE = 0
 export DIVIDER_RUN_DIRECT = 0
 export EARLY_RESET_SYNC = 
 export CLOCK_ROOT_SPLIT = 0

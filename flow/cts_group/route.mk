@@ -14,6 +14,7 @@ export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_ROOT_SPLIT = 1
 export PARTITION_LATENCY = $(CHANNEL_ABSTRACT_DIR)/cts_channel_latency_slow.txt
+export BYPASS_IN_PLACE = 1
 export DIVIDER_RUN_DIRECT = 1
 export EARLY_RESET_SYNC = 
 # The top keeps its pad chain as measured against the divider.
