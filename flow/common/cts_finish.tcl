@@ -79,28 +79,6 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch $kept
   }
 }
-# At the top the divider registers stand apart from the root net's driver,
-# whose edge at them reached 340 ps against the 320 ps limit (run
-# cts_group-route-12), so they and the bypass leg get a buffer of their own.
-if {$::env(DIVIDER_BUFFER)} {
-  set divider_pins {}
-  foreach inst [$block getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    set master [[$inst getMaster] getName]
-    if {[string match *_divider.g_ratio*.u_state* $name] && [string match DFF* $master]} {
-      lappend divider_pins [get_pins $name/CLK]
-    } elseif {[string match *_divider.u_bypass0* $name]} {
-      $inst setDoNotTouch 0
-      lappend divider_pins [get_pins $name/A]
-    }
-  }
-  set divider_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $divider_pins \
-    -buffer_name clock_divider_root -net_name clock_divider_root]
-  set_dont_touch $divider_buffer
-  set_dont_touch [get_cells *_divider.u_bypass0*]
-  puts "divider sinks behind [get_full_name $divider_buffer]"
-}
-
 set removed 1
 while {$removed} {
   set removed 0
@@ -325,44 +303,6 @@ if {$::env(BALANCE_DIVIDED) ne ""} {
   estimate_parasitics -placement
   puts [format "clock balance: core registers %.1f ps after %s" \
     [expr {[mean_clock_arrival clk_core] - [mean_clock_arrival $divided_clock]}] $divided_clock]
-}
-
-# Early clock for the core reset synchronizer
-# The clk_dec divider is clocked at the root, about 600 ps before the core
-# tree's leaves, and takes its run input from this synchronizer, which missed
-# setup by 51 ps on a leaf (run cts_group-route-17). Its registers move up the
-# tree to the first net that comes EARLY_RESET_SYNC ps before their leaf. The
-# reset they release reaches the other registers through its own buffers, so
-# hold there is repaired below as usual.
-if {$::env(EARLY_RESET_SYNC) ne ""} {
-  set sync_pins [get_pins u_core_reset_sync.stage*/CLK]
-  set leaf_arrival [get_property [lindex $sync_pins 0] arrival_max_rise]
-  set net [$block findNet [get_full_name [get_nets -of_objects [lindex $sync_pins 0]]]]
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set input_net [[[$driver getInst] findITerm A] getNet]
-    set driver_pin [get_pins [string map {\\ ""} [[$driver getInst] getName]]/A]
-    set net $input_net
-    if {[get_property $driver_pin arrival_max_rise] <= $leaf_arrival - $::env(EARLY_RESET_SYNC)} {
-      break
-    }
-  }
-  foreach pin $sync_pins {
-    set iterm [$block findITerm [get_full_name $pin]]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  estimate_parasitics -placement
-  puts [format "reset synchronizer: leaf at %.1f ps, now on %s at %.1f ps" $leaf_arrival [$net getName] \
-    [get_property [lindex $sync_pins 0] arrival_max_rise]]
 }
 
 # Partitions against the top's registers

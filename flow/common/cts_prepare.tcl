@@ -129,28 +129,8 @@ for {set count 3} {$count <= 8} {incr count} {
     set best_count $count
   }
 }
-# A level may fix the count. At the top the tree builder balances the
-# divided tree against the core tree itself, through the divider, so the
-# chain only delayed every register (run cts_group-route-15).
-if {$::env(CLOCK_PAD_STAGES) ne ""} {
-  set best_count $::env(CLOCK_PAD_STAGES)
-}
 while {[llength $pad_stages] < $best_count} {
   add_pad_stage
-}
-while {[llength $pad_stages] > $best_count} {
-  set head [[ord::get_db_block] findInst [get_full_name [lindex $pad_stages 0]]]
-  set input_net [[$head findITerm A] getNet]
-  set output_net [[$head findITerm Y] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $head
-  odb::dbNet_destroy $output_net
-  set pad_stages [lrange $pad_stages 1 end]
 }
 set_dont_touch $pad_stages
 

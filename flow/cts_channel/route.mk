@@ -12,11 +12,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The pad chain is trimmed after the tree so that the divided registers and
 # the core registers arrive together (cts_finish.tcl).
 export BALANCE_DIVIDED = clk_ch
-export DIVIDER_BUFFER = 0
-export CLOCK_PAD_STAGES = 
 export BYPASS_IN_PLACE = 0
 export DIVIDER_RUN_DIRECT = 0
-export EARLY_RESET_SYNC = 
 export CLOCK_ROOT_SPLIT = 0
 export PARTITION_LATENCY = 
 export CTS_ARGS = -max_skew 40

@@ -16,11 +16,8 @@ export CLOCK_ROOT_SPLIT = 1
 export PARTITION_LATENCY = $(CHANNEL_ABSTRACT_DIR)/cts_channel_latency_slow.txt
 export BYPASS_IN_PLACE = 1
 export DIVIDER_RUN_DIRECT = 1
-export EARLY_RESET_SYNC = 
 # The top keeps its pad chain as measured against the divider.
-export CLOCK_PAD_STAGES = 
 export BALANCE_DIVIDED = 
-export DIVIDER_BUFFER = 0
 # Leaf clusters of up to 30 registers and 40 um take 20 ps off the top's
 # core tree (runs cts_group-route-19 to -22).
 export CTS_ARGS = -max_skew 60 -sink_clustering_size 30 -sink_clustering_max_diameter 40
