@@ -11,6 +11,7 @@ include flow/route.mk
 include model/model.mk
 include flow/metrics.mk
 include flow/reports.mk
+include flow/handoff.mk
 include flow/ir.mk
 
 .PHONY: all test bench mutants early routed equivalence check-floorplan check-layout scan-shift synth place signoff \
@@ -73,8 +74,16 @@ signoff: final-cts_channel views-cts_channel final-cts_group
 	exit $$status
 
 # Everything CI runs
-test: bench mutants place early check-layout check-floorplan routed equivalence own-checks-ci \
+# The parts run side by side, TEST_JOBS at a time: the mutants and bench
+# checks beside the flow, and the two levels' checks beside each other. The
+# own checks run make again, so they wait for both final layouts, which the
+# inner make would otherwise build a second time beside the outer one.
+TEST_JOBS ?= 3
+TEST_PARTS = bench mutants place early check-layout check-floorplan routed equivalence own-checks-ci \
   metrics-cases xsim-cases
+test:
+	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target $(TEST_PARTS)
+$(addprefix own-,$(OWN_CHECKS)): final-cts_channel views-cts_channel final-cts_group
 
 help:
 	@echo "make bench | mutants | synth | place | final-<level> | routed | early | check-layout | check-floorplan"

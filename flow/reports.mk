@@ -114,7 +114,53 @@ flat-timing: $(FLAT_DONE)
 	@cat $(REPORTS_DIR)/flat_timing.txt
 	$(call flat_verdict,timing)
 
-crossing-skew: $(FLAT_DONE)
+# The commit and the files a report comes from, as the build finds them:
+# $(1) files to hash. Tracked files changed since the commit are listed, and
+# so are untracked ones under the folders the flow reads.
+define source_stamp
+	  revision=$$(git -C $(PROJECT_ROOT) rev-parse HEAD) && \
+	  described=$$(git -C $(PROJECT_ROOT) describe --always --tags) && \
+	  changed=$$(git -C $(PROJECT_ROOT) diff-index --name-only HEAD --) && \
+	  untracked=$$(git -C $(PROJECT_ROOT) ls-files --others --exclude-standard -- flow constraints rtl tools) && \
+	  hashes=$$(sha256sum $(1)) || exit 1; \
+	  echo "Built $$(date -u '+%Y-%m-%d %H:%M:%S') UTC at commit $$revision ($$described)."; \
+	  if [ -n "$$changed$$untracked" ]; then \
+	    echo "The working tree differs from that commit in:"; \
+	    for file in $$changed; do echo "  $$file (changed)"; done; \
+	    for file in $$untracked; do echo "  $$file (untracked)"; done; \
+	  else echo "The working tree is as committed."; fi; \
+	  echo "sha256:"; echo "$$hashes" | sed 's/^/  /'
+endef
+
+# Crossing-skew report of one run for the hand-off: where it comes from, the
+# summary and every pair with its skew and target. The netlists, SPEFs and
+# SDCs that the session read must still be on disk as they were then.
+CROSSING_RUN_REPORTS := $(foreach run,$(FLAT_RUNS),$(REPORTS_DIR)/crossing_skew_$(run).txt)
+CROSSING_LAYOUTS = $(foreach level,$(FLAT_TOP) $(FLAT_PARTITION),$(BUILD)/$(level)/final/final.def)
+
+$(CROSSING_RUN_REPORTS): $(REPORTS_DIR)/crossing_skew_%.txt: $(REPORTS_DIR)/%/done
+	@for file in crossing.txt crossing_pairs.txt; do test -s $(REPORTS_DIR)/$*/$$file \
+	  || { echo "$*: no $$file (see $(REPORTS_DIR)/$*/session.log)"; exit 1; }; done
+	@sed -nE 's/^  (netlist|spef|sdc) +([^ ]+) .* ([0-9-]+ [0-9:]+) UTC, ([0-9]+) bytes$$/\2 \3 \4/p' \
+	  $(REPORTS_DIR)/$*/crossing.txt | sort -u > $@.read
+	@test -s $@.read || { echo "$*: the report lists no file read"; exit 1; }
+	@while read file day time size; do \
+	  now="$$(date -u -r $$file '+%Y-%m-%d %H:%M:%S' 2>/dev/null) $$(stat -c %s $$file 2>/dev/null)"; \
+	  if [ "$$now" != "$$day $$time $$size" ]; then echo "$*: $$file changed after the session read it"; exit 1; fi; \
+	done < $@.read
+	@{ echo "Crossing skew between clk_core and the divided clocks, $(word 1,$(subst _, ,$*)) mode, $(word 2,$(subst _, ,$*)) corner"; \
+	  $(call source_stamp,$(CROSSING_LAYOUTS) $$(cut -d' ' -f1 $@.read)); \
+	  for layout in $(CROSSING_LAYOUTS); do echo "Layout $$layout, written $$(date -u -r $$layout '+%Y-%m-%d %H:%M:%S') UTC"; done; \
+	  echo "The session read the final netlist and SPEF of each."; echo; \
+	  cat $(REPORTS_DIR)/$*/crossing.txt; echo; \
+	  echo "Every crossing pair, with its skew and its target (limit, ps):"; \
+	  cat $(REPORTS_DIR)/$*/crossing_pairs.txt; \
+	} > $@.new
+	@rm -f $@.read
+	@mv $@.new $@
+	@echo "$@: $$(grep -vc '^#' $(REPORTS_DIR)/$*/crossing_pairs.txt) pairs, $$(sed -n 's/^Result: //p' $@)"
+
+crossing-skew: $(FLAT_DONE) $(CROSSING_RUN_REPORTS)
 	@$(foreach corner,$(FLAT_CORNERS),{ \
 	  for mode in $(FLAT_MODES); do cat $(REPORTS_DIR)/$${mode}_$(word 1,$(subst :, ,$(corner)))/crossing.txt 2>/dev/null \
 	    || echo "$$mode: no crossing report"; echo; done; \
@@ -124,6 +170,7 @@ crossing-skew: $(FLAT_DONE)
 	} > $(REPORTS_DIR)/crossing_skew.txt
 	@cat $(REPORTS_DIR)/crossing_skew.txt
 	@echo "reports: $(foreach corner,$(FLAT_CORNERS),$(REPORTS_DIR)/crossing_skew_$(word 1,$(subst :, ,$(corner))).txt)"
+	@echo "with every pair: $(CROSSING_RUN_REPORTS)"
 	$(call flat_verdict,crossing)
 
 clock-targets: $(FLAT_DONE)

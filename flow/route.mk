@@ -1,4 +1,4 @@
-# Layout after placement: clock tree, routing, final layout, partition views and hand-off
+# Layout after placement: clock tree, routing, final layout and partition views
 
 # The top's routed stages time the partitions by their routed views. Its
 # placement keeps the placed views (CHANNEL_ABSTRACT_DIR).
@@ -13,7 +13,7 @@ route_scripts = $(PROJECT_FLOW)/$(1)/route.mk \
   $(PROJECT_FLOW)/common/route_eco.tcl \
   $(PROJECT_ROOT)/constraints/$(1)/func.sdc $(PROJECT_ROOT)/constraints/$(1)/shift.sdc
 
-.PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) final-$(level) handoff-$(level))
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) final-$(level))
 $(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/cts/done))
 $(foreach level,$(LEVELS),$(eval grt-$(level): $(BUILD)/$(level)/grt/done))
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/route/done))
@@ -108,22 +108,6 @@ $(BUILD)/%/views/done: $(BUILD)/%/final/done $(PROJECT_FLOW)/common/views.tcl \
 	  || { tail -30 $(@D)/views_$(word 1,$(subst :, ,$(corner))).log; exit 1; };)
 	ls -l $(@D)/*.lib $(@D)/*.lef
 	touch $@
-
-# Hand-off of each level: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
-define handoff_rule
-handoff-$(1): $(BUILD)/$(1)/final/done $(BUILD)/$(1)/views/done
-	rm -rf $(BUILD)/handoff/$(1) && mkdir -p $(BUILD)/handoff/$(1)
-	cp $(BUILD)/$(1)/final/final.gds $(BUILD)/handoff/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/final/final.v $(BUILD)/handoff/$(1)/$(1).v
-	cp $(BUILD)/$(1)/final/final.spef $(BUILD)/handoff/$(1)/$(1).spef
-	cp $(PROJECT_ROOT)/constraints/$(1)/func.sdc $(BUILD)/handoff/$(1)/$(1)_func.sdc
-	cp $(PROJECT_ROOT)/constraints/$(1)/shift.sdc $(BUILD)/handoff/$(1)/$(1)_shift.sdc
-	cp $(BUILD)/$(1)/views/*.lef $(BUILD)/$(1)/views/*.lib $(BUILD)/handoff/$(1)/
-	ls -l $(BUILD)/handoff/$(1)
-endef
-.PHONY: handoff
-handoff: $(addprefix handoff-,$(LEVELS))
-$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 
 # Macro views at a corner: the SRAMs' only view, and the routed partition's
 corner_macro_libs = $(if $(filter cts_group,$(1)),$(filter-out %/cts_channel_slow.lib,$(LEVEL_MACRO_LIBS_cts_group)) \

@@ -198,12 +198,13 @@ proc ::flat::crossing_report {} {
   close $text
 
   set channel [open [file join $out crossing_pairs.txt] w]
-  puts $channel "# Crossing pairs, $mode $corner, worst first: skew_ps scope limit launch launch_clock latency capture capture_clock latency capture_pin"
+  puts $channel "# Crossing pairs, $mode $corner, worst first: skew_ps scope limit status launch launch_clock latency capture capture_clock latency capture_pin"
   foreach item [lsort -decreasing -command {apply {{a b} {
       expr {abs([lindex $a 0]) < abs([lindex $b 0]) ? -1 : abs([lindex $a 0]) > abs([lindex $b 0]) ? 1 : 0}}}} $listing] {
     lassign $item skew scope limit launch launch_clock launch_latency capture capture_clock capture_latency pin
-    puts $channel [format "%8.1f %-10s %4s %s %s %.1f %s %s %.1f %s" $skew $scope $limit $launch $launch_clock \
-      $launch_latency $capture $capture_clock $capture_latency $pin]
+    set status [expr {abs($skew) > $limit ? "MISS" : "ok"}]
+    puts $channel [format "%8.1f %-10s %4s %-4s %s %s %.1f %s %s %.1f %s" $skew $scope $limit $status $launch \
+      $launch_clock $launch_latency $capture $capture_clock $capture_latency $pin]
   }
   close $channel
   set channel [open [file join $out crossing.row] w]
