@@ -43,6 +43,9 @@ file                                      holds
 ``build/reports/crossing_skew.txt``       one line per run and scope
 ``build/reports/crossing_skew_slow.txt``, the crossing-skew report of each corner (func
 ``..._fast.txt``                          and shift), the deliverable
+``crossing_skew_<mode>_<corner>.txt``     in ``build/reports/``, the hand-off's report of
+                                          one mode and corner: its commit and inputs, and
+                                          every pair with its skew and target
 ``build/reports/clock_targets.txt``       insertion and skew per run, tree and level
 ``<run>/timing.txt``, ``timing_paths``    summary, and the full worst paths
 ``<run>/crossing.txt``, ``..._pairs``     summary, and every pair with its skew
