@@ -307,8 +307,13 @@ if {$::env(BALANCE_DIVIDED) ne ""} {
 
 # Partitions against the top's registers
 # A partition's registers stand its view's mean latency after its clock pin.
-# Whole buffers go ahead of the partitions' root buffer, or ahead of the core
-# side's, while the two means at the slow corner differ by more than one.
+# Buffers go ahead of the partitions' root buffer, or ahead of the core
+# side's, one at a time and measured again after each, for as long as the
+# next one brings the two means at the slow corner closer. A count taken
+# once from one buffer's delay stopped two buffers short of a third, whose
+# 23 ps were then missing: the partitions' registers stood 36 ps after the
+# top's, and flat timing at the FTL inputs, whose budgets count from the
+# mean of both, missed setup by 10.7 ps (run cts_group-route-32).
 if {$::env(PARTITION_LATENCY) ne ""} {
   set handle [open $::env(PARTITION_LATENCY)]
   set text [read $handle]
@@ -324,27 +329,48 @@ if {$::env(PARTITION_LATENCY) ne ""} {
     }
     return [expr {$total / [llength $pins]}]
   }
-  set partition_root [get_cells clock_partition_root]
-  set core_root [get_cells clock_core_root*]
-  set offset [expr {[mean_clock_arrival clk_core] - [partition_arrival] - $partition_latency}]
-  set pad [get_full_name [lindex [get_cells clock_pad*] 0]]
-  set stage [arc_delay [get_pins $pad/A] [get_pins $pad/Y] slow]
-  set stages [expr {int($offset / $stage)}]
-  puts [format "partition balance: top registers %.1f ps, partition pins %.1f ps plus %.1f ps, stage %.1f ps, %+d stages" \
-    [mean_clock_arrival clk_core] [partition_arrival] $partition_latency $stage $stages]
-  set target [expr {$stages > 0 ? $partition_root : $core_root}]
-  for {set count 0} {$count < abs($stages)} {incr count} {
+  proc partition_offset {latency} {
+    return [expr {[mean_clock_arrival clk_core] - [partition_arrival] - $latency}]
+  }
+  set offset [partition_offset $partition_latency]
+  puts [format "partition balance: top registers %.1f ps, partition pins %.1f ps plus %.1f ps" \
+    [mean_clock_arrival clk_core] [partition_arrival] $partition_latency]
+  # positive: the top's registers are late, so the partitions get the buffers
+  set target [get_cells [expr {$offset > 0 ? "clock_partition_root" : "clock_core_root*"}]]
+  set added 0
+  while {$added < 12} {
     set inst [$block findInst [get_full_name $target]]
     $inst setDoNotTouch 0
     set next [insert_buffer -buffer_cell $::clock_pad_cell -load_pins [get_pins [get_full_name $target]/A] \
       -buffer_name clock_balance -net_name clock_balance]
     $inst setDoNotTouch 1
     set_dont_touch $next
+    estimate_parasitics -placement
+    set new_offset [partition_offset $partition_latency]
+    if {abs($new_offset) >= abs($offset)} {
+      # the last buffer brought the means no closer: it comes out again
+      set next_inst [$block findInst [get_full_name $next]]
+      set input_net [[$next_inst findITerm A] getNet]
+      set output_net [[$next_inst findITerm Y] getNet]
+      $next_inst setDoNotTouch 0
+      $inst setDoNotTouch 0
+      [$inst findITerm A] disconnect
+      [$next_inst findITerm A] disconnect
+      odb::dbInst_destroy $next_inst
+      [$inst findITerm A] connect $input_net
+      $inst setDoNotTouch 1
+      if {[llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} {
+        odb::dbNet_destroy $output_net
+      }
+      estimate_parasitics -placement
+      break
+    }
+    set offset $new_offset
     set target $next
+    incr added
   }
-  estimate_parasitics -placement
-  puts [format "partition balance: top registers %.1f ps, partition registers %.1f ps" \
-    [mean_clock_arrival clk_core] [expr {[partition_arrival] + $partition_latency}]]
+  puts [format "partition balance: %d buffers, top registers %.1f ps, partition registers %.1f ps" \
+    $added [mean_clock_arrival clk_core] [expr {[partition_arrival] + $partition_latency}]]
 }
 
 # Bypass leg in place

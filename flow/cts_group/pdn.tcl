@@ -31,11 +31,18 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs: their rails are on M4, crossed by M5 straps of their own
+# Over an SRAM M6 is the only horizontal routing layer, and each via stack
+# from M5 to M8 takes M6 tracks at its pad. With straps every 5.4 um and
+# stacks of six rows, the global route overflowed 79 M6 tracks, most of them
+# in the gcells of these stacks over u_data_high0 and u_data_low2 (x = 150,
+# 156, 161, 182, 188 and 193 um; run cts_group-route-32). An SRAM draws at
+# most 3 mW, so straps every 10.8 um with stacks of two rows feed it, and the
+# overflow fell to 54 tracks (run cts_group-route-33).
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} \
   -halo {1 1 1 1} -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 
 # Partitions: their own straps end on M5, and the top drops onto them from M8.
 # M6 and M7 above them carry only these drops.

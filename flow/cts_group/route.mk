@@ -16,8 +16,11 @@ export CLOCK_ROOT_SPLIT = 1
 export PARTITION_LATENCY = $(CHANNEL_ABSTRACT_DIR)/cts_channel_latency_slow.txt
 export BYPASS_IN_PLACE = 1
 export DIVIDER_RUN_DIRECT = 1
-# The top keeps its pad chain as measured against the divider.
-export BALANCE_DIVIDED = 
+# The pad chain is set by the two trees' mean arrivals, as in the partition:
+# measured against the divider alone, the core registers stood about 90 ps
+# after the clk_dec registers, and 556 crossing pairs in func at the slow
+# corner missed by up to 112.7 ps (make crossing-skew on cts_group-route-30).
+export BALANCE_DIVIDED = clk_dec
 # Leaf clusters of up to 30 registers and 40 um take 20 ps off the top's
 # core tree (runs cts_group-route-19 to -22).
 export CTS_ARGS = -max_skew 60 -sink_clustering_size 30 -sink_clustering_max_diameter 40
