@@ -435,7 +435,7 @@ Known misses
 * Reserved packet bits are always 0. That they are ignored is not checked.
 * ``test_mode`` and ``scan_en`` are raised only while ``rst_n`` is held at the start
   of a run, to check the clock roots. Shifting through the scan chains is not run
-  here, because the chains exist only in the placed netlists (see Scan shift).
+  here, because the chains exist only in the netlists after placement (see Scan shift).
 * These surviving mutants change nothing at the ports. In each case every run
   passes with the mutant, and the reason below was found from the RTL.
 
@@ -464,8 +464,9 @@ Scan shift
 ----------
 
 The chains are stitched after the first global placement, so they are checked
-on the placed netlist of each level (``make scan-shift-cts_channel`` and
-``make scan-shift-cts_group``) with ``tests/scan/scan_shift_tb.sv``. With
+on the final (routed) netlist of each level, ``build/<level>/final/final.v``
+(``make scan-shift-cts_channel`` and ``make scan-shift-cts_group``), with
+``tests/scan/scan_shift_tb.sv``. With
 ``test_mode`` and ``scan_en`` at 1, the bench shifts a fixed pseudo-random
 pattern into all eight ``scan_in`` bits for twice the longest chain and checks
 that every bit leaves ``scan_out`` exactly one chain length later. The lengths
@@ -473,7 +474,9 @@ and the inversion of each chain come from ``build/<level>/place/scan_chains.txt`
 A chain inverts when it holds an odd number of scan flops, because ``SDFH`` has
 only ``QN``. At the top each chain runs through the top's own flops and then
 through chain k of ``u_channel0`` to ``u_channel3``, so the top's run also
-shifts through four copies of the placed partition netlist.
+shifts through four copies of the final partition netlist. The chain lengths
+are those that the stitching wrote at placement; the later stages keep the
+chains' order.
 
 The flops start from random values and the bench does not look at the first
 chain length of output. Capture, the clock gates' enables and the functional
