@@ -46,9 +46,14 @@ export ECO_SETUP_MARGIN = 10
 # 15 ps their setup missed by 14 ps (run cts_group-route-13).
 export ECO_HOLD_MARGIN = 10
 export ECO_EXTRA_ARGS = -more_rounds
-# Hold in shift is left to sign-off at the top: with the near stages placed
-# by their partitions it passes there (cts_group-signoff-slack-10).
-export ECO_SHIFT_HOLD = 0
+# Hold in shift is repaired here too. Left to sign-off, with the partitions
+# balanced against the top's registers at SS, the partitions' clock pins
+# stood about 25 ps after the top's registers at FF, and hold at their
+# phy_cmd_ready and phy_rd_ input pins, fed straight from the PHY ports in
+# shift, missed by up to 11.7 ps at 130 endpoints at FF
+# (cts_group-signoff-whole-7, on cts_group-route-34). The PHY inputs keep
+# over 400 ps of setup in func.
+export ECO_SHIFT_HOLD = 1
 
 # Finish
 # The partition's own GDS goes into the merge in place of its abstract.
