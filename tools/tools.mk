@@ -87,8 +87,11 @@ $(BUILD)/%/synth/counts.txt: $(BUILD)/%/synth/synth.v $(PROJECT_ROOT)/tools/cell
 
 # Place and route
 # The flow's own make is run on laypnr. Stages are called by their do- targets,
-# because flow/flow.mk decides by content stamps what is out of date.
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# because flow/flow.mk decides by content stamps what is out of date. The
+# do- targets of one call have no order among themselves, so the flow's make
+# runs one job at a time: under 'make -j3' in CI it started the floorplan
+# before do-1_synth had written 1_synth.odb (ORD-0007, runs/ci-4.rst).
+ORFS_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
