@@ -266,9 +266,21 @@ module cts_burst_sequencer (
   end
 
   // The core side keeps at most three units committed, so the ring never
-  // overflows
+  // overflows. This check is armed by the clk_ch reset itself: armed by
+  // core_rst_n alone, a random start state with the reset synchronizers'
+  // outputs already high failed it at the first clk_ch edge, before
+  // unsent_count had ever been reset (the top's gate-level run from a random
+  // start, cts_group-signoff-whole-7).
+  logic ch_checks_armed = 1'b0;
+
   always @(posedge clk_ch) begin
-    if (checks_armed && ch_rst_n) begin
+    if (!ch_rst_n) begin
+      ch_checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk_ch) begin
+    if (ch_checks_armed && ch_rst_n) begin
       assert (!(capture_valid && unsent_count == 2'd3));
     end
   end
