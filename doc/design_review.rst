@@ -5,6 +5,8 @@ The plan was worked through case by case before design work, looking for
 faults that can be shown with a concrete failing case. The table keeps each
 fault found, what the design does about it, and the run that covers it. Runs
 named ``test=...`` are testbench runs (see ``verification.rst``).
+Rows C1 to C7 were found later, in the layouts and reports of closure, and
+name the check that now covers each.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +92,41 @@ named ``test=...`` are testbench runs (see ``verification.rst``).
      - high
      - A unit keeps its slot and table entry until 3 ``clk_dec`` cycles after its bus cycle, and units in that window when the reset is seen are sent again.
      - ``test=reset_dec``
+   * - C1
+     - At the top the drop at the partitions' supply nodes read 2.72% (VDD) and 2.38% (VSS) against the top's 2.0%, with the partition's whole current fed at one node per M5 strap.
+     - high
+     - The grid was kept (M8 0.6 um every 5 um, six-row stacks onto the partitions' M5). The feed was read from sign-off's current file (``runs/ir-1.rst``), and the project's own check feeds each partition's current at its own vias.
+     - the top's whole sign-off (``ir``); ``make ir-spread`` and ``make ir-spread-cases``
+   * - C2
+     - The top's registers stood 180 ps after the partitions' at SS: ``clk_core`` 839 ps against 650, ``clk_dec`` 807.8 ps against 765, skew across the hierarchy 226 ps against 120.
+     - high
+     - Root split with a partition trunk, core root and pad chain by the divider, the pad chain set by the two trees' means, and the partitions balanced against the top's registers one buffer at a time (``runs/cts_group-route-35.rst``).
+     - ``make clock-targets``
+   * - C3
+     - Flat timing missed at the FTL ports (setup -36.0 ps, hold -93.3 ps at SS), whose flat budgets count from the mean of all ``clk_core`` registers; later -10.7 ps with the partitions 36 ps after the top's registers.
+     - high
+     - Follows from C2: the partitions' balance is measured after each buffer.
+     - ``make flat-timing``
+   * - C4
+     - In shift the top's bypass leg missed its divider register by 14 ps (64.9 ps crossing skew against 60); after the leg was matched, func missed by 112.7 ps with the pad chain measured against the divider alone.
+     - medium
+     - The bypass pair is chosen again on the placed wires, and the top's pad chain is set by the two trees' mean arrivals.
+     - ``make crossing-skew``
+   * - C5
+     - The timer passes no rising edge through the kit's ICG with SE at 1, so a shift SDC that holds SE at 1 leaves the gated registers untimed.
+     - medium
+     - Sign-off's shift timing was compared with the scan flop count at each level: it clocks every scan flop (``runs/shift-timing-1.rst``). The flow's own shift hold repair may not see them all, which is listed there.
+     - the whole sign-off's ``slack`` and ``clocks`` checks in mode shift; ``make scan-shift``
+   * - C6
+     - The top's global route overflowed 114 M6 tracks over the SRAMs and partitions, where M6 is the only horizontal layer; the router's report read -12 ps where sign-off passed.
+     - low
+     - SRAM straps every 10.8 um with two-row stacks (58 tracks left, open); the timers' differences are in ``runs/cts_group-route-35.rst``.
+     - route runs (``runs/table.csv``); ``signoff/pending``, ``global-route-overflow``
+   * - C7
+     - The top's equivalence treated undefined reference values as free to match anything (``golden_x: dont_care``).
+     - medium
+     - The reference's undefined values were found and shown unreachable, and both levels prove with ``golden_x: free`` (``verification.rst``, Equivalence of the final netlists).
+     - ``make equivalence``
 
 Checked and found sound: the rates, the south-edge pin count against the M5
 and M7 pitches, the single-port schedule of the reassembly and queue SRAMs,

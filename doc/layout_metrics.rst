@@ -83,14 +83,16 @@ Channel
 Figures
 -------
 
-From ``make metrics`` on the routed layouts of runs ``cts_channel-route-9``
-and ``cts_group-route-14``:
+From ``make metrics`` on the routed layouts of runs ``cts_channel-route-12``
+and ``cts_group-route-35`` (the SLVT share of route-35; utilization and
+channels read on ``cts_group-route-34``, whose partition and macro placement
+are the same):
 
 ============================ ==================================== =============
 check                        figure                               limit
 ============================ ==================================== =============
-SLVT share                   partition 4.3%, top 5.5%, whole 4.7% at most 32%
-partition utilization        64.52% after routing                 64 +/- 2%
+SLVT share                   partition 5.5%, top 5.0%, whole 5.4% at most 32%
+partition utilization        64.53% after routing                 64 +/- 2%
 widest channel               10.368 um (``u_channel0`` to          at most 12 um
                              ``u_channel1``)
 ============================ ==================================== =============

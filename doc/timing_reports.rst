@@ -155,48 +155,49 @@ them and fails if any case is not caught.
 Figures of the last run
 -----------------------
 
-``make -j2 flat-timing crossing-skew clock-targets FLAT_FINAL_DEPS=`` on 23
-December 2026 on the final layouts of runs ``cts_channel-route-9`` and
-``cts_group-route-14`` (commit ``1cf7705``), with other runs sharing the
-machine; the four sessions took 14 to 19 minutes each. The per-corner
-crossing-skew reports and the timing and target summaries are committed as
-``runs/crossing-skew-slow.txt``, ``runs/crossing-skew-fast.txt`` and
-``runs/flat-timing-and-clock-targets.txt``. Figures in ps.
+``make -k -j3 clock-targets flat-timing crossing-skew FLAT_FINAL_DEPS=
+FLAT_THREADS=2`` on 23 December 2026 on the final layouts of runs
+``cts_channel-route-12`` and ``cts_group-route-35`` (commit ``98f578e``),
+with sign-off and CI runs sharing the machine; the four sessions took 19 to
+41 minutes each. The per-corner crossing-skew reports and the timing and
+target summaries are committed as ``runs/crossing-skew-slow.txt``,
+``runs/crossing-skew-fast.txt`` and ``runs/flat-timing-and-clock-targets.txt``.
+Figures in ps.
 
-===== ====== ========= ========= ==== ======== ========= ==== ========= ======== ========= ========
-mode  corner setup WNS setup TNS miss hold WNS hold TNS  miss PHY setup PHY hold bnd setup bnd hold
-===== ====== ========= ========= ==== ======== ========= ==== ========= ======== ========= ========
-func  SS     -36.0     -65.6     2    -93.3    -13,058.5 183  409.7     132.0    11.6      73.7
-func  FF     177.8     0         0    -34.7    -4,401.9  183  671.3     62.0     355.9     45.1
-shift SS     262.3     0         0    -109.0   -15,933.4 183  5,334.7   58.2     422.7     58.2
-shift FF     328.9     0         0    -50.8    -7,338.8  183  5,616.2   9.9      621.6     9.9
-===== ====== ========= ========= ==== ======== ========= ==== ========= ======== ========= ========
+===== ====== ========= ========= ==== ======== ======== ==== ========= ======== ========= ========
+mode  corner setup WNS setup TNS miss hold WNS hold TNS miss PHY setup PHY hold bnd setup bnd hold
+===== ====== ========= ========= ==== ======== ======== ==== ========= ======== ========= ========
+func  SS     11.1      0         0    28.0     0        0    432.6     140.3    12.8      49.4
+func  FF     185.6     0         0    9.4      0        0    687.8     64.3     365.1     23.7
+shift SS     271.0     0         0    28.0     0        0    5,378.1   42.7     366.7     42.7
+shift FF     331.8     0         0    4.6      0        0    5,631.0   4.6      614.4     4.6
+===== ====== ========= ========= ==== ======== ======== ==== ========= ======== ========= ========
 
-The PHY ports and every path across the partition boundary pass. The misses
-are the top's FTL ports: setup from the core reset synchronizer to
-``ftl_req_ready`` and ``ftl_rsp_valid``, and hold from the FTL inputs. In the
-flat session their budgets count from the mean arrival of all clk_core
-registers, the partitions' included (about 700 ps at SS), while the top's own
-registers stand at 766 to 839 ps. The top's whole sign-off, which times the
-ports against its own registers, passes them.
+Every mode and corner passes. Flat, the FTL and test port budgets count from
+the mean arrival of all clk_core registers, the partitions' included; with
+the partitions balanced against the top's registers (513.6 against 535 to
+545 ps mean at SS) the FTL inputs keep 11.1 ps of setup. The top's whole
+sign-off times its ports against its own registers and the partitions by
+their views; it misses hold in shift at the PHY feed-throughs, which flat
+timing passes (``runs/cts_group-route-35.rst``).
 
-Crossing skew: every pair passes in func at both corners (worst 23.4 at the
-top at FF, -21.1 in the partitions at SS) and in shift at FF. In shift at SS
-six clk_core to clk_dec pairs at the top reach 64.9 against 60, and the four
-scan links across the hierarchy reach -117.7 against 120.
+Crossing skew: every pair passes in both modes at both corners. The worst
+are -53.0 ps at the top in func at SS (clk_dec registers after the
+clk_core registers that launch into them) and -75.2 ps on the four scan
+links across the hierarchy in shift at SS, against 60 and 120.
 
 ============ ============= =================== =============== ==========
 corner       clock         insertion (limit)   skew in a level across
 ============ ============= =================== =============== ==========
-SS           clk_core      839.0 (650)         20.9 partition  226.0
-                                               72.9 top
-SS           clk_ch0..3    629.8 (765)         8.8             29.6
-SS           clk_dec       807.8 (765)         14.6            -
-FF           clk_core      439.2               18.9 partition  100.6
-                                               40.6 top
-FF           clk_ch0..3    355.6               16.1            30.5
-FF           clk_dec       419.1               14.9            -
+SS           clk_core      577.4 (650)         20.9 partition  84.0
+                                               84.0 top
+SS           clk_ch0..3    533.0 (765)         9.1             18.5
+SS           clk_dec       565.5 (765)         32.2            -
+FF           clk_core      321.3               17.8 partition  49.6
+                                               35.9 top
+FF           clk_ch0..3    302.5               12.1            20.5
+FF           clk_dec       308.8               18.3            -
 ============ ============= =================== =============== ==========
 
-The partitions' registers stand at 613 to 654 and the top's at 766 to 839 at
-SS, which gives the insertion and the skew across the hierarchy that miss.
+The partitions' registers stand at 526 to 557 ps and the top's at 493 to
+577 ps at SS (``runs/cts_group-route-35.rst`` has the earlier runs).

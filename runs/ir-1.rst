@@ -190,3 +190,23 @@ partition report and current files), so after a change to the partition's
 grid or power it needs a new whole sign-off of the partition first. The
 router's solver was not investigated further, and sign-off itself was not
 run here.
+
+Run ir-2, on cts_group-route-35
+-------------------------------
+
+``make ir-spread IR_FINAL_DEPS= IR_THREADS=2`` on the final layouts, with the
+power report of ``cts_group-signoff-whole-8`` and the partition's own run
+``cts_channel-signoff-whole-9`` (signoff 1.6d, which still reads 2.7193% and
+2.3773% at the lumped partition nodes)::
+
+    rail terminals    top %  top mV  worst node                                    own %  sum %  status
+    VDD  top cells    1.385    9.70  u_request_table.u_table.u_macro (382.904, 120.528)                PASS
+    VDD  partitions   1.207    8.45  ir_feed_u_channel2_505 (277.5, 122.112)       0.335  1.543  PASS
+    VSS  top cells    1.514   10.60  u_request_table.u_table.u_macro (382.904, 120.144)                PASS
+    VSS  partitions   1.146    8.02  ir_feed_u_channel3_508 (336.876, 120.192)     0.330  1.476  PASS
+    ir-spread: PASS
+
+The partitions' figures are those of ir-1. The top's own cells now drop most
+at the request table's SRAM, 1.385% and 1.514% against 0.73% in ir-1: the
+SRAM straps were thinned to every 10.8 um with two-row stacks to free M6
+for routing (``runs/cts_group-route-35.rst``). Both stay under the top's 2.0%.

@@ -14,16 +14,16 @@ cts_channel,synth_cells,31983
 cts_channel,timed_endpoints,24092
 cts_channel,wire_length_um,215276
 cts_group,bench_line_rate,1
-cts_group,cell_area_um2,10313.4
+cts_group,cell_area_um2,9570.3
 cts_group,core_area_um2,82551.9
 cts_group,die_area_um2,83890.9
 cts_group,excepted_endpoints,216
 cts_group,exceptions,14
-cts_group,hold_slack_ns,0.001622
+cts_group,hold_slack_ns,-0.013292
 cts_group,max_delays_ns,1.18
 cts_group,period_ns,0.8333
-cts_group,power_mw,132.581
-cts_group,setup_slack_ns,0.001628
+cts_group,power_mw,131.069
+cts_group,setup_slack_ns,0.011653
 cts_group,synth_cells,31240
 cts_group,timed_endpoints,62416
-cts_group,wire_length_um,682020
+cts_group,wire_length_um,667078

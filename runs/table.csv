@@ -55,3 +55,21 @@ cts_group-signoff-slack-12,2026-12-23,cts_group,signoff-slack,,,,,,,,1cf7705
 ci-3,2026-12-23,both,ci,,,,,0,,,7785359
 cts_group-signoff-whole-3,2026-12-23,cts_group,signoff,1.6,0,1.6,,,,,1cf7705
 flat-reports-1,2026-12-23,both,flat-timing,-36.0,-65.6,-93.3,,,,,1cf7705
+cts_channel-route-11,2026-12-23,cts_channel,route,11.5,0,10.9,0,0,,36548,a9a91e7
+cts_channel-signoff-whole-7,2026-12-23,cts_channel,signoff,19.2,0,10.9,,,,,a9a91e7
+cts_group-route-32,2026-12-23,cts_group,route,12.3,0,6.4,80,0,,,a9a91e7-dirty
+flat-reports-2,2026-12-23,both,flat-timing,-10.7,-57.9,8.2,,,,,a9a91e7-dirty
+cts_group-route-33,2026-12-23,cts_group,route,21.7,0,6.4,55,0,,,a9a91e7-dirty
+cts_channel-route-12,2026-12-23,cts_channel,route,11.5,0,10.9,0,0,,36548,6f7dbe6
+cts_channel-signoff-whole-8,2026-12-23,cts_channel,signoff,19.2,0,10.9,,,,,6f7dbe6
+cts_group-route-34,2026-12-23,cts_group,route,21.9,0,8.0,58,0,,,6f7dbe6
+flat-reports-3,2026-12-23,both,flat-timing,11.1,0,4.5,,,,,6f7dbe6
+cts_group-signoff-whole-7,2026-12-23,cts_group,signoff,,,-11.7,,,,,6f7dbe6
+ci-4,2026-12-23,both,ci,,,,,,,,c8fff68
+cts_group-route-35,2026-12-23,cts_group,route,11.5,0,8.0,58,0,,,98f578e
+ci-5,2026-12-23,both,ci,,,,,,,,01bbf91
+cts_channel-signoff-whole-9,2026-12-23,cts_channel,signoff,19.2,0,10.9,,,,,01bbf91
+flat-reports-4,2026-12-23,both,flat-timing,11.1,0,4.6,,,,,98f578e
+ci-6,2026-12-23,both,ci,,,,,,,,848f4ab
+cts_group-signoff-whole-8,2026-12-23,cts_group,signoff,11.7,0,-13.3,,,,,848f4ab
+ir-2,2026-12-23,cts_group,ir-spread,,,,,,,,848f4ab

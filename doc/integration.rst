@@ -1,0 +1,348 @@
+Integration notes
+=================
+
+``cts_group`` goes into the controller as one hard block of 395.712 x 212 um
+(the outline fixed at RTL freeze, ``spec.rst``). It holds the channel-group
+top, its four ``cts_channel`` partitions and 17 SRAMs, and it shows the chip
+one functional clock input, one supply pair on M9, and every wide interface
+on its south edge. What the ports do is specified in ``interface.rst``, and
+the derivation of every budget is in ``constraints.rst``.
+
+Figures that depend on the layout stand in tables that name their run. They
+come from the final layouts of runs ``cts_channel-route-12`` and
+``cts_group-route-34``, built from commit ``6f7dbe6``, and they will change
+when a later run replaces those layouts. Coordinates are in um from the
+block's south-west corner, in the block's own R0 orientation.
+
+Outline and pins
+----------------
+
+Each signal pin is a 0.024 x 0.084 um rectangle on M5 that touches the
+edge (y = 0 to 0.084 on the south edge, 211.916 to 212 on the north edge).
+Within a group the pins sit 0.096 um apart, two M5 pitches, so the chip
+reaches each of them on M5 straight from outside the outline. The east and
+west edges carry no pins. The south edge holds 1,047 pins in the order of the
+back-end strip: PHY0, PHY1, decoder bus, PHY2, PHY3, FTL link.
+
+Pin centres in run ``cts_group-route-34``:
+
+=========== ====== ======== ============================== ============================
+group       edge   out / in first pin, x                   last pin, x
+=========== ====== ======== ============================== ============================
+PHY0        south  17 / 66  ``phy0_clk`` 39.852            ``phy0_rd_valid`` 47.724
+PHY1        south  17 / 66  ``phy1_clk`` 99.468            ``phy1_rd_valid`` 107.340
+decoder bus south  550 / 1  ``dec_clk`` 145.068            ``dec_data[511]`` 197.868
+PHY2        south  17 / 66  ``phy2_clk`` 240.012           ``phy2_rd_valid`` 247.884
+PHY3        south  17 / 66  ``phy3_clk`` 299.148           ``phy3_rd_valid`` 307.020
+FTL link    south  34 / 130 ``ftl_req_valid`` 354.060      ``ftl_rsp_data[31]`` 369.708
+reset, test north  0 / 13   ``rst_n`` 191.820              ``scan_in[7]`` 192.972
+clock       north  0 / 1    ``clk_core`` 197.484
+scan out    north  8 / 0    ``scan_out[0]`` 230.316        ``scan_out[7]`` 230.988
+=========== ====== ======== ============================== ============================
+
+Within each group the pins run from west to east in this order:
+
+* PHY n: ``phyN_clk``, ``phyN_rst_n``, ``phyN_cmd_die[0:3]``,
+  ``phyN_cmd_line[0:7]``, ``phyN_cmd_plane[0:1]``, ``phyN_cmd_ready``,
+  ``phyN_cmd_valid``, ``phyN_rd_data[0:63]``, ``phyN_rd_valid``.
+* decoder bus: ``dec_clk``, ``dec_valid``, ``dec_credit``, ``dec_tag[0:35]``,
+  ``dec_data[0:511]``.
+* FTL link: ``ftl_req_valid``, ``ftl_req_ready``, ``ftl_req_data[0:127]``,
+  ``ftl_rsp_valid``, ``ftl_rsp_ready``, ``ftl_rsp_data[0:31]``.
+* reset and test: ``rst_n``, ``rst_dec_n``, ``test_mode``, ``scan_en``,
+  ``scan_clk``, ``scan_in[0:7]``.
+
+Layers and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+Inside the outline the top routes signals on M2 to M7 (clock nets from M4),
+has its cell rails on M1 and M2 and straps on M5, and keeps M8 and M9 for the
+power mesh. The partitions route and strap up to M5. The block therefore uses
+every metal layer of the kit up to M9, and its LEF obstructs M1 to M9 over
+the whole outline, so no chip wire can cross it. Only the kit's Pad layer
+above M9 is left free. The cells stand in a core inset by about 1.1 um from
+each edge (``CORE_AREA`` in ``flow/cts_group/config.mk``). The DEF has no
+placement or routing blockage and the LEF no halo, and the specification sets
+no keep-out outside the outline, so the spacing to neighbouring blocks
+follows the chip's own rules.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
+vertical M9 straps of the top's mesh, and the chip's grid lands on them.
+Under M9 the mesh has horizontal M8 straps, which drop through via stacks
+onto the top's M5 straps, the SRAMs' straps and each partition's M5 straps
+(``flow/cts_group/pdn.tcl``). Each VSS strap has a VDD strap 2.6 um east of
+it (1.6 um straps with 1.0 um between them), and the pairs repeat every
+20 um. Each M9 strap is a pin in the LEF and the DEF, and the chip's grid
+should reach all of them.
+
+Straps in run ``cts_group-route-34``:
+
+===== ===== ===== ========== ========================= ======= ====================
+net   layer count width (um) centres (um)              pitch   use
+===== ===== ===== ========== ========================= ======= ====================
+VSS   M9    20    1.6        x = 5.08 to 385.08        20      pins, y = 1.071 to
+                                                               210.879
+VDD   M9    20    1.6        x = 7.68 to 387.68        20      pins, as VSS
+VSS   M8    42    0.6        y = 3.08 to 208.08        5       inside, not pins
+VDD   M8    42    0.6        y = 4.68 to 209.68        5       inside, not pins
+===== ===== ===== ========== ========================= ======= ====================
+
+The specification allows a static drop of 3% per rail and shares it between
+the levels, because their drops add: 2.0% for the top, from the M9 straps to
+the top's cells and to each partition's M5 supply pins, and 1.0% for a
+partition, from those pins to its cells. That split uses the whole 3% inside
+the block, so whatever the chip's grid drops before the M9 straps is outside
+it and must be budgeted by the chip. Sign-off's figure for the top misses
+its share for a reason of its solver, and the project's own check stands in
+(see *Known limits*); both figures stand in the README's table of targets.
+
+Clocks
+------
+
+``clk_core`` is the only functional clock input. The SDC defines it at the
+pin with a period of 833.3 ps, and its 25 ps of setup and 8 ps of hold
+uncertainty are the only allowance for jitter in the block's timing. The SDC
+gives no source latency and no clock transition, so the block's timing starts
+at its own pin. Like every input, the pin is timed as driven by a
+``BUFx4_ASAP7_75t_L``, so the chip should deliver an edge at least that sharp
+into the pin's load, with pulses no narrower than the limits of the timing
+view. In the SS view of run ``cts_group-route-34`` (the pulse limits over the
+view's range of input edges):
+
+=================== ======================
+``clk_core`` pin    value
+=================== ======================
+capacitance         7.81 fF
+minimum high pulse  158.1 to 180.1 ps
+minimum low pulse   230.1 to 263.4 ps
+minimum period      800.5 ps
+=================== ======================
+
+The block's registers see ``clk_core`` after the block's own insertion
+delay, and the FTL and test port budgets count from the mean clock arrival of
+the top's registers, not from the pin. The registers at the far end of the
+FTL link must therefore be clocked at the same moment as the block's
+registers, so the chip's tree should deliver ``clk_core`` to the pin early
+by the block's insertion delay. The timing views carry it on ``clk_core`` as
+``min_clock_tree_path`` and ``max_clock_tree_path`` for each corner. The
+insertion delay at SS and FF and the skew across the hierarchy are in the
+README's table of targets (from ``make clock-targets``). Both meet their
+targets at SS and FF: at SS ``clk_core`` reaches its latest register
+577.2 ps after the pin (650 allowed) and the skew across the hierarchy is
+84.4 ps (120 allowed).
+
+``scan_clk`` (10 ns) is used only with ``test_mode`` at 1, where a clock mux
+at the top puts it on the core root in place of ``clk_core``. It is not
+defined in func.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+========== ============================ =========== ===================================
+clock      made from                    period (ps) data timed against it
+========== ============================ =========== ===================================
+phyN_clk   ``clk_core`` / 2 in          1,666.6     ``phyN_rst_n``, ``phyN_cmd_*`` out;
+           ``u_channelN``, across the               ``phyN_cmd_ready``, ``phyN_rd_*`` in
+           south strip
+dec_clk    ``clk_core`` / 4 at the top  3,333.2     ``dec_valid``, ``dec_data``,
+                                                    ``dec_tag`` out; ``dec_credit`` in
+========== ============================ =========== ===================================
+
+Both come out of the block's own dividers, which start on a ``clk_core``
+edge when ``rst_n`` is released and stop low when it is asserted. Their phase
+against ``clk_core`` is therefore set inside the block, and the PHY slices
+and the decoder must take their clocks, or at least their phase, from these
+pins and not from their own division of ``clk_core``. The block launches its
+outputs on a rising edge of the forwarded clock and the far side samples them
+at the next rising edge. The block samples its inputs at a rising edge. The
+budgets below count from the forwarded clock's edge at the block's own pin,
+so the far side's share covers both its wires, the clock's included.
+
+Port budgets
+------------
+
+The table gives the share of each period that lies outside the block, as the
+SDCs of ``constraints/cts_group/`` set it. For an input it covers the far
+side's clock-to-output and the wire, and for an output the wire and the far
+side's setup. Inputs are timed as driven by a ``BUFx4_ASAP7_75t_L`` and
+outputs with a 10 fF load, so a chip that drives the pins more weakly
+or loads them more must time them again.
+
+=========================================== ========== ==================== ======== ======
+ports                                       clock      outside, max / min   of the   mode
+                                                       (ps)                 period
+=========================================== ========== ==================== ======== ======
+``phyN_*``, in and out                      phyN_clk   670 / 0              0.402    func
+``dec_*``, in and out                       dec_clk    1,500 / 0            0.450    func
+``ftl_*``, in and out                       clk_core   415 / 0              0.498    func
+``scan_in``, ``test_mode``, ``scan_en``     clk_core   416.7 / 0            0.500    func
+``scan_out``                                           not timed in func
+every data port                             scan_clk   4,000 / 0            0.400    shift
+``rst_n``, ``rst_dec_n``                               at most 400 to the            both
+                                                       reset synchronizers,
+                                                       no hold check
+=========================================== ========== ==================== ======== ======
+
+For example, ``phy0_cmd_valid`` settles at the pin no later than
+1,666.6 - 670 - 50 = 946.6 ps after a rising edge of ``phy0_clk`` there, the
+50 ps being the clock's setup uncertainty. The resets are asserted
+asynchronously and reach only two-stage reset synchronizers, so their wires
+are bounded instead of timed against a clock.
+
+Resets
+------
+
+====================== ======================================== ==================
+reset                  clears                                   minimum length
+====================== ======================================== ==================
+``rst_n``              everything: dividers, time counters,     4 ``clk_core``
+                       queues, tables, slots, credits,          cycles
+                       configuration, and each PHY slice
+                       through ``phyN_rst_n``
+``rst_dec_n``          the ``clk_dec`` domain alone: the        4 ``clk_core``
+                       decoder-bus output register and the      cycles
+                       credit counter
+====================== ======================================== ==================
+
+The specification sets no order between the two resets. When both are
+asserted, ``rst_n`` wins, and while a reset is asserted no port behind it
+accepts a transfer. ``clk_core`` must run while ``rst_n`` is asserted,
+because the dividers stop on a ``clk_core`` edge. After ``rst_n`` rises, ``ftl_req_ready`` rises no earlier than
+3 ``clk_core`` cycles later, and each ``phyN_rst_n`` stays low until
+``phyN_clk`` has run 8 cycles. In the RTL each domain releases ``rst_n``
+through a ``cts_reset_sync`` of its own, the dividers are cleared
+synchronously from the core synchronizer, and ``rst_dec_n`` is combined with
+``rst_n`` before its synchronizer into ``clk_core``.
+
+The decoder must be reset by the same ``rst_dec_n`` that the block sees, and
+it must accept a repeated unit after its reset, because the block sends again
+each unit that the reset may have caught (``interface.rst``, *Resets*).
+
+Scan
+----
+
+Each level has 8 chains, stitched by location after the first placement. A
+top chain k runs through the top's own flops and then through chain k of
+``u_channel0`` to ``u_channel3`` in turn, from ``scan_in[k]`` to
+``scan_out[k]``. A lockup latch (``DLLx1``, open while its clock is low)
+stands wherever a chain changes clock tree and where it leaves a level, so
+``scan_out`` changes after the falling edge of ``scan_clk``. The flops chain
+through their ``QN`` output, so a chain with an odd number of flops delivers
+its pattern inverted.
+
+Chains in the scan reports of runs ``cts_group-route-34`` and
+``cts_channel-route-12`` (``scan_chains.txt`` of each level's results):
+
+===== ========== ============= ======= ================ ========
+chain top flops  partition     length  lockup latches   inverted
+                 flops (each)          (top + 4 x part)
+===== ========== ============= ======= ================ ========
+0     1,768      730           4,688   1 + 4 x 1        no
+1     1,768      730           4,688   1 + 4 x 1        no
+2     1,769      730           4,689   1 + 4 x 1        yes
+3     1,768      731           4,692   1 + 4 x 1        no
+4     1,768      730           4,688   1 + 4 x 1        no
+5     1,769      730           4,689   1 + 4 x 1        yes
+6     1,768      730           4,688   1 + 4 x 1        no
+7     1,769      731           4,693   2 + 4 x 2        yes
+===== ========== ============= ======= ================ ========
+
+Shift mode has ``test_mode`` and ``scan_en`` at 1. ``test_mode`` puts
+``scan_clk`` on the core root and each divider on its bypass leg, so every
+register shifts on ``scan_clk``, and ``scan_en`` selects the scan input of
+the scan flops through a buffer tree of its own. Both must be 0 in func. The SDCs
+hold both as constants in each mode, so ``scan_en`` is a static control: no
+capture or at-speed mode is constrained, and its change between shift and
+capture is not timed by any delivered SDC. ``make scan-shift`` shifts a
+pattern through all chains of the final netlists of both levels with
+``clk_core``, ``rst_n`` and ``rst_dec_n`` held at 0, and sees it leave after
+exactly the chain's length.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of both levels into
+``build/handoff/<level>/``. The chip needs the top's set and, for the
+partition's netlist and parasitics, the partition's. The table describes the
+views of the layouts named above, read from the files that the rule copies
+(``build/<level>/final/`` and ``build/<level>/views/``), since the hand-off
+folder itself was not built from them. The corners are SS (0.63 V, 100 C),
+TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+
+============== ========================================== ==========================================
+view           what it models                             what it leaves out
+============== ========================================== ==========================================
+GDS            the top, merged with the partition's own   The SRAMs (``fakeram_256x128``,
+               GDS and the kit's L, R and SL cell         ``fakeram_256x64``, ``fakeram7_128x64``)
+               layouts                                    are empty cells, because the kit has no
+                                                          layout for them. The chip must merge its
+                                                          own SRAM layouts.
+LEF            outline, signal pins on M5, supply pins    no halo and no antenna data
+               on M9, obstruction of M1 to M9 over the
+               whole outline
+Liberty        a timing model of func mode after the      No power tables.
+               tree, from the routed parasitics:          No arcs at any PHY pin, because the top's
+               ``clk_core`` with its clock tree paths,    SDC cuts the partitions' PHY arcs, so the
+               checks and arcs at the FTL, decoder,       PHY interfaces must be timed with the SDC.
+               ``scan_in`` and reset pins                 The decoder pins are related to
+                                                          ``clk_core``, not ``dec_clk``, and
+                                                          ``dec_clk`` has no arc. No shift mode.
+                                                          Paths through an SRAM rest on its typical
+                                                          view at every corner, so at SS and FF
+                                                          their figures are estimates.
+netlist        logic, clock trees, scan chains, lockup    Taps, fillers, decaps and the supply
+               latches and repair buffers; the top's      pins are left out. These layouts have no
+               netlist instantiates ``cts_channel``,      netlist with the physical-only cells
+               whose netlist is the partition's           (the DEF and database hold them).
+SPEF           extracted wires of each level; the         One extraction with the kit's rules,
+               partition's is read once per instance      used at SS, TT and FF alike. These
+                                                          layouts have no SPEF per extraction
+                                                          corner.
+SDC            ``func`` and ``shift`` as written in       Not resolved. Both source the sign-off's
+               ``constraints/``                           SDC helper for ``at_mean_arrival`` and
+                                                          are read with ``::clock_tree_built`` at
+                                                          1 once the tree is built. The resolved
+                                                          func SDC of the routed layout
+                                                          (``build/<level>/final/final.sdc``) is
+                                                          not in the copy, and these layouts have
+                                                          no resolved shift SDC.
+crossing skew  every ``clk_core`` to divided-clock        Not in the copy. The reports are
+               register pair, func and shift, at SS and   ``runs/crossing-skew-slow.txt`` and
+               FF, from ``make crossing-skew``            ``runs/crossing-skew-fast.txt``.
+============== ========================================== ==========================================
+
+Known limits
+------------
+
+The open items of ``signoff/pending`` at this layout, each with the key it
+stands under there:
+
+``cts_group:ir:drop/VDD``, ``cts_group:ir:drop/VSS``
+    Sign-off's drop at the top reads 2.72% (VDD) and 2.38% (VSS) at the
+    partitions' supply nodes against the top's 2.0%. Its solver feeds each
+    partition's whole current at one node per M5 strap, where no real grid
+    draws it (``runs/ir-1.rst``). The project's own check ``make ir-spread``,
+    which feeds that current at the partition's own vias, stands in; its
+    figures are in the README's table of targets. The chip's grid must keep
+    its own drop to the M9 straps inside what the specification leaves
+    outside the block.
+
+``cts_group:slack:hold/shift/*``
+    Hold in shift misses by 13.3 ps at FF and 5.3 ps at TT at the PHY
+    inputs that the top passes straight to the partitions' pins
+    (``phyN_cmd_ready``, ``phyN_rd_valid``, ``phyN_rd_data``). It binds only
+    with ``test_mode`` at 1 and the PHY inputs driven within ``scan_clk``'s
+    budget; func mode and every other shift path pass.
+
+``global-route-overflow``
+    The top's global route overflows 58 tracks, almost all on M6 over the
+    centre column's SRAMs and over the partitions. The detailed router
+    leaves no violation, so the GDS is clean; the item matters only to a
+    later change that adds routing there.
+
+The hand-off check (``make handoff-check``) compares an integrator's timing
+of the hand-off files with sign-off's; its result on these layouts and the
+differences it reports at the top are in the README.
