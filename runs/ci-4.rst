@@ -33,7 +33,7 @@ sign-off checks failed on hold in shift::
 
 Make finished the parts already running and exited 2 after 44 minutes
 (CI's make has no ``-k``). Among them both levels' equivalence passed
-(eqcheck: EQUIVALENT, exit 0), and the scan shift, four-state, layout-metric
+(the equivalence checker: EQUIVALENT, exit 0), and the scan shift, four-state, layout-metric
 and floorplan checks with their bad-input cases passed. The miss
 and its cause stand in ``signoff/pending`` (``cts_group:slack:hold/shift/*``)
 from commit ``848f4ab``, and in ``runs/cts_group-route-35.rst``.

@@ -43,7 +43,7 @@ their target and stand in `signoff/pending`.
 | line rate on the decoder bus | at least 0.995 units per `clk_dec` cycle | 1.000 | bench, `test=workload` |
 | coverage | 90% of lines and branches | 100% lines at both levels; branches 99.81% (top), 99.57% (partition) | whole sign-off runs |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at both levels | whole sign-off runs |
-| equivalence of the final netlists to the RTL | proved | proved at both levels, undefined reference values held to every value (eqcheck, and sign-off's equiv and rtl) | `make equivalence` in CI (`runs/ci-4.rst`), whole sign-off runs |
+| equivalence of the final netlists to the RTL | proved | proved at both levels, undefined reference values held to every value (the equivalence checker, and sign-off's equiv and rtl) | `make equivalence` in CI (`runs/ci-4.rst`), whole sign-off runs |
 | gate-level runs from random starts | pass | 24 of 24 at both levels | whole sign-off runs |
 | scan shift through every chain | pattern out after the chain's length | passes at both levels, 8 chains each | `make scan-shift` |
 | control outputs known after reset (four-state) | never X or Z | known in every sample, RTL and netlists | `make xsim` |
