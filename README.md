@@ -99,7 +99,7 @@ it before that reset had cleared the counter it reads.
 | `make final-<level>` | the layout of one level through GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make signoff` | rebuilds both levels, runs the whole sign-off of each and every check of the project's own (not in CI) |
-| `make flat-timing crossing-skew clock-targets` | flat timing across the hierarchy, the crossing-skew report per mode and corner, insertion delay and skew (about 14 minutes) |
+| `make flat-timing crossing-skew clock-targets` | flat timing across the hierarchy, the crossing-skew report per mode and corner, insertion delay and skew (20 to 40 minutes a session on a shared machine) |
 | `make model` | the Murphi models of the protocol and the scheduling pipeline (not in CI) |
 
 The test command is `make test`. Results go to `build/`, which should be a
