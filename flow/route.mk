@@ -7,10 +7,11 @@ ROUTED_CHANNEL_VIEWS_DIR ?= $(BUILD)/cts_channel/views
 route_orfs = WORK_HOME=$(BUILD)/$(1)/orfs DESIGN_CONFIG=$(PROJECT_FLOW)/$(1)/route.mk \
   SDC_FILE=$(PROJECT_ROOT)/$(LEVEL_SDC_$(1)) LEVEL_SDC=$(PROJECT_ROOT)/$(LEVEL_SDC_$(1)) \
   LEVEL_SHIFT_SDC=$(PROJECT_ROOT)/constraints/$(1)/shift.sdc \
-  $(if $(filter cts_group,$(1)),CHANNEL_ABSTRACT_DIR=$(ROUTED_CHANNEL_VIEWS_DIR) CHANNEL_GDS=$(BUILD)/cts_channel/final/final.gds)
-route_scripts = $(PROJECT_FLOW)/$(1)/route.mk \
+  $(if $(filter cts_group,$(1)),CHANNEL_ABSTRACT_DIR=$(ROUTED_CHANNEL_VIEWS_DIR) CHANNEL_GDS=$(BUILD)/cts_channel/final/final.gds) \
+  ECO_LEFS="$(handoff_lefs_$(1))" ECO_EXTRACT_LIBS="$(call asap7_libs,L,TT)" ECO_EXTRACT_EXE=$(HANDOFF_OPEN_EXE)
+route_scripts = $(PROJECT_FLOW)/$(1)/route.mk $(wildcard $(PROJECT_FLOW)/$(1)/route_*.tcl) \
   $(wildcard $(PROJECT_FLOW)/common/cts_*.tcl) $(PROJECT_FLOW)/common/clock_report.tcl \
-  $(PROJECT_FLOW)/common/route_eco.tcl \
+  $(PROJECT_FLOW)/common/route_eco.tcl $(PROJECT_FLOW)/common/handoff_extract.tcl $(PROJECT_FLOW)/common/read_mode.tcl \
   $(PROJECT_ROOT)/constraints/$(1)/func.sdc $(PROJECT_ROOT)/constraints/$(1)/shift.sdc
 
 .PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) final-$(level))
@@ -60,6 +61,8 @@ $(BUILD)/%/route/done: $(BUILD)/%/grt/done
 	  > $(@D)/route.log 2>&1 || { tail -40 $(@D)/route.log; exit 1; }
 	@grep -E 'Elapsed|Maximum resident' $(@D)/route.time
 	grep -E 'DRT-0199|violations' $(BUILD)/$*/orfs/logs/asap7/$*/base/5_2_route.log | tail -4
+	cp $(BUILD)/$*/orfs/reports/asap7/$*/base/signoff_parasitics.txt $(@D)/
+	grep -E 'signoff parasitics' $(BUILD)/$*/orfs/logs/asap7/$*/base/5_2_route.log
 	$(call router_drc_check,$*)
 	touch $@
 

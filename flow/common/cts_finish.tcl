@@ -425,13 +425,18 @@ estimate_parasitics -placement
 # every port is timed against scan_clk, so paths that func never sees (PHY
 # inputs into divided registers) can miss hold there. The router keeps one
 # mode at a time, so shift is read, its hold repaired, and func read again.
+# Each mode has scenes of its own (read_mode.tcl).
+source $::env(PROJECT_FLOW)/common/read_mode.tcl
 if {$::env(SHIFT_HOLD_REPAIR)} {
-  read_sdc -mode shift $::env(LEVEL_SHIFT_SDC)
+  ::flow_read_mode shift $::env(LEVEL_SHIFT_SDC) {estimate_parasitics -placement}
   estimate_parasitics -placement
   report_worst_slack -min -digits 1
+  set port_buffers [::flow_port_buffers]
+  set_dont_touch $port_buffers
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  unset_dont_touch $port_buffers
   detailed_placement
-  read_sdc -mode func $::env(LEVEL_SDC)
+  ::flow_read_mode func $::env(LEVEL_SDC)
   estimate_parasitics -placement
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

@@ -25,7 +25,27 @@ set_dont_touch $clock_cells
 puts "clock cells kept by the repair: [llength $clock_cells]"
 set extract_args [list -ext_model_file $::env(RCX_RULES)]
 
-read_sdc -mode func $::env(LEVEL_SDC)
+# Each mode has scenes of its own, and the mode read last is the one that
+# the repairs work in (read_mode.tcl).
+source $::env(PROJECT_FLOW)/common/read_mode.tcl
+set routed_parasitics [list extract_parasitics -for_timing {*}$extract_args]
+::flow_read_mode func $::env(LEVEL_SDC)
+
+# Slew at the output ports
+# A parent times the level's output pins against the limit of the cell that
+# drives them, but here a port carries no limit, so the slew at the end of a
+# long wire to the pin was never repaired: each partition's scan_out[0],
+# driven by a BUFx3 over 156 um, came to 332 to 353 ps at the top's SS
+# corner, against 320 ps (runs cts_group-route-38 and -39). With
+# ECO_PORT_MAX_TRANSITION the routed repairs hold every output port to it;
+# the SDC is read again after it, so that its own tighter limits stand.
+proc ::eco_port_limits {} {
+  if {[info exists ::env(ECO_PORT_MAX_TRANSITION)] && $::env(ECO_PORT_MAX_TRANSITION) ne ""} {
+    set_max_transition $::env(ECO_PORT_MAX_TRANSITION) [all_outputs]
+    read_sdc -mode func $::env(LEVEL_SDC)
+  }
+}
+::eco_port_limits
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args $extract_args -repair_args $repair_args {*}$::env(ECO_EXTRA_ARGS)
 report_worst_slack -max -digits 1
@@ -34,10 +54,14 @@ report_worst_slack -min -digits 1
 # Hold in mode shift, where the divided registers take scan_clk through the
 # bypass legs. Setup in func is checked again afterwards.
 if {$::env(ECO_SHIFT_HOLD)} {
-  read_sdc -mode shift $::env(LEVEL_SHIFT_SDC)
+  ::flow_read_mode shift $::env(LEVEL_SHIFT_SDC) $routed_parasitics
+  set port_buffers [::flow_port_buffers]
+  set_dont_touch $port_buffers
   repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extract_args -repair_args $repair_args
+  unset_dont_touch $port_buffers
   report_worst_slack -min -digits 1
-  read_sdc -mode func $::env(LEVEL_SDC)
+  ::flow_read_mode func $::env(LEVEL_SDC)
+  ::eco_port_limits
   repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
     -extract_args $extract_args -repair_args $repair_args
   report_worst_slack -max -digits 1
@@ -82,3 +106,122 @@ if {[llength $unbuffered] > 0} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Timing on sign-off's extraction
+# The repairs above time the router's own extraction, whose RC networks
+# differ from those of the OpenROAD extraction that sign-off runs: on the
+# layout of run cts_group-route-35 the router put the partitions' clock pins
+# 8 ps earlier at the fast corner than sign-off did, on the same wires
+# (runs/port-budgets-1.rst). The routed design is extracted once more as
+# sign-off extracts it, each mode's hold is repaired on those parasitics where
+# it misses at the fast corner and func setup where it misses at the slow
+# corner, and the worst slack of each interface is reported for comparison
+# with sign-off.
+proc ::eco_signoff_parasitics {name} {
+  set def $::env(RESULTS_DIR)/$name.def
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_def $def
+  exec env LEFS=$::env(ECO_LEFS) DEF=$def CORNER_LIBS=[lindex $::env(ECO_EXTRACT_LIBS) 0] \
+    PLATFORM_DIR=$::env(PLATFORM_DIR) RCX_RULES=$::env(RCX_RULES) OUT=$spef \
+    $::env(ECO_EXTRACT_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
+    -exit $::env(PROJECT_FLOW)/common/handoff_extract.tcl > $::env(LOG_DIR)/$name.log 2>@1
+  read_spef $spef
+}
+
+# Worst slack of each endpoint at each corner, grouped as sign-off's timing
+# table groups them: by the port where the endpoint's worst path starts, by
+# the output port where it ends, or as registers. A group is a port's name up
+# to its first '_' or '[', and phyN for each PHY slice.
+proc ::eco_port_group {name} {
+  if {[regexp {^(phy\d)_} $name -> phy]} {
+    return $phy
+  }
+  regsub {[_\[].*$} $name {} group
+  return $group
+}
+proc ::eco_interface_report {mode file} {
+  set out [open $file a]
+  foreach corner {fast slow} {
+    foreach delay {min max} {
+      set worst {}
+      set paths [find_timing_paths -path_delay $delay -scenes [::flow_scene $mode $corner] \
+        -group_path_count 1000000 -endpoint_path_count 1]
+      foreach path $paths {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        if {[string first / $start] < 0} {
+          set group "input [::eco_port_group $start]"
+        } elseif {[string first / $end] < 0} {
+          set group "output [::eco_port_group $end]"
+        } else {
+          set group "registers -"
+        }
+        set slack [get_property $path slack]
+        if {![dict exists $worst $group] || $slack < [dict get $worst $group]} {
+          dict set worst $group $slack
+        }
+      }
+      foreach group [lsort [dict keys $worst]] {
+        puts $out [format "%-6s %-5s %-4s %-18s %10.2f" $mode $corner $delay $group [dict get $worst $group]]
+      }
+    }
+  }
+  close $out
+}
+
+# Worst slack over every path group in one scene
+proc ::eco_worst {delay scene} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+if {[info exists ::env(ECO_SIGNOFF_PARASITICS)] && $::env(ECO_SIGNOFF_PARASITICS)} {
+  set report $::env(REPORTS_DIR)/signoff_parasitics.txt
+  file delete $report
+  ::eco_signoff_parasitics signoff_parasitics
+  global_route -start_incremental
+  set repaired 0
+  foreach mode {func shift} sdc [list $::env(LEVEL_SDC) $::env(LEVEL_SHIFT_SDC)] {
+    ::flow_read_mode $mode $sdc
+    set worst [::eco_worst min [::flow_scene $mode fast]]
+    puts "signoff parasitics: $mode worst hold at the fast corner [format %.2f $worst]"
+    if {$worst < 0} {
+      set_dont_touch $clock_cells
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+      unset_dont_touch $clock_cells
+      incr repaired
+    }
+  }
+  # Setup in func at the slow corner, where the two extractions put the
+  # partitions' outputs up to 7 ps apart (run cts_group-route-40).
+  ::flow_read_mode func $::env(LEVEL_SDC)
+  ::eco_port_limits
+  set worst [::eco_worst max [::flow_scene func slow]]
+  puts "signoff parasitics: func worst setup at the slow corner [format %.2f $worst]"
+  if {$worst < 0} {
+    set_dont_touch $clock_cells
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_args
+    unset_dont_touch $clock_cells
+    incr repaired
+  }
+  if {$repaired} {
+    detailed_placement
+  }
+  global_route -end_incremental
+  if {$repaired} {
+    detailed_route
+    ::eco_signoff_parasitics signoff_parasitics_after
+  }
+  foreach mode {func shift} sdc [list $::env(LEVEL_SDC) $::env(LEVEL_SHIFT_SDC)] {
+    ::flow_read_mode $mode $sdc
+    ::eco_interface_report $mode $report
+  }
+  ::flow_read_mode func $::env(LEVEL_SDC)
+  puts "signoff parasitics: $repaired repairs"
+}

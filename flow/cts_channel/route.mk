@@ -37,6 +37,12 @@ export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ECO_EXTRA_ARGS = 
 export ECO_SHIFT_HOLD = 1
+# Hold in both modes is checked once more on sign-off's extraction, and
+# repaired where it misses at the fast corner (route_eco.tcl).
+export ECO_SIGNOFF_PARASITICS = 1
+# The top holds the partition's output pins to 320 ps at SS, the limit of
+# their drivers; the routed repairs aim 10% under it at every output port.
+export ECO_PORT_MAX_TRANSITION = 288
 
 # Finish
 # The platform has no metal fill rules (FILL_CONFIG), so the finish places

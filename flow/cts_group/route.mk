@@ -30,6 +30,9 @@ export CTS_ARGS = -max_skew 60 -sink_clustering_size 30 -sink_clustering_max_dia
 export SHIFT_HOLD_REPAIR = 0
 
 # Routing
+# Hold in shift at the PHY feed-throughs gets a delay cell on each before
+# global routing (route_phy_hold.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/cts_group/route_phy_hold.tcl
 # The design repair on global-route parasitics aims 10% under the slew limit.
 # This did not reach the scan enable's leaves, which stayed 0.7 ps over the
 # limit at sign-off (run cts_channel-signoff-slack-3).
@@ -51,9 +54,13 @@ export ECO_EXTRA_ARGS = -more_rounds
 # stood about 25 ps after the top's registers at FF, and hold at their
 # phy_cmd_ready and phy_rd_ input pins, fed straight from the PHY ports in
 # shift, missed by up to 11.7 ps at 130 endpoints at FF
-# (cts_group-signoff-whole-7, on cts_group-route-34). The PHY inputs keep
-# over 400 ps of setup in func.
+# (cts_group-signoff-whole-7, on cts_group-route-34). Until the modes got
+# scenes of their own (read_mode.tcl) this repair timed func alone; the
+# feed-throughs now get their delay cells before global routing instead.
 export ECO_SHIFT_HOLD = 1
+# Hold in both modes is checked once more on sign-off's extraction, and
+# repaired where it misses at the fast corner (route_eco.tcl).
+export ECO_SIGNOFF_PARASITICS = 1
 
 # Finish
 # The partition's own GDS goes into the merge in place of its abstract.
