@@ -2,6 +2,38 @@
 
 source /opt/signoff/sdc.tcl
 
+# Port budgets count from the register whose clock arrival lies nearest the
+# mean (at_mean_arrival, from sign-off's helper above). Sign-off times one
+# corner a session, so it picks that register at each corner. The flow's
+# repairs time the slow and fast corners in one session, where at_mean_arrival
+# picks one register for both: on the layout of run cts_group-route-35, with
+# sign-off's parasitics, the top's pick in shift stood 2.6 ps from sign-off's
+# at FF (runs/port-budgets-1.rst). There the -max budgets count from the
+# register nearest the slow corner's mean and the -min budgets from the one
+# nearest the fast corner's, so that setup at the slow corner and hold at the
+# fast corner start where sign-off starts them. In a session of one corner,
+# and before the clock tree, this is at_mean_arrival itself.
+proc port_reference {clock side} {
+  if {[info commands ::clock_arrival::sinks] eq ""} {
+    return [at_mean_arrival $clock]
+  }
+  set found [::clock_arrival::sinks $clock]
+  if {[dict size $found] < 2} {
+    return [at_mean_arrival $clock]
+  }
+  # the flow names its scenes slow and fast, or MODE_slow and MODE_fast
+  set want [expr {$side eq "max" ? "slow" : "fast"}]
+  set corner [lsearch -inline -regexp [lsort [dict keys $found]] "(^|_)$want\$"]
+  if {$corner eq ""} {
+    error "port_reference: no $want scene among [dict keys $found]"
+  }
+  set pins [dict get $found $corner]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+  set ranked [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  return [list -clock $clock -reference_pin $nearest]
+}
+
 # Set to 1 if the partition's timing view carries an arc from clk_core to
 # phy_clk. The views written so far have none.
 set phy_arcs_in_view 0
@@ -77,36 +109,39 @@ if {![info exists ::timing_view] || !$::timing_view} {
 
 # FTL link on clk_core
 set ftl_budget 415
-set core_reference [at_mean_arrival clk_core]
+set core_late [port_reference clk_core max]
+set core_early [port_reference clk_core min]
 set ftl_inputs [get_ports -filter "direction == input" ftl_*]
 set ftl_outputs [get_ports -filter "direction == output" ftl_*]
-set_input_delay {*}$core_reference -max $ftl_budget $ftl_inputs
-set_input_delay {*}$core_reference -min 0 $ftl_inputs
-set_output_delay {*}$core_reference -max $ftl_budget $ftl_outputs
-set_output_delay {*}$core_reference -min 0 $ftl_outputs
+set_input_delay {*}$core_late -max $ftl_budget $ftl_inputs
+set_input_delay {*}$core_early -min 0 $ftl_inputs
+set_output_delay {*}$core_late -max $ftl_budget $ftl_outputs
+set_output_delay {*}$core_early -min 0 $ftl_outputs
 
 # decoder bus against dec_clk at the pin
 set dec_budget 1500
-set dec_reference [at_mean_arrival dec_clk]
+set dec_late [port_reference dec_clk max]
+set dec_early [port_reference dec_clk min]
 set dec_inputs [get_ports dec_credit]
 set dec_outputs [get_ports {dec_valid dec_data* dec_tag*}]
-set_input_delay {*}$dec_reference -max $dec_budget $dec_inputs
-set_input_delay {*}$dec_reference -min 0 $dec_inputs
-set_output_delay {*}$dec_reference -max $dec_budget $dec_outputs
-set_output_delay {*}$dec_reference -min 0 $dec_outputs
+set_input_delay {*}$dec_late -max $dec_budget $dec_inputs
+set_input_delay {*}$dec_early -min 0 $dec_inputs
+set_output_delay {*}$dec_late -max $dec_budget $dec_outputs
+set_output_delay {*}$dec_early -min 0 $dec_outputs
 
 # PHY slices against their forwarded clocks at the top's pins
 set phy_budget 670
 foreach channel $channels {
   set name [get_full_name $channel]
   regexp {(\d+)$} $name -> n
-  set phy_reference [at_mean_arrival phy${n}_clk]
+  set phy_late [port_reference phy${n}_clk max]
+  set phy_early [port_reference phy${n}_clk min]
   set phy_inputs [get_ports -filter "direction == input" phy${n}_*]
   set phy_outputs [get_ports -filter "direction == output" [list phy${n}_rst_n phy${n}_cmd_*]]
-  set_input_delay {*}$phy_reference -max $phy_budget $phy_inputs
-  set_input_delay {*}$phy_reference -min 0 $phy_inputs
-  set_output_delay {*}$phy_reference -max $phy_budget $phy_outputs
-  set_output_delay {*}$phy_reference -min 0 $phy_outputs
+  set_input_delay {*}$phy_late -max $phy_budget $phy_inputs
+  set_input_delay {*}$phy_early -min 0 $phy_inputs
+  set_output_delay {*}$phy_late -max $phy_budget $phy_outputs
+  set_output_delay {*}$phy_early -min 0 $phy_outputs
 }
 
 # Without phy_clk in the view, the south strip between each partition's PHY
@@ -129,9 +164,9 @@ if {!$phy_arcs_in_view} {
 
     # The view times these pins against clk_core edges, but their registers
     # are on clk_ch, which runs at half the rate. The clk_core edge that
-    # launches or captures is then undecided, so those arcs are cut and the
-    # pins are bounded against clk_chN below.
-    foreach pin [concat $pin_inputs $pin_outputs] {
+    # launches or captures is then undecided, so the inputs' check arcs are
+    # cut and the pins are bounded against clk_chN below.
+    foreach pin $pin_inputs {
       set_disable_timing -from clk_core -to [get_property $pin lib_pin_name] $channel
     }
 
@@ -146,16 +181,21 @@ if {!$phy_arcs_in_view} {
     set strip_outputs [get_ports [list phy${n}_rst_n phy${n}_cmd_*]]
     set_max_delay [expr {$strip_share + $phy_budget + $phy_setup_uncertainty}] -from $pin_outputs -to $strip_outputs
     set_min_delay 0 -from $pin_outputs -to $strip_outputs
+    # The outputs' arcs from clk_core stay, so that the pins carry the view's
+    # slew in any timer and the strip's delays do not depend on the order of
+    # these commands. The clk_core paths through them to the ports are cut
+    # instead, for the reason above: the bounds just set time the strip.
+    set_false_path -from [get_clocks clk_core] -through $pin_outputs -to $strip_outputs
   }
 }
 
 # narrow ports on clk_core, half the cycle outside
 set narrow_share 416.7
 set narrow_inputs [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$core_reference -max $narrow_share $narrow_inputs
-set_input_delay {*}$core_reference -min 0 $narrow_inputs
-set_output_delay {*}$core_reference -max $narrow_share [get_ports scan_out*]
-set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+set_input_delay {*}$core_late -max $narrow_share $narrow_inputs
+set_input_delay {*}$core_early -min 0 $narrow_inputs
+set_output_delay {*}$core_late -max $narrow_share [get_ports scan_out*]
+set_output_delay {*}$core_early -min 0 [get_ports scan_out*]
 # Each chain leaves the top's flops and each partition through a lockup latch
 # that opens on the falling edge, so these links would be timed from
 # mid-cycle here. They carry shift data only, and shift.sdc times them

@@ -2,6 +2,38 @@
 
 source /opt/signoff/sdc.tcl
 
+# Port budgets count from the register whose clock arrival lies nearest the
+# mean (at_mean_arrival, from sign-off's helper above). Sign-off times one
+# corner a session, so it picks that register at each corner. The flow's
+# repairs time the slow and fast corners in one session, where at_mean_arrival
+# picks one register for both: on the layout of run cts_group-route-35, with
+# sign-off's parasitics, the top's pick in shift stood 2.6 ps from sign-off's
+# at FF (runs/port-budgets-1.rst). There the -max budgets count from the
+# register nearest the slow corner's mean and the -min budgets from the one
+# nearest the fast corner's, so that setup at the slow corner and hold at the
+# fast corner start where sign-off starts them. In a session of one corner,
+# and before the clock tree, this is at_mean_arrival itself.
+proc port_reference {clock side} {
+  if {[info commands ::clock_arrival::sinks] eq ""} {
+    return [at_mean_arrival $clock]
+  }
+  set found [::clock_arrival::sinks $clock]
+  if {[dict size $found] < 2} {
+    return [at_mean_arrival $clock]
+  }
+  # the flow names its scenes slow and fast, or MODE_slow and MODE_fast
+  set want [expr {$side eq "max" ? "slow" : "fast"}]
+  set corner [lsearch -inline -regexp [lsort [dict keys $found]] "(^|_)$want\$"]
+  if {$corner eq ""} {
+    error "port_reference: no $want scene among [dict keys $found]"
+  }
+  set pins [dict get $found $corner]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+  set ranked [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  return [list -clock $clock -reference_pin $nearest]
+}
+
 set channels [get_cells -filter "ref_name == cts_channel" *]
 
 # scan_clk, which the clock mux puts on the core root
@@ -13,10 +45,6 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 create_generated_clock -name dec_clk -source [get_ports scan_clk] -divide_by 1 [get_ports dec_clk]
 set_clock_uncertainty -setup 100 [get_clocks dec_clk]
 set_clock_uncertainty -hold 8 [get_clocks dec_clk]
-
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
 
 # Shift mode selects scan_clk, bypasses the dividers and puts every scan flop
 # on scan_in.
@@ -43,13 +71,14 @@ if {![info exists ::timing_view] || !$::timing_view} {
 
 # every data port on scan_clk, 40% of the period outside
 set shift_share 4000
-set shift_reference [at_mean_arrival scan_clk]
+set shift_late [port_reference scan_clk max]
+set shift_early [port_reference scan_clk min]
 set shift_inputs [get_ports -filter "direction == input" {test_mode scan_en scan_in* phy* dec_* ftl_*}]
 set shift_outputs [get_ports -filter "direction == output" {scan_out* phy*_rst_n phy*_cmd_* dec_valid dec_data* dec_tag* ftl_*}]
-set_input_delay {*}$shift_reference -max $shift_share $shift_inputs
-set_input_delay {*}$shift_reference -min 0 $shift_inputs
-set_output_delay {*}$shift_reference -max $shift_share $shift_outputs
-set_output_delay {*}$shift_reference -min 0 $shift_outputs
+set_input_delay {*}$shift_late -max $shift_share $shift_inputs
+set_input_delay {*}$shift_early -min 0 $shift_inputs
+set_output_delay {*}$shift_late -max $shift_share $shift_outputs
+set_output_delay {*}$shift_early -min 0 $shift_outputs
 
 # The partitions' views have no arc to phy_clk, so in shift mode too each
 # forwarded PHY clock is a clock of its own at the partition's pin, on the
@@ -59,6 +88,11 @@ foreach channel $channels {
   regexp {(\d+)$} $name -> n
   create_clock -name clk_ch${n} -period 10000 [get_pins $name/phy_clk]
   create_generated_clock -name phy${n}_clk -source [get_pins $name/phy_clk] -divide_by 1 [get_ports phy${n}_clk]
+}
+
+# Every clock above, the PHY clocks too, follows its tree once it is built.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 # rst_n and rst_dec_n are asserted asynchronously and only reach reset
