@@ -5,7 +5,7 @@ The plan was worked through case by case before design work, looking for
 faults that can be shown with a concrete failing case. The table keeps each
 fault found, what the design does about it, and the run that covers it. Runs
 named ``test=...`` are testbench runs (see ``verification.rst``).
-Rows C1 to C7 were found later, in the layouts and reports of closure, and
+Rows C1 to C12 were found later, in the layouts and reports of closure, and
 name the check that now covers each.
 
 .. list-table::
@@ -127,6 +127,31 @@ name the check that now covers each.
      - medium
      - The reference's undefined values were found and shown unreachable, and both levels prove with ``golden_x: free`` (``verification.rst``, Equivalence of the final netlists).
      - ``make equivalence``
+   * - C8
+     - The flow's repairs in shift timed nothing in shift: the router times a mode through its scenes, and a mode read after the first gets none. The routed ECO's hold repair in shift timed func, and hold in shift missed at the PHY feed-throughs by 13.3 ps at FF (``cts_group-signoff-whole-8``).
+     - high
+     - Each mode has scenes of its own in the flow's sessions (``flow/common/read_mode.tcl``), and the port budgets count per corner from the registers that sign-off picks (``port_reference`` in the SDCs); the routed ECO ends on sign-off's extraction (``runs/port-budgets-1.rst``).
+     - sign-off's slack check; ``signoff_parasitics.txt`` against it by ``port_budget_table.py``
+   * - C9
+     - The PHY inputs pass straight through the top to the partitions, and in shift the partitions' clock pins stand later than the top's reference register at FF, so hold missed there; the window is narrow, since the same feed-throughs have only the strip's share of the PHY budget for setup in func (64.6 ps at SS).
+     - high
+     - One ``HB2xp67`` on each of the 264 feed-throughs before global routing (``flow/cts_group/route_phy_hold.tcl``); ``HB4xp67`` missed setup by 43 ps.
+     - sign-off's slack check, hold in shift and setup in func
+   * - C10
+     - The top's SDC removed the only arcs into the partitions' PHY output pins with ``set_disable_timing``, so a timer that reads the SDC in order gave the south strip no slew and -8 ps of hold in func (``runs/handoff-1.rst``); sign-off's figure rested on the order of commands.
+     - medium
+     - The arcs stay and a false path cuts the ``clk_core`` paths through those pins to the strip's ports.
+     - ``make handoff-check`` (``runs/handoff-2.rst``)
+   * - C11
+     - The top's shift SDC made ``clk_ch0`` to ``clk_ch3`` and ``phy0_clk`` to ``phy3_clk`` after ``set_propagated_clock [all_clocks]``, so they stayed ideal in a plain timer.
+     - low
+     - The clocks are propagated after the last of them is made.
+     - ``make handoff-check`` (its ideal-clock rule)
+   * - C12
+     - Once the repairs in shift worked, they sized port buffers down: each partition's ``scan_out[0]``, driven over 156 um to its pin, came to 353 ps at the top against 320 ps. A partition's port carries no slew limit of its own, so its sign-off did not see it.
+     - medium
+     - The repairs in shift keep port buffers, and the partition's routed repairs hold its output ports to 288 ps (``ECO_PORT_MAX_TRANSITION``).
+     - the top's electrical check
 
 Checked and found sound: the rates, the south-edge pin count against the M5
 and M7 pitches, the single-port schedule of the reassembly and queue SRAMs,

@@ -73,3 +73,14 @@ flat-reports-4,2026-12-23,both,flat-timing,11.1,0,4.6,,,,,98f578e
 ci-6,2026-12-23,both,ci,,,,,,,,848f4ab
 cts_group-signoff-whole-8,2026-12-23,cts_group,signoff,11.7,0,-13.3,,,,,848f4ab
 ir-2,2026-12-23,cts_group,ir-spread,,,,,,,,848f4ab
+cts_channel-route-13,2026-12-23,cts_channel,route,21.4,0,11.2,1,0,,,2f00cbb-dirty
+cts_channel-signoff-whole-10,2026-12-23,cts_channel,signoff,21.4,0,11.2,,,,,2f00cbb-dirty
+cts_group-route-36,2026-12-23,cts_group,route,-43.1,,7.7,21,0,,,2f00cbb-dirty
+cts_group-route-37,2026-12-23,cts_group,route,,,,,0,,,2f00cbb-dirty
+ir-3,2026-12-23,cts_group,ir-spread,,,,,,,,2f00cbb-dirty
+cts_channel-route-14,2026-12-23,cts_channel,route,22.8,0,9.7,,0,,,2f00cbb-dirty
+cts_group-route-38,2026-12-23,cts_group,route,2.5,,4.4,75,0,,,2f00cbb-dirty
+cts_group-route-39,2026-12-23,cts_group,route,2.4,,9.2,,0,,,2f00cbb-dirty
+cts_channel-route-16,2026-12-23,cts_channel,route,17.5,0,11.7,,0,,,2f00cbb-dirty
+cts_group-route-40,2026-12-23,cts_group,route,-4.5,-4.5,6.4,75,0,,,2f00cbb-dirty
+cts_group-route-41,2026-12-23,cts_group,route,-4.5,-4.5,6.4,75,0,,,2f00cbb-dirty

@@ -17,6 +17,11 @@ import sys
 CORNERS = {"fast": "FF", "slow": "SS"}
 
 
+def fault(text):
+    print(text, file=sys.stderr)
+    sys.exit(2)
+
+
 def group_of(name):
     match = re.match(r"^(phy\d)_", name)
     if match:
@@ -30,7 +35,7 @@ def read_router(path):
         for number, line in enumerate(handle, 1):
             fields = line.split()
             if len(fields) != 6:
-                sys.exit(f"{path}:{number}: cannot read '{line.rstrip()}'")
+                fault(f"{path}:{number}: cannot read '{line.rstrip()}'")
             mode, corner, delay, direction, group, slack = fields
             table[(mode, corner, delay, direction, group)] = float(slack)
     return table
@@ -44,7 +49,7 @@ def read_signoff(path, delay):
                 continue
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 7:
-                sys.exit(f"{path}:{number}: cannot read a slack row of {len(fields)} fields")
+                fault(f"{path}:{number}: cannot read a slack row of {len(fields)} fields")
             _, side, _, _, slack, end, start = fields
             if side != delay:
                 continue
@@ -71,11 +76,11 @@ def main():
     args = parser.parse_args()
     for path in (args.router, args.signoff):
         if not os.path.exists(path):
-            sys.exit(f"missing: {path}")
+            fault(f"missing: {path}")
     router = read_router(args.router)
     tsv = os.path.join(args.signoff, "timing", args.mode, CORNERS[args.corner], "sta.tsv")
     if not os.path.exists(tsv):
-        sys.exit(f"missing: {tsv}")
+        fault(f"missing: {tsv}")
     signoff = read_signoff(tsv, args.delay)
     keys = sorted({key[3:] for key in router if key[:3] == (args.mode, args.corner, args.delay)} | set(signoff))
     check = "hold" if args.delay == "min" else "setup"
