@@ -183,9 +183,10 @@ if {!$phy_arcs_in_view} {
     set_min_delay 0 -from $pin_outputs -to $strip_outputs
     # The outputs' arcs from clk_core stay, so that the pins carry the view's
     # slew in any timer and the strip's delays do not depend on the order of
-    # these commands. The clk_core paths through them to the ports are cut
-    # instead, for the reason above: the bounds just set time the strip.
-    set_false_path -from [get_clocks clk_core] -through $pin_outputs -to $strip_outputs
+    # these commands. Bounds that start at the pins make them the start of
+    # every path through them, so the clk_core paths beyond them are cut by
+    # these bounds themselves (sign-off's exceptions check found no path left
+    # for a false path here, run cts_group-signoff-whole-9).
   }
 }
 
