@@ -1,29 +1,29 @@
 name,figure,value
 cts_channel,bench_line_rate,1
-cts_channel,cell_area_um2,5222.12
+cts_channel,cell_area_um2,5236.89
 cts_channel,core_area_um2,9153.91
 cts_channel,die_area_um2,9680.19
 cts_channel,excepted_endpoints,24
 cts_channel,exceptions,10
-cts_channel,hold_slack_ns,0.010922
+cts_channel,hold_slack_ns,0.011695
 cts_channel,max_delays_ns,0.4
 cts_channel,period_ns,0.8333
-cts_channel,power_mw,14.8974
-cts_channel,setup_slack_ns,0.019173
+cts_channel,power_mw,14.9073
+cts_channel,setup_slack_ns,0.017457
 cts_channel,synth_cells,31983
 cts_channel,timed_endpoints,24092
-cts_channel,wire_length_um,215276
+cts_channel,wire_length_um,215208
 cts_group,bench_line_rate,1
-cts_group,cell_area_um2,9570.3
+cts_group,cell_area_um2,9756.21
 cts_group,core_area_um2,82551.9
 cts_group,die_area_um2,83890.9
 cts_group,excepted_endpoints,216
 cts_group,exceptions,14
-cts_group,hold_slack_ns,-0.013292
+cts_group,hold_slack_ns,0.006355
 cts_group,max_delays_ns,1.18
 cts_group,period_ns,0.8333
-cts_group,power_mw,131.069
-cts_group,setup_slack_ns,0.011653
+cts_group,power_mw,131.633
+cts_group,setup_slack_ns,-0.004522
 cts_group,synth_cells,31240
 cts_group,timed_endpoints,62416
-cts_group,wire_length_um,667078
+cts_group,wire_length_um,669796
