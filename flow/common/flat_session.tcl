@@ -219,7 +219,15 @@ proc ::flat::check_annotation {} {
 proc ::flat::sdc_edits {mode} {
   set hook "\n\n# flat session: the partitions' own clocks at each instance\n::flat::partition_clocks\n"
   set propagated "if {\[info exists ::clock_tree_built\] && \$::clock_tree_built} {\n  set_propagated_clock \[all_clocks\]\n}"
-  set edits [list [list $propagated "$propagated$hook"]]
+  if {$mode eq "func"} {
+    set edits [list [list $propagated "$propagated$hook"]]
+  } else {
+    # shift.sdc propagates its clocks after the PHY clocks are made, at its
+    # end, so the partitions' clocks go in after the top's own clocks,
+    # ahead of the case analysis and the port budgets.
+    set anchor "\n# Shift mode selects scan_clk"
+    set edits [list [list $anchor "$hook$anchor"]]
+  }
   if {$mode eq "func"} {
     lappend edits [list "set phy_arcs_in_view 0" \
       "set phy_arcs_in_view 1 ;# flat session: the partition netlist carries the arc"]
