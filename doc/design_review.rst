@@ -141,12 +141,12 @@ name the check that now covers each.
      - The top's SDC removed the only arcs into the partitions' PHY output pins with ``set_disable_timing``, so a timer that reads the SDC in order gave the south strip no slew and -8 ps of hold in func (``runs/handoff-1.rst``); sign-off's figure rested on the order of commands.
      - medium
      - The arcs stay and a false path cuts the ``clk_core`` paths through those pins to the strip's ports.
-     - ``make handoff-check`` (``runs/handoff-2.rst``)
+     - ``make handoff-check``, not yet run on release 1.1's layouts; sign-off's exceptions check at ``9ad988c``
    * - C11
      - The top's shift SDC made ``clk_ch0`` to ``clk_ch3`` and ``phy0_clk`` to ``phy3_clk`` after ``set_propagated_clock [all_clocks]``, so they stayed ideal in a plain timer.
      - low
      - The clocks are propagated after the last of them is made.
-     - ``make handoff-check`` (its ideal-clock rule)
+     - ``make handoff-check`` (its ideal-clock rule), not yet run on release 1.1's layouts
    * - C12
      - Once the repairs in shift worked, they sized port buffers down: each partition's ``scan_out[0]``, driven over 156 um to its pin, came to 353 ps at the top against 320 ps. A partition's port carries no slew limit of its own, so its sign-off did not see it.
      - medium

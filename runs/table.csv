@@ -84,3 +84,5 @@ cts_group-route-39,2026-12-23,cts_group,route,2.4,,9.2,,0,,,2f00cbb-dirty
 cts_channel-route-16,2026-12-23,cts_channel,route,17.5,0,11.7,,0,,,2f00cbb-dirty
 cts_group-route-40,2026-12-23,cts_group,route,-4.5,-4.5,6.4,75,0,,,2f00cbb-dirty
 cts_group-route-41,2026-12-23,cts_group,route,-4.5,-4.5,6.4,75,0,,,2f00cbb-dirty
+ir-4,2026-12-23,cts_group,ir-spread,,,,,,,,de2a08e
+release-1.1-signoff,2026-12-23,both,signoff,-4.5,-4.5,6.4,75,0,,,de2a08e

@@ -11,51 +11,92 @@ top level `cts_group` holds four copies of the hardened channel partition
 
 ![routed top](doc/images/cts_group_routed.png)
 
-**Status: release 1.0, not signed off.** Both levels are synthesized, scan stitched, placed,
-clock-tree built, routed, repaired on extracted wires and written to GDS at
-full size, from commit `98f578e` (the same layouts at every later commit): the partition in run `cts_channel-route-12`
-and the top in run `cts_group-route-35`. The partition passes its whole sign-off (SIGNOFF PASS,
-`cts_channel-signoff-whole-9`). The top's whole sign-off is SIGNOFF OPEN
-(`cts_group-signoff-whole-8`): 27 checks pass, and two stay open, each in
-`signoff/pending` with its figure and cause: IR drop, a tool row for which the
-project's own check `make ir-spread` stands in and passes, and hold in shift
-at the PHY feed-throughs, which misses by 13.3 ps at FF. The design is
-therefore not signed off.
+(The routed top of run `release-1.1-signoff`, drawn by `make picture-routed-cts_group`.)
+
+**Status: release 1.1, not signed off.** Both levels are synthesized, scan
+stitched, placed, clock-tree built, routed, repaired on extracted wires and
+written to GDS at full size by one `make signoff` from a clean checkout of
+commit `de2a08e` (run `release-1.1-signoff`, `runs/release-1.1.rst`); the
+layouts are the same, byte for byte in the top's DEF, at `9ad988c` and
+later. The partition passes its whole sign-off (SIGNOFF PASS). The top's
+whole sign-off of that run read SIGNOFF FAIL: `exceptions` (a false path
+that matched no path, removed in `9ad988c` and checked there) and `record`
+(release 1.0's figures in `runs/signoff.csv`, updated) failed, and two
+checks stay open, each in `signoff/pending` with its figure and cause: IR
+drop, a tool row for which `make ir-spread` stands in and passes, and setup
+in func at SS, which misses by 4.5 ps at one endpoint. The design is
+therefore not signed off. Hold in shift at the PHY feed-throughs, release
+1.0's miss, is closed (`runs/port-budgets-1.rst`).
 
 ## Targets and results
 
-Every figure below comes from those two layouts and from the sign-off and
+Every figure below comes from the release run's layouts and from the sign-off and
 report runs named in the table, made on them (records, excerpts and
 reports in `runs/`). Timing is extracted after routing. Bold figures miss
 their target and stand in `signoff/pending`.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `cts_channel-signoff-whole-9` |
-| whole sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; ir (tool row) and slack (hold in shift) open | `cts_group-signoff-whole-8` |
-| setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +19.2 ps, hold +10.9 ps | `cts_channel-signoff-whole-9` |
-| setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | setup +11.7 ps; hold +7.9 ps in func; **hold in shift -13.3 ps at FF, -5.3 ps at TT** at the PHY feed-throughs | `cts_group-signoff-whole-8` |
-| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | setup +11.1 ps, hold +4.6 ps (shift FF); PHY ports and partition boundary included | `make flat-timing`, `runs/flat-timing-and-clock-targets.txt` |
-| static IR drop | 1.0% partition, 2.0% top, 3% both | 0.335% partition; top, own check `make ir-spread` with the partitions' current at their own vias: 1.385% (VDD) and 1.514% (VSS) at the top's cells, 1.543% and 1.476% at the partitions with their own drop added; sign-off's solver reads **2.72% and 2.38%** at one node per partition strap (tool row) | `cts_group-signoff-whole-8`, `runs/ir-1.rst` (run ir-2) |
-| insertion delay from `clk_core` | 650 ps core, 765 ps divided | 577.4 ps core, 533.0 ps `clk_ch`, 565.5 ps `clk_dec` (SS); 321.3 ps core at FF | `make clock-targets` |
-| skew | 60 ps in a partition, 120 ps across | 20.9 ps in each partition, 84.0 ps at the top's own registers, 84.0 ps across (SS); 49.6 ps across (FF) | `make clock-targets` |
-| crossing skew, `clk_core` to divided | 60 ps in a level, 120 ps across | worst 53.0 ps (top, func, SS); 75.2 ps across (shift, SS) | `make crossing-skew`, `runs/crossing-skew-*.txt` |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `release-1.1-signoff` |
+| whole sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL** at `de2a08e`: 26 checks pass; exceptions and record failed (mended in `9ad988c` and `runs/signoff.csv`; exceptions 3 of 3 there); ir (tool row) and slack open | `release-1.1-signoff`, `runs/release-1.1.rst` |
+| setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +17.5 ps, hold +11.7 ps | `release-1.1-signoff` |
+| setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | **setup -4.5 ps in func at SS at one endpoint** (+31.0 at TT, +37.8 at FF); hold +6.4 ps in func, +8.2 ps in shift at FF, +18.1 ps in shift at TT | `release-1.1-signoff` |
+| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func: **setup -12.7 ps at SS at 17 FTL inputs** (the flat session's own reference register, see `signoff/pending`), +178.4 ps at FF; hold +30.2 ps (SS), +12.1 ps (FF); shift: not run on these layouts (the flat session stopped on shift.sdc's new order, mended in `42f2c4a`) | `make flat-timing` in `release-1.1-signoff` |
+| static IR drop | 1.0% partition, 2.0% top, 3% both | 0.335% partition; top in sign-off's solver **2.72% (VDD) and 2.38% (VSS)** at one node per partition strap (tool row); the own check `make ir-spread`, which feeds the partitions' current at their own vias, passes: 1.386% (VDD) and 1.515% (VSS) at the top's cells (u_request_table), 1.207% and 1.146% at the partitions, 1.543% and 1.476% with a partition's own drop (run ir-4) | `release-1.1-signoff` |
+| insertion delay from `clk_core` | 650 ps core, 765 ps divided | 587.2 ps core, 536.3 ps `clk_ch`, 516.4 ps `clk_dec` (SS); 321.9 ps core at FF; func mode only | `make clock-targets` in `release-1.1-signoff` |
+| skew | 60 ps in a partition, 120 ps across | 21.7 ps in each partition, 98.1 ps at the top's own registers and across (SS); 54.5 ps across (FF); func mode only | `make clock-targets` in `release-1.1-signoff` |
+| crossing skew, `clk_core` to divided | 60 ps in a level, 120 ps across | func: worst 18.4 ps (partitions, FF), 14.4 ps at the top (FF); shift not run on these layouts | `make crossing-skew` in `release-1.1-signoff` |
 | line rate on the decoder bus | at least 0.995 units per `clk_dec` cycle | 1.000 | bench, `test=workload` |
-| coverage | 90% of lines and branches | 100% lines at both levels; branches 99.81% (top), 99.57% (partition) | whole sign-off runs |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at both levels | whole sign-off runs |
-| equivalence of the final netlists to the RTL | proved | proved at both levels, undefined reference values held to every value (the equivalence checker, and sign-off's equiv and rtl) | `make equivalence` in CI (`runs/ci-4.rst`), whole sign-off runs |
-| gate-level runs from random starts | pass | 24 of 24 at both levels | whole sign-off runs |
-| scan shift through every chain | pattern out after the chain's length | passes at both levels, 8 chains each | `make scan-shift` |
-| control outputs known after reset (four-state) | never X or Z | known in every sample, RTL and netlists | `make xsim` |
-| DRC, LVS, routing | clean | clean at both levels; router DRC 0 | whole sign-off runs |
-| global-route overflow | 0 | partition 0; **top 58 tracks** (57 on M6 over the SRAMs and partitions), cleared by the detailed router | `cts_group-route-35`, `runs/cts_group-route-35.rst` |
-| partition utilization | 64% | 64.53% after routing | `make metrics-utilization` |
-| channels between partitions | at most 12 um | 10.368 um widest | `make metrics-channels` |
-| SLVT share | at most 32% of cells | 5.5% partition, 5.0% top, 5.4% whole | `make metrics-slvt` |
+| coverage | 90% of lines and branches | 100% lines at both levels; branches 99.81% (top), 99.57% (partition) | `release-1.1-signoff` |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at both levels | `release-1.1-signoff` |
+| equivalence of the final netlists to the RTL | proved | sign-off's equiv and rtl pass at both levels; `make equivalence` (the equivalence checker) runs in CI and was not run on these layouts in this session | `release-1.1-signoff` |
+| gate-level runs from random starts | pass | 24 of 24 at both levels | `release-1.1-signoff` |
+| scan shift through every chain | pattern out after the chain's length | passes at both levels, 8 chains each | `make scan-shift` in `release-1.1-signoff` |
+| control outputs known after reset (four-state) | never X or Z | known in every sample, RTL and netlists | `make xsim` in `release-1.1-signoff` |
+| DRC, LVS, routing | clean | clean at both levels; router DRC 0 | `release-1.1-signoff` |
+| global-route overflow | 0 | **partition 3 tracks, top 75 tracks** (64 on M6 over the SRAMs and partitions), all on edges with free tracks, cleared by the detailed router | `release-1.1-signoff` |
+| partition utilization | 64% | 64.71% after routing | `make metrics-utilization` in `release-1.1-signoff` |
+| channels between partitions | at most 12 um | 10.368 um widest | `make metrics-channels` in `release-1.1-signoff` |
+| SLVT share | at most 32% of cells | 4.3% partition, 6.1% top, 4.8% whole | `make metrics-slvt` in `release-1.1-signoff` |
 | outline | 83,891 um2 at most, about 2:1 | 395.712 x 212 um (83,891 um2, 1.87:1); partition 49.248 x 196.56 um (9,680 um2) | whole sign-off runs (`goals`) |
-| cells | plan: 60,000 per partition, 30,000 top | 36,548 logic cells per partition, 56,516 top (hold and scan buffers included), 202,708 in all; 239,161 taps, fillers and decaps more | `make metrics-slvt` |
+| cells | plan: 60,000 per partition, 30,000 top | 36,666 logic cells per partition, 59,719 top (hold, delay and scan buffers included), 206,383 in all; 238,326 taps, fillers and decaps more | `make metrics-slvt` in `release-1.1-signoff` |
 
-## Release notes, 1.0
+## Release notes, 1.1
+
+Release 1.1 is commit `de2a08e`, run `release-1.1-signoff` (`make signoff`
+from a clean checkout in one go, `runs/release-1.1.rst`), with the fixes of
+`9ad988c` (a constraint, same layouts), `42f2c4a` (the flat session's SDC
+edit) and later commits that change only documents and run records.
+
+- Verdicts of that run: `cts_channel` SIGNOFF PASS; `cts_group` SIGNOFF FAIL
+  (exceptions, mended in `9ad988c` and checked there on byte-identical
+  layouts; record, whose figures are now this run's) with `ir` and `slack`
+  open. A whole sign-off of the top at `9ad988c` or later was not made.
+- Closed: hold in shift at the PHY feed-throughs (-13.3 ps in 1.0, +8.2 ps
+  now). The cause was in the flow: the router times a mode only through its
+  scenes, and the routed ECO's hold repair in shift timed func alone. Each
+  mode now has scenes of its own, the port budgets count per corner from
+  sign-off's registers, the routed ECO ends on sign-off's extraction, and the
+  264 feed-throughs get one `HB2xp67` each before global routing
+  (`runs/port-budgets-1.rst`). The south strip's constraints no longer depend
+  on the order of commands, and shift propagates every clock.
+- Open (`signoff/pending`): `cts_group:ir:drop/*` (tool row, 2.72% and 2.38%);
+  `cts_group:slack:setup/func/SS` (-4.5 ps at one endpoint, a die-crossing
+  path from partition 3); `flat-timing` (-12.7 ps at SS at 17 FTL inputs in
+  the flat session, shift sessions not run on these layouts);
+  `global-route-overflow` (75 tracks at the top, 3 in the partition).
+- One attempt at the IR tool row's cause: the partition's M5 straps at
+  0.312 um would bring sign-off's lumped figure to 1.29% and 1.22%, but moved
+  the partition's clock tree and broke the top's insertion target; not taken
+  (`runs/partition-straps-1.rst`).
+- Not run on these layouts: `make handoff-check` (the hand-off's flat
+  sessions stopped on the same shift SDC edit before `42f2c4a`), the shift
+  sessions of flat timing, crossing skew and clock targets, and `make
+  equivalence` (it runs in CI). A CI trial from a clean clone was not timed
+  in this session; the last landing's CI took 26.7 minutes (1,601 s, commit
+  `2f00cbb`).
+
+## Release notes, 1.0 (superseded)
 
 Release 1.0 is commit `848f4ab` and later commits that change only documents
 and run records; the layouts are those of `cts_channel-route-12` and
@@ -135,10 +176,11 @@ the testbench (thirteen runs with the run across the 24-bit deadline wrap,
 line rate 1.000, coverage and mutant bars met); constraints of both modes;
 synthesis, scan, floorplan, power grid, placement, clock trees, routing, the
 timing ECO on extracted wires and GDS of both levels; the partition's whole
-sign-off (SIGNOFF PASS); clock insertion and skew across the hierarchy,
-flat timing and crossing skew (`runs/cts_group-route-35.rst`); registers
+sign-off (SIGNOFF PASS); hold in shift at the top (`runs/port-budgets-1.rst`);
+clock insertion and skew across the hierarchy and crossing skew in func
+(`runs/cts_group-route-35.rst`, `runs/release-1.1.rst`); registers
 timed in shift (`runs/shift-timing-1.rst`); the equivalence of both levels
-with undefined reference values held to every value. Of the top's whole sign-off, every check but ir and slack passes, gate-level runs from random starts included.
+with undefined reference values held to every value. Of the top's whole sign-off at `de2a08e`, every check passes but exceptions and record, mended since (exceptions, sdc, constrained and electrical passed again at `9ad988c`), and ir and slack, which stay open; gate-level runs from random starts pass.
 CI (`make test`) runs the flow through detailed routing at both levels;
 `runs/ci-4.rst` records the trials from clean clones on this machine, with
 other runs sharing it.
@@ -150,19 +192,20 @@ Open, each with its figure and cause in `signoff/pending`:
   partition's whole current at one node per M5 strap, where no real grid
   draws it (`runs/ir-1.rst`); the row's reason starts with 'tool:', and the
   project's own check `make ir-spread`, which feeds that current at the
-  partition's own vias, stands in (1.514% at worst, under the top's 2.0%, and 1.543% with a partition's own drop, under 3%).
-- Hold in shift at the top's PHY feed-throughs: -13.3 ps at FF and -5.3 ps
-  at TT at the PHY inputs that reach the partitions' pins directly. The
-  partitions, balanced against the top's registers at SS, stand about 25 ps
-  after them at FF, and the routed ECO's own timer does not see these paths
-  as missing. Flat timing passes them (+4.6 ps).
-- Global-route overflow at the top: 58 tracks on M6 over the centre
-  column's SRAMs and the partitions after three attempts; the detailed
-  router leaves no violation.
+  partition's own vias, stands in. One attempt at the partition's straps is
+  recorded in `runs/partition-straps-1.rst`.
+- Setup in func at SS at the top: -4.5 ps at one endpoint, partition 3's
+  `event_valid` to the FTL response across the die.
+- Flat timing in func at SS: -12.7 ps at 17 FTL inputs, from the flat
+  session's own reference register; the shift sessions were not run on these
+  layouts.
+- Global-route overflow: 75 tracks at the top (64 on M6), 3 in the
+  partition, all on edges with free tracks; the detailed router leaves no
+  violation.
 - The partition synthesizes to 31,983 cells at the largest `DIES`, 47%
   below the plan's 60,000, and the outline was derived again from it
   (`doc/spec.rst`, Sizing). Nothing was added to reach a size.
 
 Integration notes for the chip are in `doc/integration.rst`, the hand-off
-views and their check in `runs/handoff-1.rst` and `make handoff`, and the
+views and their check in `runs/handoff-1.rst` (release 1.0's layouts; not run on 1.1's) and `make handoff`, and the
 tools that run each step, with their versions, in `tools/README.rst`.
