@@ -101,6 +101,9 @@ from the register nearest the mean of all registers, the partitions'
 included, about 17 ps later than the top's own, and the top's FTL inputs keep
 3.6 ps in sign-off (27.1 ps in release 1.0).
 
+``make equivalence`` on the second checkout (``9ad988c``, the same final
+netlists): EQUIVALENT (exit 0) at both levels.
+
 Not run for this release: ``make handoff-check`` (a second checkout at
 ``9ad988c`` started ``make handoff``, whose flat sessions stopped the same
 way), and a CI trial.

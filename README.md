@@ -49,7 +49,7 @@ their target and stand in `signoff/pending`.
 | line rate on the decoder bus | at least 0.995 units per `clk_dec` cycle | 1.000 | bench, `test=workload` |
 | coverage | 90% of lines and branches | 100% lines at both levels; branches 99.81% (top), 99.57% (partition) | `release-1.1-signoff` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at both levels | `release-1.1-signoff` |
-| equivalence of the final netlists to the RTL | proved | sign-off's equiv and rtl pass at both levels; `make equivalence` (the equivalence checker) runs in CI and was not run on these layouts in this session | `release-1.1-signoff` |
+| equivalence of the final netlists to the RTL | proved | proved at both levels (the equivalence checker: EQUIVALENT, exit 0), and sign-off's equiv and rtl pass | `make equivalence` on the release layouts at `9ad988c`, `release-1.1-signoff` |
 | gate-level runs from random starts | pass | 24 of 24 at both levels | `release-1.1-signoff` |
 | scan shift through every chain | pattern out after the chain's length | passes at both levels, 8 chains each | `make scan-shift` in `release-1.1-signoff` |
 | control outputs known after reset (four-state) | never X or Z | known in every sample, RTL and netlists | `make xsim` in `release-1.1-signoff` |
@@ -91,8 +91,8 @@ edit) and later commits that change only documents and run records.
   (`runs/partition-straps-1.rst`).
 - Not run on these layouts: `make handoff-check` (the hand-off's flat
   sessions stopped on the same shift SDC edit before `42f2c4a`), the shift
-  sessions of flat timing, crossing skew and clock targets, and `make
-  equivalence` (it runs in CI). A CI trial from a clean clone was not timed
+  sessions of flat timing, crossing skew and clock targets. `make equivalence`
+  proved both levels on the release layouts (at `9ad988c`). A CI trial from a clean clone was not timed
   in this session; the last landing's CI took 26.7 minutes (1,601 s, commit
   `2f00cbb`).
 
