@@ -93,13 +93,18 @@ The shift sessions stopped at once::
 The flat session puts the partitions' clocks into the top SDC right after its
 ``set_propagated_clock`` block, which ``e401d48`` moved behind the PHY clocks
 that use them. Commit ``42f2c4a`` puts them ahead of shift's case analysis
-instead; the shift sessions have not yet been run to the end on these
-layouts, so shift's flat timing, clock targets and crossing skew are not
-judged for this release. The FTL inputs' flat miss stands in
+instead; the shift sessions then passed (below). The FTL inputs' flat miss stands in
 ``signoff/pending`` (``flat-timing``): the flat session counts their budget
 from the register nearest the mean of all registers, the partitions'
 included, about 17 ps later than the top's own, and the top's FTL inputs keep
 3.6 ps in sign-off (27.1 ps in release 1.0).
+
+On the second checkout, pulled to ``42f2c4a`` (the same layouts), ``make -k
+own-checks`` ran the shift sessions to the end: flat timing in shift passes
+(setup +215.2 ps at SS, +332.2 ps at FF; hold +30.2 and +12.1 ps), crossing
+skew passes (shift: -10.4 ps at the top and 21.1 ps in the partitions at SS,
+18.1 and -15.2 ps at FF), clock targets and ir-spread pass, and flat timing
+stays open only on func SS's FTL inputs (listed in ``signoff/pending``).
 
 ``make equivalence`` on the second checkout (``9ad988c``, the same final
 netlists): EQUIVALENT (exit 0) at both levels.

@@ -41,11 +41,11 @@ their target and stand in `signoff/pending`.
 | whole sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL** at `de2a08e`: 26 checks pass; exceptions and record failed (mended in `9ad988c` and `runs/signoff.csv`; exceptions 3 of 3 there); ir (tool row) and slack open | `release-1.1-signoff`, `runs/release-1.1.rst` |
 | setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +17.5 ps, hold +11.7 ps | `release-1.1-signoff` |
 | setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | **setup -4.5 ps in func at SS at one endpoint** (+31.0 at TT, +37.8 at FF); hold +6.4 ps in func, +8.2 ps in shift at FF, +18.1 ps in shift at TT | `release-1.1-signoff` |
-| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func: **setup -12.7 ps at SS at 17 FTL inputs** (the flat session's own reference register, see `signoff/pending`), +178.4 ps at FF; hold +30.2 ps (SS), +12.1 ps (FF); shift: not run on these layouts (the flat session stopped on shift.sdc's new order, mended in `42f2c4a`) | `make flat-timing` in `release-1.1-signoff` |
+| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func: **setup -12.7 ps at SS at 17 FTL inputs** (the flat session's own reference register, see `signoff/pending`), +178.4 ps at FF; hold +30.2 ps (SS), +12.1 ps (FF); shift passes (setup +215.2 ps SS, hold +12.1 ps FF; run at `42f2c4a` on the same layouts, after the flat session's fix) | `make flat-timing` in `release-1.1-signoff` and at `42f2c4a` |
 | static IR drop | 1.0% partition, 2.0% top, 3% both | 0.335% partition; top in sign-off's solver **2.72% (VDD) and 2.38% (VSS)** at one node per partition strap (tool row); the own check `make ir-spread`, which feeds the partitions' current at their own vias, passes: 1.386% (VDD) and 1.515% (VSS) at the top's cells (u_request_table), 1.207% and 1.146% at the partitions, 1.543% and 1.476% with a partition's own drop (run ir-4) | `release-1.1-signoff` |
 | insertion delay from `clk_core` | 650 ps core, 765 ps divided | 587.2 ps core, 536.3 ps `clk_ch`, 516.4 ps `clk_dec` (SS); 321.9 ps core at FF; func mode only | `make clock-targets` in `release-1.1-signoff` |
 | skew | 60 ps in a partition, 120 ps across | 21.7 ps in each partition, 98.1 ps at the top's own registers and across (SS); 54.5 ps across (FF); func mode only | `make clock-targets` in `release-1.1-signoff` |
-| crossing skew, `clk_core` to divided | 60 ps in a level, 120 ps across | func: worst 18.4 ps (partitions, FF), 14.4 ps at the top (FF); shift not run on these layouts | `make crossing-skew` in `release-1.1-signoff` |
+| crossing skew, `clk_core` to divided | 60 ps in a level, 120 ps across | func: worst 18.4 ps (partitions, FF), 14.4 ps at the top (FF); shift: 21.1 ps (partitions, SS), 18.1 ps at the top (FF), at `42f2c4a` | `make crossing-skew` in `release-1.1-signoff` |
 | line rate on the decoder bus | at least 0.995 units per `clk_dec` cycle | 1.000 | bench, `test=workload` |
 | coverage | 90% of lines and branches | 100% lines at both levels; branches 99.81% (top), 99.57% (partition) | `release-1.1-signoff` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at both levels | `release-1.1-signoff` |
@@ -83,15 +83,14 @@ edit) and later commits that change only documents and run records.
 - Open (`signoff/pending`): `cts_group:ir:drop/*` (tool row, 2.72% and 2.38%);
   `cts_group:slack:setup/func/SS` (-4.5 ps at one endpoint, a die-crossing
   path from partition 3); `flat-timing` (-12.7 ps at SS at 17 FTL inputs in
-  the flat session, shift sessions not run on these layouts);
+  the flat session; shift passes);
   `global-route-overflow` (75 tracks at the top, 3 in the partition).
 - One attempt at the IR tool row's cause: the partition's M5 straps at
   0.312 um would bring sign-off's lumped figure to 1.29% and 1.22%, but moved
   the partition's clock tree and broke the top's insertion target; not taken
   (`runs/partition-straps-1.rst`).
 - Not run on these layouts: `make handoff-check` (the hand-off's flat
-  sessions stopped on the same shift SDC edit before `42f2c4a`), the shift
-  sessions of flat timing, crossing skew and clock targets. `make equivalence`
+  sessions stopped on the same shift SDC edit before `42f2c4a`). `make equivalence`
   proved both levels on the release layouts (at `9ad988c`). A CI trial from a clean clone was not timed
   in this session; the last landing's CI took 26.7 minutes (1,601 s, commit
   `2f00cbb`).
@@ -197,8 +196,7 @@ Open, each with its figure and cause in `signoff/pending`:
 - Setup in func at SS at the top: -4.5 ps at one endpoint, partition 3's
   `event_valid` to the FTL response across the die.
 - Flat timing in func at SS: -12.7 ps at 17 FTL inputs, from the flat
-  session's own reference register; the shift sessions were not run on these
-  layouts.
+  session's own reference register; shift passes.
 - Global-route overflow: 75 tracks at the top (64 on M6), 3 in the
   partition, all on edges with free tracks; the detailed router leaves no
   violation.
