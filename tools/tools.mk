@@ -34,6 +34,10 @@ SYNTH_MACRO_LIBS_cts_channel = $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
 SYNTH_MACRO_LIBS_cts_group = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram_256x128.lib \
   $(BUILD)/cts_channel/abstract/cts_channel_slow.lib
 SYNTH_BLACKBOX_cts_group = cts_channel
+# The functional ECO's patched top (flow/eco.mk) is synthesized as the top is
+SYNTH_MACRO_LIBS_eco1 = $(SYNTH_MACRO_LIBS_cts_group)
+SYNTH_BLACKBOX_eco1 = cts_channel
+synth_top = $(or $(SYNTH_TOP_$(1)),$(1))
 
 .PHONY: FORCE synth-cts_channel synth-cts_group
 FORCE:
@@ -62,7 +66,7 @@ $(BUILD)/%/synth/inputs.sha: FORCE
 
 $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha
 	cd $(PROJECT_ROOT) && \
-	SYNTH_TOP=$* \
+	SYNTH_TOP=$(call synth_top,$*) \
 	SYNTH_OUT_DIR=$(@D) \
 	SYNTH_FILELIST=$(LEVEL_FILELIST_$*) \
 	SYNTH_SDC=$(LEVEL_SDC_$*) \
@@ -81,7 +85,7 @@ $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha
 
 $(BUILD)/%/synth/counts.txt: $(BUILD)/%/synth/synth.v $(PROJECT_ROOT)/tools/cell_counts.py
 	$(GATESYN) counts $(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS_$*),--lib $(lib)) \
-	  --top $* -o $(@D)/cells.txt $< > $(@D)/counts.log 2>&1 || { cat $(@D)/counts.log; exit 1; }
+	  --top $(call synth_top,$*) -o $(@D)/cells.txt $< > $(@D)/counts.log 2>&1 || { cat $(@D)/counts.log; exit 1; }
 	python3 $(PROJECT_ROOT)/tools/cell_counts.py $(@D)/cells.txt > $@
 	@cat $@
 
@@ -120,31 +124,34 @@ EQUIV_CLOCKS_cts_group = clk_core, scan_clk
 # golden_x dont_care here, reads a padded array since the RTL's fix.
 EQUIV_GOLDEN_X_cts_channel = free
 EQUIV_GOLDEN_X_cts_group = free
+EQUIV_CLOCKS_eco1 = $(EQUIV_CLOCKS_cts_group)
+EQUIV_GOLDEN_X_eco1 = $(EQUIV_GOLDEN_X_cts_group)
+EQUIV_LIBS_eco1 = $(EQUIV_LIBS_cts_group)
 EQUIV_LIBS_cts_channel = $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS_cts_channel)
 EQUIV_LIBS_cts_group = $(SYNTH_LIBS) $(filter-out %/cts_channel_slow.lib,$(SYNTH_MACRO_LIBS_cts_group))
 comma := ,
 space := $(empty) $(empty)
 
-.PHONY: $(foreach level,cts_channel cts_group,equivalence-$(level))
-equivalence-cts_channel equivalence-cts_group: equivalence-%: $(BUILD)/%/final/done
+.PHONY: $(foreach level,cts_channel cts_group eco1,equivalence-$(level))
+equivalence-cts_channel equivalence-cts_group equivalence-eco1: equivalence-%: $(BUILD)/%/final/done
 	$(eval equiv_dir := $(realpath $(BUILD))/$*/equivalence)
 	rm -rf $(equiv_dir) && mkdir -p $(equiv_dir)/in
 	cp -r $(BUILD)/$*/synth/stages $(equiv_dir)/in/stages
-	cd $(PROJECT_ROOT) && $(GATESYN) ref --top $* $(foreach lib,$(EQUIV_LIBS_$*),--lib $(lib)) \
+	cd $(PROJECT_ROOT) && $(GATESYN) ref --top $(call synth_top,$*) $(foreach lib,$(EQUIV_LIBS_$*),--lib $(lib)) \
 	  $(foreach box,$(SYNTH_BLACKBOX_$*),--blackbox $(box)) --remove-port scan_out \
 	  --findings $(equiv_dir)/findings.txt -o $(equiv_dir)/in/ref.v \
 	  $(call rtl_sources,$(LEVEL_FILELIST_$*)) > $(equiv_dir)/ref.log 2>&1 \
 	  || { tail -20 $(equiv_dir)/ref.log; exit 1; }
 	$(if $(SYNTH_BLACKBOX_$*),for stage in $(equiv_dir)/in/stages/*.v; do cat $(equiv_dir)/in/ref.v.boxes >> $$stage; done)
-	python3 $(PROJECT_ROOT)/flow/common/drop_ports.py --top $* --port scan_out \
+	python3 $(PROJECT_ROOT)/flow/common/drop_ports.py --top $(call synth_top,$*) --port scan_out \
 	  $(BUILD)/$*/final/final.v $(if $(SYNTH_BLACKBOX_$*),| perl -0pe "s/\.scan_in\(\{[^}]*\}\)/.scan_in(8'd0)/g") \
 	  > $(equiv_dir)/in/net.v
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: '$*'" \
-	  "verilog_design2_top: '$*'" \
+	  "verilog_design1_top: '$(call synth_top,$*)'" \
+	  "verilog_design2_top: '$(call synth_top,$*)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS_$*)))]" \
 	  "mode: replace" \
 	  "golden_x: $(EQUIV_GOLDEN_X_$*)" \
