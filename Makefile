@@ -13,6 +13,7 @@ include flow/metrics.mk
 include flow/reports.mk
 include flow/handoff.mk
 include flow/ir.mk
+include flow/eco.mk
 
 .PHONY: all test bench mutants early routed equivalence check-floorplan check-layout scan-shift synth place signoff \
   own-checks own-checks-ci help
@@ -64,12 +65,13 @@ own-checks-ci: $(addprefix own-,$(OWN_CHECKS_CI))
 own-checks: $(addprefix own-,$(OWN_CHECKS))
 
 # Whole sign-off of every level from its GDS, partition first, then the
-# project's own checks. Every part runs, and the target fails at the end if
-# any of them failed.
-signoff: final-cts_channel views-cts_channel final-cts_group
+# top, the functional ECO on it, and the project's own checks. Every part
+# runs, and the target fails at the end if any of them failed.
+signoff: final-cts_channel views-cts_channel final-cts_group eco
 	status=0; \
 	signoff run signoff/cts_channel.toml --out $(BUILD)/signoff/cts_channel || status=1; \
 	signoff run signoff/cts_group.toml --out $(BUILD)/signoff/cts_group || status=1; \
+	signoff run signoff/cts_group_eco1.toml --out $(BUILD)/signoff/cts_group-eco1 || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
@@ -80,7 +82,7 @@ signoff: final-cts_channel views-cts_channel final-cts_group
 # inner make would otherwise build a second time beside the outer one.
 TEST_JOBS ?= 3
 TEST_PARTS = bench mutants place early check-layout check-floorplan routed equivalence own-checks-ci \
-  metrics-cases xsim-cases
+  metrics-cases xsim-cases eco-bench eco-routed eco-cases equivalence-eco1
 test:
 	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target $(TEST_PARTS)
 $(addprefix own-,$(OWN_CHECKS)): final-cts_channel views-cts_channel final-cts_group
@@ -88,3 +90,4 @@ $(addprefix own-,$(OWN_CHECKS)): final-cts_channel views-cts_channel final-cts_g
 help:
 	@echo "make bench | mutants | synth | place | final-<level> | routed | early | check-layout | check-floorplan"
 	@echo "     equivalence | own-checks | signoff | model | test"
+	@echo "     eco | eco-bench | eco-routed | equivalence-eco1"
