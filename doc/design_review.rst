@@ -159,3 +159,89 @@ draining of a full request table, the RELEASE rule, page resumption, capture
 at the synchronous crossings, SRAM read paths at 833 ps, the four-stage
 compare, the 512-bit ``clk_dec`` transfer, the FTL and decoder budgets, the
 insertion delay targets, the IR split and the sign-off capacity.
+
+Functional ECO 1
+----------------
+
+The change that rejects requests for a disabled channel (``eco/``) was
+reviewed in the same way before its RTL was final, by working concrete cases
+through the requirements, the interface and the change alone. E0 was found
+while the change was written, E1 to E11 in the review. The fixes are in the
+changed interface (``eco/3-spec.patch``) and, for E0 and E8, in the RTL
+(``eco/1-rtl.patch``). The cases named are those of ``+test=full,disable`` in
+the patched bench (``eco/2-bench.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E0
+     - Channel 0 holds all 256 table entries with queued requests and is then disabled. The next LINE for channel 1 waits for an entry that only channel 0's service can free, and the CONFIG that enables channel 0 again waits behind it.
+     - high
+     - While any ``CHANNEL_ENABLE`` bit is 0, a request that finds the table full is rejected instead of waiting.
+     - table full case (requests for the other channels get TABLE_FULL, the enabling CONFIG passes within 200 cycles)
+   * - E1
+     - A LINE taken just before the disabling CONFIG reaches its partition after ``cfg_enable`` has fallen. Had the partition refused it, the single dispatch path and the link would stop.
+     - high
+     - The interface states that a partition takes every request whatever its ``cfg_enable``; the partition already did.
+     - back-to-back CONFIGs case (a LINE and a PAGE right before the disabling CONFIG are served after the enable)
+   * - E2
+     - The change did not say when a channel stops granting against the packets ahead of its CONFIG, so a reading that applied the bit when the CONFIG entered the ingress buffer deadlocked a waiting request.
+     - high
+     - A CONFIG leaves the ingress only after every earlier packet is decided, the partitions see the bits after that, and a request waiting for an entry holds every later CONFIG.
+     - table full case, for the disabling CONFIG behind a full table; a request waiting ahead of a CONFIG with every bit at 1 is not run
+   * - E3
+     - "An entry freed in the last 3 cycles can still count as held" named no port-visible edge, so a bench could not decide between TABLE_FULL and acceptance.
+     - high
+     - The table is judged between the link edge and the response, and an entry counts as held until 24 cycles after its REJECT or retry window.
+     - table full case and the model's range; a model that counted one entry fewer failed it
+   * - E4
+     - Whether a unit granted but not yet issued may still reach the PHY after the disabling CONFIG was open.
+     - high
+     - The register now reads "makes no new grant", and granted units are issued and complete.
+     - flood case (no PHY command of the disabled channel later than 80 cycles after its CONFIG)
+   * - E5
+     - The response-link row of *Where requests meet* kept "in order within a channel", against the new rule that ingress REJECTs are free against a partition's responses.
+     - medium
+     - The row gives both orders.
+     - the model's response order check in every run
+   * - E6
+     - A LINE rejected with DISABLED just before the UNLOAD of its register may be answered after that register's RELEASE.
+     - medium
+     - The interface states it, and the FTL counts answers by host tag.
+     - the model allows it; no run forces this order
+   * - E7
+     - With a channel disabled for good and the table full of the other channels' requests, which would free, a request gets TABLE_FULL where it could have waited.
+     - medium
+     - None: the exact rule needs the channel of every held entry and a count per channel, too large for an ECO on the routed block. The interface states the behaviour.
+     - table full case (TABLE_FULL while a bit is 0); the case with the entries held by enabled channels is not run
+   * - E8
+     - FULL from the table, from ``PAGE_SHARE`` and from a die's queue were one code with different order rules.
+     - low
+     - REJECT 6 TABLE_FULL.
+     - table full case; a model expecting FULL failed it
+   * - E9
+     - "``rst_dec_n`` has no effect" read as if it could not cause TABLE_FULL, though it delays the freeing of entries.
+     - low
+     - Reworded.
+     - the model counts units that may come again as held; no run combines ``rst_dec_n`` with a disabled channel
+   * - E10
+     - Requests held by a channel disabled for longer than 8,323,072 ticks lose their exact order after the enable.
+     - low
+     - The interface points to the deadline bound.
+     - not run (about 111 ms of simulated time)
+   * - E11
+     - Each rejected request costs a response word, so an FTL that takes responses only after its writes can fill the response path and stop the link.
+     - low
+     - The FTL must take responses without waiting for ``ftl_req_ready``.
+     - ``+test=stall`` (responses held while REJECTs accumulate)
+
+Checked and found sound in the change: the back-to-back CONFIGs, a disable
+with requests queued and in flight, ``PAGE_SHARE`` at its limit beside a
+disabled channel, LOAD and UNLOAD for a disabled channel, and each reset in
+the middle of these.
