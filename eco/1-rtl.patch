@@ -112,7 +112,7 @@ index 763b1b7..36e6d1d 100644
      .table_read_index (table_read_index),
      .table_read_ready (table_read_ready),
 diff --git a/rtl/cts_request_table.sv b/rtl/cts_request_table.sv
-index 4386cef..e9ba221 100644
+index 4386cef..66fd7fc 100644
 --- a/rtl/cts_request_table.sv
 +++ b/rtl/cts_request_table.sv
 @@ -15,6 +15,7 @@ module cts_request_table (
@@ -134,3 +134,25 @@ index 4386cef..e9ba221 100644
    wire alloc_take = alloc_valid & alloc_ready;
  
    always @(posedge clk_core) begin
+@@ -189,9 +194,11 @@ module cts_request_table (
+   end
+ 
+   // Both sums are formed from registers so that the late alloc_take only
+-  // selects between them.
++  // selects between them. The select is kept as a net, so that a change of
++  // alloc_take lands on the routed design as a new select.
+   wire [8:0] pages_kept  = pages_held - {7'd0, pages_freed};
+   wire [8:0] pages_added = pages_held + 9'd1 - {7'd0, pages_freed};
++  (* keep *) wire page_take = alloc_take & alloc_page;
+ 
+   always @(posedge clk_core) begin
+     if (!rst_core_n) begin
+@@ -199,7 +206,7 @@ module cts_request_table (
+       pages_held <= 9'd0;
+     end else begin
+       pages_freed <= {1'b0, freed_a_page} + {1'b0, freed_b_page};
+-      pages_held <= (alloc_take & alloc_page) ? pages_added : pages_kept;
++      pages_held <= page_take ? pages_added : pages_kept;
+     end
+   end
+ 
