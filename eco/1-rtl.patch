@@ -112,7 +112,7 @@ index 763b1b7..36e6d1d 100644
      .table_read_index (table_read_index),
      .table_read_ready (table_read_ready),
 diff --git a/rtl/cts_request_table.sv b/rtl/cts_request_table.sv
-index 4386cef..66fd7fc 100644
+index 4386cef..36489df 100644
 --- a/rtl/cts_request_table.sv
 +++ b/rtl/cts_request_table.sv
 @@ -15,6 +15,7 @@ module cts_request_table (
@@ -123,24 +123,26 @@ index 4386cef..66fd7fc 100644
  
    // entry reads for the reassembly
    input  wire        table_read_valid,
-@@ -145,6 +146,10 @@ module cts_request_table (
+@@ -145,7 +146,11 @@ module cts_request_table (
    assign alloc_ready = candidate_head_valid & ~write_spare_valid;
    assign alloc_index = candidate_head;
  
+-  wire alloc_take = alloc_valid & alloc_ready;
 +  // No entry reserved, and none free in the last cycle's map. An entry freed
 +  // in the last few cycles can still read as held here.
 +  assign table_full = ~candidate_head_valid & ~group_pick_valid;
 +
-   wire alloc_take = alloc_valid & alloc_ready;
++  (* keep *) wire alloc_take = alloc_valid & alloc_ready;
  
    always @(posedge clk_core) begin
+     if (!rst_core_n) begin
 @@ -189,9 +194,11 @@ module cts_request_table (
    end
  
    // Both sums are formed from registers so that the late alloc_take only
 -  // selects between them.
-+  // selects between them. The select is kept as a net, so that a change of
-+  // alloc_take lands on the routed design as a new select.
++  // selects between them. The select, like alloc_take, is kept as a net, so
++  // that a change of alloc_take lands on the routed design as a new select.
    wire [8:0] pages_kept  = pages_held - {7'd0, pages_freed};
    wire [8:0] pages_added = pages_held + 9'd1 - {7'd0, pages_freed};
 +  (* keep *) wire page_take = alloc_take & alloc_page;

@@ -24,22 +24,21 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The cells that the patch removes: the released gates left without loads
 # once the changed registers and the moved pins are fed from the new cones
 # (build/eco1/patch/patch.txt lists them)
-except = ["_35417_", "_35442_", "_35443_", "_35444_", "_35474_", "_35475_", "_35476_", "_35513_", "_35517_",
-          "_35518_", "_35519_", "_35524_", "_35527_", "_35530_", "_35533_", "_35536_", "_35554_",
-          "_35555_", "_35557_", "_35561_", "_36041_", "_43971_", "_43972_", "_43976_", "_43977_",
-          "_43979_", "_43980_", "_43982_", "_43983_", "_43985_", "_43986_", "_43988_", "_43989_",
-          "_43991_", "_43992_", "_43994_", "_43995_", "_43997_", "_43998_", "_44000_", "_44001_",
-          "_44003_", "_44004_", "_44006_", "_44007_", "_44009_", "_44010_", "_44012_", "_44013_",
-          "_44015_", "_44016_", "_44018_", "_44019_", "_44025_", "_44026_", "_44027_", "_44030_",
-          "_44031_", "_44032_", "_44035_", "_44036_", "_44037_", "_44067_", "_46534_", "_46900_",
-          "_47108_", "_47109_", "_47110_", "_47111_", "_48142_", "_48187_", "_48580_", "_48581_",
-          "_48582_", "_48662_", "_48663_", "_48664_", "_48849_", "_48850_", "_48851_",
-          "rebuffer14724", "rebuffer14725", "rebuffer14964", "rebuffer3767", "rebuffer9210",
-          "rebuffer9226", "remap25212"]
+except = ["_35417_", "_35442_", "_35554_", "_35555_", "_35557_", "_35561_", "_36041_", "_43972_", "_43977_",
+          "_43980_", "_43983_", "_43986_", "_43989_", "_43992_", "_43995_", "_43998_", "_44001_",
+          "_44004_", "_44007_", "_44010_", "_44013_", "_44016_", "_44019_", "_44027_", "_44030_",
+          "_44032_", "_44035_", "_44036_", "_44037_", "_44067_", "_46534_", "_46535_", "_46536_",
+          "_46537_", "_46538_", "_46539_", "_46540_", "_46541_", "_46542_", "_46543_", "_46544_",
+          "_46545_", "_46546_", "_46547_", "_46548_", "_46551_", "_46552_", "_46553_", "_46555_",
+          "_46556_", "_46557_", "_46558_", "_46560_", "_46561_", "_46562_", "_46563_", "_46564_",
+          "_46565_", "_46566_", "_46567_", "_46568_", "_46569_", "_46900_", "_47108_", "_47109_",
+          "_48187_", "rebuffer14845", "rebuffer14846", "rebuffer14942", "rebuffer15023",
+          "rebuffer15086", "rebuffer15153", "rebuffer27000", "rebuffer3767", "rebuffer9226",
+          "remap25212"]
 reason = "the patch removes the released gates that its rewiring leaves without loads"
 
 # Bounds of the patch, set from its size before the whole run: the patch
-# copies 118 cells, moves 60 pins and removes 87 cells, and its repair may
+# copies 95 cells, moves 63 pins and removes 76 cells, and its repair may
 # add about as many buffers again. No released cell may move.
 [[goal]]
 figure = "cells_added"
