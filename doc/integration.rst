@@ -14,6 +14,17 @@ come from the final layouts of runs ``cts_channel-route-12`` and
 when a later run replaces those layouts. Coordinates are in um from the
 block's south-west corner, in the block's own R0 orientation.
 
+Release 1.2 carries Functional ECO 1 on the top (``eco/``). Its interface is
+``interface.rst`` with ``eco/3-spec.patch`` applied: a LINE or PAGE for a
+channel whose ``CHANNEL_ENABLE`` bit is 0 is answered with REJECT 5
+(DISABLED), and while any bit is 0 a request that finds the request table
+full is answered with REJECT 6 (TABLE_FULL) instead of holding the link. The
+firmware rule of release 1.1, to enable a channel again before its requests
+fill the table, is gone; the FTL must instead count its answers by host tag,
+since an ingress REJECT may come after the RELEASE of its register. The
+ECO changes no pin, no partition and no clock, so the notes below hold for
+both releases.
+
 Outline and pins
 ----------------
 

@@ -27,3 +27,17 @@ cts_group,setup_slack_ns,-0.004522
 cts_group,synth_cells,31240
 cts_group,timed_endpoints,62416
 cts_group,wire_length_um,669796
+cts_group-eco1,bench_line_rate,1
+cts_group-eco1,cell_area_um2,9874.83
+cts_group-eco1,core_area_um2,82551.9
+cts_group-eco1,die_area_um2,83890.9
+cts_group-eco1,excepted_endpoints,216
+cts_group-eco1,exceptions,14
+cts_group-eco1,hold_slack_ns,0.008142
+cts_group-eco1,max_delays_ns,1.18
+cts_group-eco1,period_ns,0.8333
+cts_group-eco1,power_mw,131.243
+cts_group-eco1,setup_slack_ns,0.001607
+cts_group-eco1,synth_cells,30991
+cts_group-eco1,timed_endpoints,62416
+cts_group-eco1,wire_length_um,672066

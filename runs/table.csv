@@ -86,3 +86,10 @@ cts_group-route-40,2026-12-23,cts_group,route,-4.5,-4.5,6.4,75,0,,,2f00cbb-dirty
 cts_group-route-41,2026-12-23,cts_group,route,-4.5,-4.5,6.4,75,0,,,2f00cbb-dirty
 ir-4,2026-12-23,cts_group,ir-spread,,,,,,,,de2a08e
 release-1.1-signoff,2026-12-23,both,signoff,-4.5,-4.5,6.4,75,0,,,de2a08e
+cts_channel-signoff-release-1.2,2026-12-24,cts_channel,signoff,17.5,0,11.7,,0,,,c606c90
+cts_group-signoff-release-1.2,2026-12-24,cts_group,signoff,1.6,0,8.1,,0,9870.5,,c606c90
+eco1-2,2026-12-24,cts_group-eco1,eco,-119.6,,8.1,,0,,78,d31e359-dirty
+eco1-3,2026-12-24,cts_group-eco1,eco,1.1,,8.1,,0,,85,d31e359-dirty
+eco1-5,2026-12-24,cts_group-eco1,eco,1.6,,8.1,,0,,118,49c2730
+eco1-7,2026-12-24,cts_group-eco1,signoff,1.6,0,8.1,,0,9874.8,95,ef9bd09
+ci-5,2026-12-24,both,ci,,,,,,,,49c2730

@@ -11,38 +11,41 @@ top level `cts_group` holds four copies of the hardened channel partition
 
 ![routed top](doc/images/cts_group_routed.png)
 
-(The routed top of run `release-1.1-signoff`, drawn by `make picture-routed-cts_group`.)
+(The routed top of run `release-1.1-signoff`, drawn by `make picture-routed-cts_group`;
+release 1.2 has the same layout at the scale of the picture.)
 
-**Status: release 1.1, not signed off.** Both levels are synthesized, scan
-stitched, placed, clock-tree built, routed, repaired on extracted wires and
-written to GDS at full size by one `make signoff` from a clean checkout of
-commit `de2a08e` (run `release-1.1-signoff`, `runs/release-1.1.rst`); the
-layouts are the same, byte for byte in the top's DEF, at `9ad988c` and
-later. The partition passes its whole sign-off (SIGNOFF PASS). The top's
-whole sign-off of that run read SIGNOFF FAIL: `exceptions` (a false path
-that matched no path, removed in `9ad988c` and checked there) and `record`
-(release 1.0's figures in `runs/signoff.csv`, updated) failed, and two
-checks stay open, each in `signoff/pending` with its figure and cause: IR
-drop, a tool row for which `make ir-spread` stands in and passes, and setup
-in func at SS, which misses by 4.5 ps at one endpoint. The design is
-therefore not signed off. Hold in shift at the PHY feed-throughs, release
-1.0's miss, is closed (`runs/port-budgets-1.rst`).
+**Status: release 1.2, not signed off.** Release 1.2 is release 1.1's
+layouts as main rebuilds them, with Functional ECO 1 on the top (requests
+for a disabled channel are rejected at the ingress, `eco/`,
+`runs/eco1-1.rst`). The sign-off runs of `release-1.2-signoff`
+(`runs/release-1.2.rst`) give: `cts_channel` SIGNOFF PASS (29 checks);
+`cts_group` SIGNOFF OPEN with 29 checks passed and `ir` open, a tool row
+for which `make ir-spread` stands in; and the ECO's own configuration
+`cts_group-eco1` SIGNOFF OPEN in the same way: 29 checks pass, among them equiv,
+rtl, gatesim and frozen, and only the inherited ir tool row is open. The
+design is therefore not signed off.
+The top's setup miss of release 1.1 (-4.5 ps at one endpoint) is gone on the
+layouts that main rebuilds on this machine (+1.6 ps), and its pending row
+was removed.
 
 ## Targets and results
 
-Every figure below comes from the release run's layouts and from the sign-off and
-report runs named in the table, made on them (records, excerpts and
-reports in `runs/`). Timing is extracted after routing. Bold figures miss
-their target and stand in `signoff/pending`.
+Every figure below comes from the layouts that main rebuilds (release 1.1's
+flow and scripts) and from the sign-off and report runs named in the table,
+made on them (records, excerpts and reports in `runs/`). Figures of run
+`release-1.1-signoff` come from that run's layouts, which were built from
+the same scripts on another machine. Timing is extracted after routing.
+Bold figures miss their target and stand in `signoff/pending`.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `release-1.1-signoff` |
-| whole sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL** at `de2a08e`: 26 checks pass; exceptions and record failed (mended in `9ad988c` and `runs/signoff.csv`; exceptions 3 of 3 there); ir (tool row) and slack open | `release-1.1-signoff`, `runs/release-1.1.rst` |
-| setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +17.5 ps, hold +11.7 ps | `release-1.1-signoff` |
-| setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | **setup -4.5 ps in func at SS at one endpoint** (+31.0 at TT, +37.8 at FF); hold +6.4 ps in func, +8.2 ps in shift at FF, +18.1 ps in shift at TT | `release-1.1-signoff` |
-| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func: **setup -12.7 ps at SS at 17 FTL inputs** (the flat session's own reference register, see `signoff/pending`), +178.4 ps at FF; hold +30.2 ps (SS), +12.1 ps (FF); shift passes (setup +215.2 ps SS, hold +12.1 ps FF; run at `42f2c4a` on the same layouts, after the flat session's fix) | `make flat-timing` in `release-1.1-signoff` and at `42f2c4a` |
-| static IR drop | 1.0% partition, 2.0% top, 3% both | 0.335% partition; top in sign-off's solver **2.72% (VDD) and 2.38% (VSS)** at one node per partition strap (tool row); the own check `make ir-spread`, which feeds the partitions' current at their own vias, passes: 1.386% (VDD) and 1.515% (VSS) at the top's cells (u_request_table), 1.207% and 1.146% at the partitions, 1.543% and 1.476% with a partition's own drop (run ir-4) | `release-1.1-signoff` |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `release-1.2-signoff` |
+| whole sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks pass; ir open (tool row) | `release-1.2-signoff` |
+| whole sign-off, Functional ECO 1 (`cts_group-eco1`) | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks pass (equiv, rtl, gatesim 24 of 24, frozen, slack +1.6 ps setup and +8.1 ps hold, DRC, LVS); ir open (the top's tool row); 123 cells added, 76 removed, 0 moved, 341 nets rerouted | `release-1.2-signoff`, `runs/eco1-1.rst` |
+| setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +17.5 ps, hold +11.7 ps | `release-1.2-signoff` |
+| setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | setup +1.6 ps in func at SS; hold +8.1 ps | `release-1.2-signoff` |
+| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func: **setup -12.7 ps at SS at 17 FTL inputs** (the flat session's own reference register, see `signoff/pending`), +178.4 ps at FF; hold +30.2 ps (SS), +12.1 ps (FF); shift passes | `make flat-timing` in `release-1.1-signoff` and at `42f2c4a`; not run on release 1.2's layouts |
+| static IR drop | 1.0% partition, 2.0% top, 3% both | 0.335% partition; top in sign-off's solver **2.72% (VDD) and 2.38% (VSS)** at one node per partition strap (tool row, tried again in release 1.2); the own check `make ir-spread` passes: 1.386% (VDD) and 1.515% (VSS) at the top's cells, 1.207% and 1.146% at the partitions, 1.543% and 1.476% with a partition's own drop (run ir-4) | `release-1.2-signoff`; ir-4 |
 | insertion delay from `clk_core` | 650 ps core, 765 ps divided | 587.2 ps core, 536.3 ps `clk_ch`, 516.4 ps `clk_dec` (SS); 321.9 ps core at FF; func mode only | `make clock-targets` in `release-1.1-signoff` |
 | skew | 60 ps in a partition, 120 ps across | 21.7 ps in each partition, 98.1 ps at the top's own registers and across (SS); 54.5 ps across (FF); func mode only | `make clock-targets` in `release-1.1-signoff` |
 | crossing skew, `clk_core` to divided | 60 ps in a level, 120 ps across | func: worst 18.4 ps (partitions, FF), 14.4 ps at the top (FF); shift: 21.1 ps (partitions, SS), 18.1 ps at the top (FF), at `42f2c4a` | `make crossing-skew` in `release-1.1-signoff` |
@@ -61,7 +64,42 @@ their target and stand in `signoff/pending`.
 | outline | 83,891 um2 at most, about 2:1 | 395.712 x 212 um (83,891 um2, 1.87:1); partition 49.248 x 196.56 um (9,680 um2) | whole sign-off runs (`goals`) |
 | cells | plan: 60,000 per partition, 30,000 top | 36,666 logic cells per partition, 59,719 top (hold, delay and scan buffers included), 206,383 in all; 238,326 taps, fillers and decaps more | `make metrics-slvt` in `release-1.1-signoff` |
 
-## Release notes, 1.1
+## Release notes, 1.2
+
+Release 1.2 is release 1.1's flow and layouts, as main rebuilds them, and
+Functional ECO 1 on the top. The sign-off runs were made in one build folder
+on this machine at commits `c606c90` to `ef9bd09`, which change
+nothing that the levels' layouts read (`runs/release-1.2.rst`).
+
+- Functional ECO 1: a LINE or PAGE for a channel whose `CHANNEL_ENABLE` bit
+  is 0 is rejected with REJECT 5 DISABLED and takes no table entry, and
+  while a bit is 0 a request that finds the table full is rejected with
+  REJECT 6 TABLE_FULL, so that no firmware sequence can stall the link for
+  good. The change was reviewed case by case before its RTL was final
+  (`doc/design_review.rst`, E0 to E11). It is built as patches to a copy of
+  the RTL, bench and interface (`eco/`), synthesized, and copied into the
+  released routed top by `make eco` (`flow/eco.mk`, `runs/eco1-1.rst`). The
+  partition is untouched.
+- Bench: the flood of a disabled channel (640 requests), back-to-back
+  CONFIGs, a full table while a channel is disabled, `PAGE_SHARE` at its
+  limit beside a disabled channel and `rst_n` in a flood, in the entry
+  `+test=full,disable`; the runs that held a channel by clearing its bit now
+  hold it by filling its reassembly slots, so their strict-order checks see
+  preloaded queues again. On the frozen RTL the flood stalls the link at its
+  248th request (`doc/verification.rst` in the patched copy).
+- Verdicts: `cts_channel` SIGNOFF PASS; `cts_group` SIGNOFF OPEN (ir);
+  `cts_group-eco1` SIGNOFF OPEN (ir, the same tool row; everything else
+  passes). `make equivalence-eco1` proves the ECO's netlist equal to the
+  patched RTL (the checker's EQUIVALENT, exit 0).
+- Open (`signoff/pending`): `cts_group:ir:drop/*` (tool row, 2.7211% and
+  2.3789% again); `flat-timing`; `global-route-overflow`; `cts_group-eco1:ir:drop/*` (the top's tool row on
+  the ECO's top).
+- CI: a trial from a clean clone of `49c2730` took 58.6 minutes on a
+  machine that three sign-off and flow runs shared; every part passed but
+  the ECO's equivalence (the checker's exit 2 on that commit's ECO netlist,
+  which was wrong, see `runs/eco1-1.rst`).
+
+## Release notes, 1.1 (superseded)
 
 Release 1.1 is commit `de2a08e`, run `release-1.1-signoff` (`make signoff`
 from a clean checkout in one go, `runs/release-1.1.rst`), with the fixes of
@@ -138,7 +176,9 @@ it before that reset had cleared the counter it reads.
 | `make test` | what CI runs: lock, design, testbench and coverage checks and mutants at both levels; synthesis, placement, clock tree, routing, ECO and GDS of both levels; early sign-off of each placed level; sign-off's placement, macro, grid, routing and slack checks of each routed level; router DRC; equivalence of the final netlists; the scan shift, four-state and layout-metric checks with their bad-input cases |
 | `make final-<level>` | the layout of one level through GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | rebuilds both levels, runs the whole sign-off of each and every check of the project's own (not in CI) |
+| `make signoff` | rebuilds both levels and the ECO, runs the whole sign-off of each level and of the ECO, and every check of the project's own (not in CI) |
+| `make eco` | Functional ECO 1: the patches of `eco/` on a copy of the sources, its synthesis, the patch script on the released routed top, placement, routing, repair and GDS in `build/eco1/` |
+| `make eco-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the ECO's top in `build/eco1/view_build/handoff/cts_group/` |
 | `make flat-timing crossing-skew clock-targets` | flat timing across the hierarchy, the crossing-skew report per mode and corner, insertion delay and skew (20 to 40 minutes a session on a shared machine) |
 | `make model` | the Murphi models of the protocol and the scheduling pipeline (not in CI) |
 
@@ -166,6 +206,7 @@ KLayout.
 | `doc/` | specification, interface, constraints, verification plan, model checking, design review, timing reports, layout metrics, X check |
 | `runs/` | the table of runs, a record of each run that decided something, sign-off excerpts and `signoff.csv` |
 | `tests/` | inputs that the project's own checks must fail on, and the scan and X-check benches |
+| `eco/` | Functional ECO 1 as patches to the RTL, the bench and the interface, applied by `make eco` to a copy |
 
 ## What is closed and what is open
 
@@ -179,7 +220,7 @@ sign-off (SIGNOFF PASS); hold in shift at the top (`runs/port-budgets-1.rst`);
 clock insertion and skew across the hierarchy and crossing skew in func
 (`runs/cts_group-route-35.rst`, `runs/release-1.1.rst`); registers
 timed in shift (`runs/shift-timing-1.rst`); the equivalence of both levels
-with undefined reference values held to every value. Of the top's whole sign-off at `de2a08e`, every check passes but exceptions and record, mended since (exceptions, sdc, constrained and electrical passed again at `9ad988c`), and ir and slack, which stay open; gate-level runs from random starts pass.
+with undefined reference values held to every value. Of the top's whole sign-off in release 1.2, every check passes but ir, which stays open; gate-level runs from random starts pass.
 CI (`make test`) runs the flow through detailed routing at both levels;
 `runs/ci-4.rst` records the trials from clean clones on this machine, with
 other runs sharing it.
@@ -193,8 +234,8 @@ Open, each with its figure and cause in `signoff/pending`:
   project's own check `make ir-spread`, which feeds that current at the
   partition's own vias, stands in. One attempt at the partition's straps is
   recorded in `runs/partition-straps-1.rst`.
-- Setup in func at SS at the top: -4.5 ps at one endpoint, partition 3's
-  `event_valid` to the FTL response across the die.
+- IR drop of the ECO's top, the same tool row (`cts_group-eco1:ir:drop/*`);
+  the ECO changes no supply.
 - Flat timing in func at SS: -12.7 ps at 17 FTL inputs, from the flat
   session's own reference register; shift passes.
 - Global-route overflow: 75 tracks at the top (64 on M6), 3 in the
