@@ -67,8 +67,10 @@ frozen check's list of removed cells held there too.
 Not run for this release
 ------------------------
 
-The project's own scripts (flat timing, crossing skew, clock targets, IR
-spread, scan shift, the four-state run, metrics) were not run again on these
-layouts; their figures in the README are those of ``release-1.1-signoff``
-and of the CI trial (scan shift, four-state run and metrics, all passing).
+``make -k own-checks`` was started on these layouts: scan shift (both
+levels), the four-state runs and the metrics passed (SLVT 4.3% partition,
+8.3% top, 5.5% whole; utilization 64.71%; channels 10.368 um). Its flat
+sessions (flat timing, crossing skew, clock targets) and the IR spread had
+not ended when the session stopped, so their README figures are those of
+``release-1.1-signoff``. None of the own scripts ran on the ECO's layout.
 ``make handoff-check`` was not run.

@@ -60,7 +60,7 @@ Bold figures miss their target and stand in `signoff/pending`.
 | global-route overflow | 0 | **partition 3 tracks, top 75 tracks** (64 on M6 over the SRAMs and partitions), all on edges with free tracks, cleared by the detailed router | `release-1.1-signoff` |
 | partition utilization | 64% | 64.71% after routing | `make metrics-utilization` in `release-1.1-signoff` |
 | channels between partitions | at most 12 um | 10.368 um widest | `make metrics-channels` in `release-1.1-signoff` |
-| SLVT share | at most 32% of cells | 4.3% partition, 6.1% top, 4.8% whole | `make metrics-slvt` in `release-1.1-signoff` |
+| SLVT share | at most 32% of cells | 4.3% partition, 8.3% top, 5.5% whole | `make metrics-slvt` on release 1.2's layouts (`release-1.2-signoff`) |
 | outline | 83,891 um2 at most, about 2:1 | 395.712 x 212 um (83,891 um2, 1.87:1); partition 49.248 x 196.56 um (9,680 um2) | whole sign-off runs (`goals`) |
 | cells | plan: 60,000 per partition, 30,000 top | 36,666 logic cells per partition, 59,719 top (hold, delay and scan buffers included), 206,383 in all; 238,326 taps, fillers and decaps more | `make metrics-slvt` in `release-1.1-signoff` |
 
