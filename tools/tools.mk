@@ -10,6 +10,9 @@ THREADS ?= 4
 GATESYN ?= gatesyn
 OPENROAD_EXE ?= $(shell command -v laypnr)
 export OPENROAD_EXE
+# The router's repair of a routed design, which the flow's routed ECO steps call
+ROUTED_REPAIR_HOOK ?= $(PROJECT_ROOT)/tools/hooks/routed_repair.tcl
+export ROUTED_REPAIR_HOOK
 
 # Kit libraries at the slow corner
 # LVT comes first because the first Vt gives the flops and clock buffers. The
