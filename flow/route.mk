@@ -12,6 +12,7 @@ route_orfs = WORK_HOME=$(BUILD)/$(1)/orfs DESIGN_CONFIG=$(PROJECT_FLOW)/$(1)/rou
 route_scripts = $(PROJECT_FLOW)/$(1)/route.mk $(wildcard $(PROJECT_FLOW)/$(1)/route_*.tcl) \
   $(wildcard $(PROJECT_FLOW)/common/cts_*.tcl) $(PROJECT_FLOW)/common/clock_report.tcl \
   $(PROJECT_FLOW)/common/route_eco.tcl $(PROJECT_FLOW)/common/handoff_extract.tcl $(PROJECT_FLOW)/common/read_mode.tcl \
+  $(ROUTED_REPAIR_HOOK) \
   $(PROJECT_ROOT)/constraints/$(1)/func.sdc $(PROJECT_ROOT)/constraints/$(1)/shift.sdc
 
 .PHONY: $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) final-$(level))

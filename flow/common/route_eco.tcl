@@ -46,8 +46,13 @@ proc ::eco_port_limits {} {
   }
 }
 ::eco_port_limits
-repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args $extract_args -repair_args $repair_args {*}$::env(ECO_EXTRA_ARGS)
+
+# Repair on extracted wires
+# The router's own command does it, through the hook in ROUTED_REPAIR_HOOK.
+source $::env(ROUTED_REPAIR_HOOK)
+set repair_options [dict create setup_margin $::env(ECO_SETUP_MARGIN) hold_margin $::env(ECO_HOLD_MARGIN) \
+  extract $extract_args repair $repair_args more_rounds $::env(ECO_MORE_ROUNDS)]
+::flow_routed_repair $repair_options
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -57,13 +62,13 @@ if {$::env(ECO_SHIFT_HOLD)} {
   ::flow_read_mode shift $::env(LEVEL_SHIFT_SDC) $routed_parasitics
   set port_buffers [::flow_port_buffers]
   set_dont_touch $port_buffers
-  repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extract_args -repair_args $repair_args
+  ::flow_routed_repair [dict create hold_margin $::env(ECO_HOLD_MARGIN) extract $extract_args repair $repair_args]
   unset_dont_touch $port_buffers
   report_worst_slack -min -digits 1
   ::flow_read_mode func $::env(LEVEL_SDC)
   ::eco_port_limits
-  repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -extract_args $extract_args -repair_args $repair_args
+  ::flow_routed_repair [dict create setup_margin $::env(ECO_SETUP_MARGIN) hold_margin $::env(ECO_HOLD_MARGIN) \
+    extract $extract_args repair $repair_args]
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 }

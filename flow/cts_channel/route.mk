@@ -35,7 +35,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/common/route_eco.tcl
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
-export ECO_EXTRA_ARGS = 
+export ECO_MORE_ROUNDS = 0
 export ECO_SHIFT_HOLD = 1
 # Hold in both modes is checked once more on sign-off's extraction, and
 # repaired where it misses at the fast corner (route_eco.tcl).

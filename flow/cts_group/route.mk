@@ -48,7 +48,7 @@ export ECO_SETUP_MARGIN = 10
 # hold by up to 14 ps at sign-off (run cts_group-signoff-slack-11), and with
 # 15 ps their setup missed by 14 ps (run cts_group-route-13).
 export ECO_HOLD_MARGIN = 10
-export ECO_EXTRA_ARGS = -more_rounds
+export ECO_MORE_ROUNDS = 1
 # Hold in shift is repaired here too. Left to sign-off, with the partitions
 # balanced against the top's registers at SS, the partitions' clock pins
 # stood about 25 ps after the top's registers at FF, and hold at their

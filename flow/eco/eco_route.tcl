@@ -144,10 +144,11 @@ puts "eco: after the patch"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -through [get_pins -of_objects [get_cells $::env(ECO_PREFIX)*]] -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/eco_setup.rpt
-repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args $extract_args -repair_args [list -skip_buffer_removal -skip_last_gasp] -route_args $route_args
+source $::env(ROUTED_REPAIR_HOOK)
+::flow_routed_repair [dict create setup_margin $::env(ECO_SETUP_MARGIN) hold_margin $::env(ECO_HOLD_MARGIN) \
+  extract $extract_args repair [list -skip_buffer_removal -skip_last_gasp] route $route_args]
 ::flow_read_mode shift $::env(LEVEL_SHIFT_SDC) [list extract_parasitics {*}$extract_args]
-repair_routed_timing -skip_design -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extract_args -route_args $route_args
+::flow_routed_repair [dict create hold_only 1 hold_margin $::env(ECO_HOLD_MARGIN) extract $extract_args route $route_args]
 ::flow_read_mode func $::env(LEVEL_SDC)
 extract_parasitics {*}$extract_args
 puts "eco: after the repair"
