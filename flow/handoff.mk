@@ -24,6 +24,11 @@ HANDOFF_TOLERANCE_PS ?= 5
 # Sign-off reports whose figures the integrator's check must reproduce
 HANDOFF_SIGNOFF_cts_channel ?= $(BUILD)/signoff/cts_channel/report.json
 HANDOFF_SIGNOFF_cts_group ?= $(BUILD)/signoff/cts_group/report.json
+# Where the inputs that sign-off names (build/...) stand, and its name for
+# each level's final DEF. The ECO's check (flow/eco_checks.mk) sets both.
+HANDOFF_SIGNOFF_BUILD ?= $(BUILD)
+HANDOFF_SIGNOFF_LAYOUT_cts_channel ?= build/cts_channel/final/final.def
+HANDOFF_SIGNOFF_LAYOUT_cts_group ?= build/cts_group/final/final.def
 
 corner_name = $(word 1,$(subst :, ,$(1)))
 corner_lib = $(word 2,$(subst :, ,$(1)))
@@ -167,7 +172,8 @@ define handoff_verdict_rule
 handoff-check-$(1): $(call handoff_results,$(1)) $(call handoff_scripts,handoff_compare.py handoff_gds.py)
 	@status=0; \
 	$(HANDOFF_PYTHON) $(PROJECT_FLOW)/common/handoff_compare.py --level $(1) --build $(BUILD) \
-	  --signoff $(HANDOFF_SIGNOFF_$(1)) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+	  --signoff $(HANDOFF_SIGNOFF_$(1)) --signoff-build $(HANDOFF_SIGNOFF_BUILD) \
+	  --signoff-layout $(HANDOFF_SIGNOFF_LAYOUT_$(1)) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
 	  $(call handoff_results,$(1)) | tee $(HANDOFF_CHECK_DIR)/$(1)/timing.txt; \
 	  test $$$${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(call handoff_gds_check,$(1),$(HANDOFF_DIR)/$(1)/$(1).gds) > $(HANDOFF_CHECK_DIR)/$(1)/gds.txt 2>&1 || status=1; \
@@ -198,7 +204,8 @@ else
 	@if cmp -s $$(@D)/input $(HANDOFF_DIR)/$(3); then echo "$(2): the sed changed nothing" > $$@; exit 0; fi
 	$$(call handoff_session,$(4),$(5),$(filter $(6):%,$(HANDOFF_CORNERS)),$$(@D)/run.result,$(if $(filter %.sdc,$(3)),SDC,$(if $(filter %.spef,$(3)),SPEF,NETLIST))=$$(@D)/input)
 	@$(HANDOFF_PYTHON) $(PROJECT_FLOW)/common/handoff_compare.py --level $(4) --build $(BUILD) \
-	  --signoff $(HANDOFF_SIGNOFF_$(4)) --tolerance-ps $(HANDOFF_TOLERANCE_PS) $$(@D)/run.result \
+	  --signoff $(HANDOFF_SIGNOFF_$(4)) --signoff-build $(HANDOFF_SIGNOFF_BUILD) \
+	  --signoff-layout $(HANDOFF_SIGNOFF_LAYOUT_$(4)) --tolerance-ps $(HANDOFF_TOLERANCE_PS) $$(@D)/run.result \
 	  > $$(@D)/check.txt 2>&1; echo $$$$? > $$(@D)/exit
 endif
 	@if [ -f $$(@D)/exit ] && [ "$$$$(cat $$(@D)/exit)" != 0 ] && grep -qE '$(call case_field,$(1),expect)' $$(@D)/check.txt; then \

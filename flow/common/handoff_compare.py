@@ -37,7 +37,9 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
-    parser.add_argument("--build", required=True)
+    parser.add_argument("--build", required=True, help="build folder that holds the level's final layout")
+    parser.add_argument("--signoff-build", help="build folder in which sign-off's inputs stand (default --build)")
+    parser.add_argument("--signoff-layout", help="sign-off's name of the level's final DEF (default build/LEVEL/final/final.def)")
     parser.add_argument("--signoff", required=True, help="sign-off's report.json of the level")
     parser.add_argument("--tolerance-ps", type=float, required=True)
     parser.add_argument("results", nargs="+")
@@ -53,22 +55,30 @@ def main():
     inputs = report.get("inputs", {})
 
     # Sign-off's figures count only if they were made on this layout, and at
-    # the top on these partition views.
+    # the top on these partition views. An ECO's sign-off names its layout by
+    # the ECO's folder, and its inputs stand in the build folder that it ran in.
+    signoff_build = args.signoff_build or args.build
     compared = 0
     for name, digest in sorted(inputs.items()):
         if not name.startswith("build/"):
             continue
         if not (name.endswith("/final/final.def") or "/views/" in name and name.endswith(".lib")):
             continue
-        path = os.path.join(args.build, name[len("build/"):])
+        path = os.path.join(signoff_build, name[len("build/"):])
         if not os.path.isfile(path):
             faults.append(f"sign-off read {name}, which the build does not hold")
         elif sha256(path) != digest:
             faults.append(f"sign-off read another {name} than {path}")
         else:
             compared += 1
-    if not any(name == f"build/{args.level}/final/final.def" for name in inputs):
-        faults.append(f"{args.signoff} does not say that it read build/{args.level}/final/final.def")
+    signoff_layout = args.signoff_layout or f"build/{args.level}/final/final.def"
+    layout = os.path.join(args.build, args.level, "final", "final.def")
+    if signoff_layout not in inputs:
+        faults.append(f"{args.signoff} does not say that it read {signoff_layout}")
+    elif not os.path.isfile(layout):
+        faults.append(f"no layout {layout}")
+    elif sha256(layout) != inputs[signoff_layout]:
+        faults.append(f"the hand-off's layout {layout} is not the {signoff_layout} that sign-off read")
     print(f"Sign-off report {args.signoff}: verdict {report.get('verdict')}, "
           f"{compared} of its inputs (layout, partition views) are the build's.")
 
