@@ -18,6 +18,7 @@ IR_PARTITION_LEF ?= $(BUILD)/cts_channel/views/cts_channel.lef
 IR_POWER ?= $(BUILD)/signoff/cts_group/power/instances.tsv
 IR_PARTITION_SIGNOFF ?= $(BUILD)/signoff/cts_channel
 IR_FINAL_DEPS ?= $(BUILD)/cts_group/final/done
+IR_CONFIG ?= $(PROJECT_ROOT)/signoff/cts_group.toml
 IR_PARTITION = cts_channel
 IR_NETS = VDD VSS
 IR_THREADS ?= 1
@@ -45,14 +46,14 @@ ir_layout_file = $(if $(filter odb,$(IR_LAYOUT)),$(IR_TOP_ODB),$(IR_TOP_DEF))
 
 IR_PY = python3 $(PROJECT_FLOW)/common/ir_spread.py
 IR_SCRIPTS = $(PROJECT_FLOW)/common/ir_spread.tcl $(PROJECT_FLOW)/common/ir_spread.py $(PROJECT_ROOT)/flow/ir.mk
-IR_SIGNOFF_FILES = $(PROJECT_ROOT)/signoff/cts_group.toml $(PROJECT_ROOT)/signoff/cts_group.limits.toml \
+IR_SIGNOFF_FILES = $(IR_CONFIG) $(PROJECT_ROOT)/signoff/cts_group.limits.toml \
   $(PROJECT_ROOT)/signoff/cts_channel.limits.toml
 
 # One run: $(1) folder, $(2) power report, $(3) partition LEF. A step that
 # fails stops it, and the verdict's exit is the run's.
 define ir_spread_cmd
 mkdir -p $(1) && \
-$(IR_PY) settings --config $(PROJECT_ROOT)/signoff/cts_group.toml \
+$(IR_PY) settings --config $(IR_CONFIG) \
   --limits $(PROJECT_ROOT)/signoff/cts_group.limits.toml \
   --block-limits $(PROJECT_ROOT)/signoff/cts_channel.limits.toml --out $(1)/settings.txt && \
 $(IR_PY) watts --instances $(2) --limits $(PROJECT_ROOT)/signoff/cts_group.limits.toml \
