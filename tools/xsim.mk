@@ -32,9 +32,13 @@ XSIM_KIT_FILES = $(addprefix $(XSIM_KIT_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v 
 XSIM_VTS = R L SL
 XSIM_CELLS = $(foreach vt,$(XSIM_VTS),$(XSIM_DIR)/cells/asap7_$(vt).v)
 
-XSIM_RTL_FILES = -f $(PROJECT_ROOT)/tests/xsim/rtl.f
+# File lists of the RTL and the bench; the ECO's checks (flow/eco_checks.mk)
+# give lists of its patched copy.
+XSIM_RTL_LISTS ?= $(PROJECT_ROOT)/tests/xsim/rtl.f
+XSIM_BENCH_LISTS ?= $(PROJECT_ROOT)/tests/xsim/sram.f $(PROJECT_ROOT)/tests/xsim/bench.f
+XSIM_RTL_FILES = $(addprefix -f ,$(XSIM_RTL_LISTS))
 XSIM_NETLISTS = $(BUILD)/cts_group/final/final.v $(BUILD)/cts_channel/final/final.v
-XSIM_BENCH_FILES = -f $(PROJECT_ROOT)/tests/xsim/sram.f -f $(PROJECT_ROOT)/tests/xsim/bench.f
+XSIM_BENCH_FILES = $(addprefix -f ,$(XSIM_BENCH_LISTS))
 # The final netlists are brought up to date first; XSIM_NETLIST_DEPS= runs on
 # the netlists as they are.
 XSIM_NETLIST_DEPS ?= $(BUILD)/cts_group/final/done $(BUILD)/cts_channel/final/done
