@@ -14,6 +14,7 @@ include flow/reports.mk
 include flow/handoff.mk
 include flow/ir.mk
 include flow/eco.mk
+include flow/eco_checks.mk
 
 .PHONY: all test bench mutants early routed equivalence check-floorplan check-layout scan-shift synth place signoff \
   own-checks own-checks-ci help
@@ -90,4 +91,4 @@ $(addprefix own-,$(OWN_CHECKS)): final-cts_channel views-cts_channel final-cts_g
 help:
 	@echo "make bench | mutants | synth | place | final-<level> | routed | early | check-layout | check-floorplan"
 	@echo "     equivalence | own-checks | signoff | model | test"
-	@echo "     eco | eco-bench | eco-routed | equivalence-eco1"
+	@echo "     eco | eco-bench | eco-routed | equivalence-eco1 | eco-handoff | own-checks-eco1 | handoff-check-eco1"

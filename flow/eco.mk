@@ -127,18 +127,22 @@ eco-run:
 # run again in a folder of their own, in which cts_group/final is the ECO's
 # final layout and cts_channel the released partition. The views are written
 # there from the ECO's layout, each time from scratch; nothing is rebuilt in
-# the released folders.
+# the released folders. The own checks of flow/eco_checks.mk run in the same
+# folder, so only the views and the hand-off are removed.
 ECO_VIEW_BUILD = $(ECO_DIR)/view_build
 ECO_HANDOFF = $(ECO_VIEW_BUILD)/handoff/cts_group
 ECO_HANDOFF_FILES = $(addprefix $(ECO_HANDOFF)/cts_group,.gds .lef .spef .v _slow.lib _typical.lib _fast.lib) \
   $(foreach mode,func shift,$(foreach corner,slow typical fast,$(ECO_HANDOFF)/cts_group_$(mode)_$(corner).sdc))
-.PHONY: eco-handoff
-eco-handoff: $(ECO_DIR)/final/done views-cts_channel
-	rm -rf $(ECO_VIEW_BUILD)
+ECO_VIEW_MAKE_ARGS = --no-print-directory BUILD=$(ECO_VIEW_BUILD) -o $(ECO_VIEW_BUILD)/cts_group/final/done \
+  -o $(ECO_VIEW_BUILD)/cts_channel/views/done -o $(ECO_VIEW_BUILD)/cts_channel/final/done
+.PHONY: eco-view eco-handoff
+eco-view: $(ECO_DIR)/final/done views-cts_channel
 	mkdir -p $(ECO_VIEW_BUILD)/cts_group
 	ln -sfn $(realpath $(BUILD))/cts_channel $(ECO_VIEW_BUILD)/cts_channel
 	ln -sfn $(realpath $(ECO_DIR))/final $(ECO_VIEW_BUILD)/cts_group/final
-	$(MAKE) --no-print-directory BUILD=$(ECO_VIEW_BUILD) -o $(ECO_VIEW_BUILD)/cts_group/final/done \
-	  -o $(ECO_VIEW_BUILD)/cts_channel/views/done -o $(ECO_VIEW_BUILD)/cts_channel/final/done $(ECO_HANDOFF_FILES)
+
+eco-handoff: eco-view
+	rm -rf $(ECO_VIEW_BUILD)/cts_group/views $(ECO_HANDOFF)
+	$(MAKE) $(ECO_VIEW_MAKE_ARGS) $(ECO_HANDOFF_FILES)
 	cd $(ECO_HANDOFF) && sha256sum $(notdir $(ECO_HANDOFF_FILES)) > manifest.txt
 	cat $(ECO_HANDOFF)/manifest.txt
