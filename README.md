@@ -179,6 +179,8 @@ it before that reset had cleared the counter it reads.
 | `make signoff` | rebuilds both levels and the ECO, runs the whole sign-off of each level and of the ECO, and every check of the project's own (not in CI) |
 | `make eco` | Functional ECO 1: the patches of `eco/` on a copy of the sources, its synthesis, the patch script on the released routed top, placement, routing, repair and GDS in `build/eco1/` |
 | `make eco-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the ECO's top in `build/eco1/view_build/handoff/cts_group/` |
+| `make own-checks-eco1` | the project's own checks on the ECO's top with the released partition: flat timing, crossing skew, clock targets, scan shift, the four-state runs with the patched bench, the layout metrics and the IR spread (`flow/eco_checks.mk`) |
+| `make handoff-check-eco1` | the integrator's check of the ECO's hand-off against the ECO's sign-off |
 | `make flat-timing crossing-skew clock-targets` | flat timing across the hierarchy, the crossing-skew report per mode and corner, insertion delay and skew (20 to 40 minutes a session on a shared machine) |
 | `make model` | the Murphi models of the protocol and the scheduling pipeline (not in CI) |
 
