@@ -41,8 +41,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Timing ECO on the extracted routed design, in both modes where the
-# clock-tree step repairs both
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/common/route_eco.tcl
+# clock-tree step repairs both. The top's script extracts the routed wires
+# before the ECO reads the SDC (route_timing.tcl).
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/cts_group/route_timing.tcl
 export ECO_SETUP_MARGIN = 10
 # Hold is repaired to 10 ps at the top: with 5 ps the FTL inputs missed
 # hold by up to 14 ps at sign-off (run cts_group-signoff-slack-11), and with
