@@ -58,11 +58,21 @@ report_worst_slack -min -digits 1
 
 # Hold in mode shift, where the divided registers take scan_clk through the
 # bypass legs. Setup in func is checked again afterwards.
+# The session keeps func's scenes while shift is repaired, and the router's
+# hold repair keeps setup in every scene at the setup margin that it is
+# given, 0 without one. A hold buffer in shift could so take func's setup
+# down to 0, and the func repair after it takes out no buffer.
+# ECO_SHIFT_SETUP_MARGIN gives the shift repair func's margin.
+set shift_setup_margin [expr {[info exists ::env(ECO_SHIFT_SETUP_MARGIN)] ? $::env(ECO_SHIFT_SETUP_MARGIN) : ""}]
 if {$::env(ECO_SHIFT_HOLD)} {
   ::flow_read_mode shift $::env(LEVEL_SHIFT_SDC) $routed_parasitics
   set port_buffers [::flow_port_buffers]
   set_dont_touch $port_buffers
-  ::flow_routed_repair [dict create hold_margin $::env(ECO_HOLD_MARGIN) extract $extract_args repair $repair_args]
+  set shift_options [dict create hold_margin $::env(ECO_HOLD_MARGIN) extract $extract_args repair $repair_args]
+  if {$shift_setup_margin ne ""} {
+    dict set shift_options setup_margin $shift_setup_margin
+  }
+  ::flow_routed_repair $shift_options
   unset_dont_touch $port_buffers
   report_worst_slack -min -digits 1
   ::flow_read_mode func $::env(LEVEL_SDC)
@@ -197,8 +207,12 @@ if {[info exists ::env(ECO_SIGNOFF_PARASITICS)] && $::env(ECO_SIGNOFF_PARASITICS
     set worst [::eco_worst min [::flow_scene $mode fast]]
     puts "signoff parasitics: $mode worst hold at the fast corner [format %.2f $worst]"
     if {$worst < 0} {
+      set hold_args [list -hold_margin $::env(ECO_HOLD_MARGIN)]
+      if {$mode eq "shift" && $shift_setup_margin ne ""} {
+        lappend hold_args -setup_margin $shift_setup_margin
+      }
       set_dont_touch $clock_cells
-      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+      repair_timing -hold {*}$hold_args
       unset_dont_touch $clock_cells
       incr repaired
     }

@@ -59,6 +59,8 @@ export ECO_MORE_ROUNDS = 1
 # scenes of their own (read_mode.tcl) this repair timed func alone; the
 # feed-throughs now get their delay cells before global routing instead.
 export ECO_SHIFT_HOLD = 1
+# The shift repair keeps func's setup margin (route_eco.tcl).
+export ECO_SHIFT_SETUP_MARGIN = $(ECO_SETUP_MARGIN)
 # Hold in both modes is checked once more on sign-off's extraction, and
 # repaired where it misses at the fast corner (route_eco.tcl).
 export ECO_SIGNOFF_PARASITICS = 1
