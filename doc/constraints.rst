@@ -47,6 +47,32 @@ with a driving cell would carry the driver's delay in every arc.
 Port budgets
 ------------
 
+Reference clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification gives each port budget as the part of the cycle that lies
+outside the block. The PHY and decoder budgets count from the forwarded clock
+at the block's own pin (``phyN_clk``, ``dec_clk``), so they need no reference
+inside the block. The FTL link, the test ports in func and every data port in
+shift are timed against a register of the chip on clk_core (scan_clk in
+shift), which the chip's tree clocks at the same moment as the block. The
+chip sees cts_group as one block with one clk_core pin and one insertion
+delay, and the specification measures that insertion delay and the skew of
+clk_core across the hierarchy. These budgets therefore count from the
+register nearest the mean clock arrival of every register of the block on
+that clock, the partitions' included: 35,373 registers on clk_core.
+
+Sign-off of the top times the partitions by their views and cannot see their
+registers, so its ``at_mean_arrival`` counts from the top's own registers.
+The flow's repairs do the same. The partitions are balanced against the
+top's registers at SS within the skew target, so the two means differ (at SS
+513.0 ps for the top's registers against 530.2 ps for all of them, run
+``release-1.1-signoff``), and a later reference leaves the inputs less
+setup. The top must close its FTL and test ports with that difference in
+hand. The flat session (``make flat-timing``) sees every register and counts
+from the specification's reference, and its ``timing.txt`` names the
+register that each clock's budgets count from.
+
 The top
 ~~~~~~~
 

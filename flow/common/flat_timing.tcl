@@ -200,6 +200,25 @@ proc ::flat::timing_report {} {
     puts $text "Partition SDC commands left out in the flat session (the partition's boundary is inner here):"
     puts $text "  [join [lmap {name count} [array get skipped_commands] {string cat $name " x" $count}] {, }]"
   }
+
+  # Port budget references
+  # The specification counts the FTL, test and shift budgets from the mean
+  # arrival of every register of the block (doc/constraints.rst), which this
+  # session sees and sign-off of the top does not.
+  if {![array exists ::clock_arrival::chosen] || ![array size ::clock_arrival::chosen]} {
+    puts $text "Port budgets count from: no reference register was recorded."
+    lappend failures "no port budget reference register was recorded"
+  } else {
+    puts $text "Port budgets count from:"
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+      set comma [string first , $key]
+      set clock [string range $key 0 [expr {$comma - 1}]]
+      set pin [string range $key [expr {$comma + 1}] end]
+      lassign [::clock_arrival::measure $clock] name pins means
+      set mean_text [join [lmap {corner mean} $means {format "%.1f ps" [sta::time_sta_ui $mean]}] ", "]
+      puts $text [format "  %-10s %s, nearest the mean (%s) of %d registers" $clock $pin $mean_text [dict size $pins]]
+    }
+  }
   puts $text ""
 
   # Registers without a clock and other set-up faults
