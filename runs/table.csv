@@ -93,3 +93,6 @@ eco1-3,2026-12-24,cts_group-eco1,eco,1.1,,8.1,,0,,85,d31e359-dirty
 eco1-5,2026-12-24,cts_group-eco1,eco,1.6,,8.1,,0,,118,49c2730
 eco1-7,2026-12-24,cts_group-eco1,signoff,1.6,0,8.1,,0,9874.8,95,ef9bd09
 ci-5,2026-12-24,both,ci,,,,,,,,49c2730
+cts_group-route-ftl0,2026-12-24,cts_group,route,1.6,,8.1,,0,,,818e94f
+cts_group-route-ftl1,2026-12-24,cts_group,route,1.6,,8.1,,0,,,1696fec-dirty
+cts_group-route-ftl2,2026-12-24,cts_group,route,1.6,0,8.1,,0,,,2ae923b-dirty
