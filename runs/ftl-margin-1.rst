@@ -83,15 +83,14 @@ scenes: ``slow``, ``fast``, ``shift_slow``, ``shift_fast``). A session on
 the release 1.2 layout asked the router's ``repair_timing -hold`` in shift
 for 30 ps of hold margin:
 
-=============================== ============ ========== ================ =============
-repair in shift                 func setup,  FTL setup, shift hold, fast hold buffers
-                                slow (ps)    slow (ps)  (ps)             added
-=============================== ============ ========== ================ =============
-none                            1.16         4.16       12.99            0
-``-hold_margin 30``             0.10         1.60       18.02            16,442
-``-hold_margin 30               1.16         4.16       18.02            16,432
--setup_margin 10``
-=============================== ============ ========== ================ =============
+===================================== ============ ========== ================ =============
+repair in shift                       func setup,  FTL setup, shift hold, fast hold buffers
+                                      slow (ps)    slow (ps)  (ps)             added
+===================================== ============ ========== ================ =============
+none                                  1.16         4.16       12.99            0
+``-hold_margin 30``                   0.10         1.60       18.02            16,442
+``-hold_margin 30 -setup_margin 10``  1.16         4.16       18.02            16,432
+===================================== ============ ========== ================ =============
 
 So the router's hold repair times setup in every scene, func's included,
 and keeps it at the setup margin it is given, which is 0 when none is
