@@ -38,9 +38,12 @@ $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/floorplan
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place/done))
 
 # Floorplan: netlist, macros, pins, taps, grid and scan flop swap
+# The top's grid drops onto the partition's supply pins, so its floorplan
+# reruns when the partition's LEF changes.
 $(BUILD)/%/floorplan/inputs.sha: $(BUILD)/%/synth/synth.v FORCE
 	$(call write_stamp,'$(DONT_USE_CELLS)' '$(FLOW_HOME)',\
-	  $(BUILD)/$*/synth/synth.v $(PROJECT_ROOT)/$(LEVEL_SDC_$*) $(call layout_scripts,$*))
+	  $(BUILD)/$*/synth/synth.v $(PROJECT_ROOT)/$(LEVEL_SDC_$*) $(call layout_scripts,$*) \
+	  $(if $(filter cts_group,$*),$(CHANNEL_ABSTRACT_DIR)/cts_channel.lef))
 
 $(BUILD)/%/floorplan/done: $(BUILD)/%/floorplan/inputs.sha
 	mkdir -p $(call level_results,$*)
@@ -53,17 +56,26 @@ $(BUILD)/%/floorplan/done: $(BUILD)/%/floorplan/inputs.sha
 	touch $@
 
 # Placement, then the placed DEF and the slow-corner timing report
+# A level named in PLACED_GRID_<level> gets its power grid again after
+# placement, with those settings (flow/cts_channel/config.mk says why).
+PLACED_GRID_cts_channel = PDN_M5_STRAP_WIDTH=0.312 PDN_STACK_COLUMNS=2
 # Setup is repaired once after detailed placement, and that database then
 # stands as the placed one, so the clock tree starts from it.
 $(BUILD)/%/place/inputs.sha: $(BUILD)/%/floorplan/done FORCE
 	$(call write_stamp,'$(DONT_USE_CELLS)',\
-	  $(call level_results,$*)/2_floorplan.odb $(call layout_scripts,$*) $(PROJECT_FLOW)/flow.mk)
+	  $(call level_results,$*)/2_floorplan.odb $(call layout_scripts,$*) $(PROJECT_FLOW)/flow.mk \
+	  $(PROJECT_FLOW)/common/regrid.tcl)
 
 $(BUILD)/%/place/done: $(BUILD)/%/place/inputs.sha
 	/usr/bin/time -v -o $(@D)/place.time \
 	  $(ORFS_MAKE) $(call level_orfs,$*) do-place do-3_6_place_repair_timing > $(@D)/place.log 2>&1 \
 	  || { tail -40 $(@D)/place.log; exit 1; }
-	cp $(call level_results,$*)/3_6_place_repair_timing.odb $(call level_results,$*)/3_place.odb
+	$(if $(PLACED_GRID_$*),\
+	  cd $(PROJECT_ROOT) && $(PLACED_GRID_$*) PDN_TCL=$(PROJECT_FLOW)/$*/pdn.tcl \
+	  IN=$(call level_results,$*)/3_6_place_repair_timing.odb OUT=$(call level_results,$*)/3_place.odb \
+	  $(OPENROAD_EXE) -exit $(PROJECT_FLOW)/common/regrid.tcl > $(@D)/regrid.log 2>&1 \
+	  || { tail -20 $(@D)/regrid.log; exit 1; },\
+	  cp $(call level_results,$*)/3_6_place_repair_timing.odb $(call level_results,$*)/3_place.odb)
 	cp $(call level_results,$*)/scan_chains.txt $(@D)/scan_chains.txt
 	@grep -E 'Elapsed|Maximum resident' $(@D)/place.time
 	cd $(PROJECT_ROOT) && RESULTS=$(call level_results,$*) OUT=$(@D) \

@@ -32,6 +32,11 @@ export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 1.62
 export IO_CONSTRAINTS = $(PROJECT_FLOW)/cts_channel/pins.tcl
 export PDN_TCL = $(PROJECT_FLOW)/cts_channel/pdn.tcl
+# Global placement's routing estimate counts the M5 straps. At their full
+# width it moved nearly every cell by about a site, and the clock tree built
+# on that placement came out 48 ps later (runs/partition-straps-2.rst). The
+# straps bear on no cell's place, so placement sees them at 0.12 um.
+export PDN_M5_STRAP_WIDTH = 0.12
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW)/common/scan_stitch.tcl
 
