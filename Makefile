@@ -15,6 +15,7 @@ include flow/handoff.mk
 include flow/ir.mk
 include flow/eco.mk
 include flow/eco_checks.mk
+include flow/hashes.mk
 
 .PHONY: all test bench mutants early routed equivalence check-floorplan check-layout scan-shift synth place signoff \
   own-checks own-checks-ci help
