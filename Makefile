@@ -67,14 +67,23 @@ own-checks-ci: $(addprefix own-,$(OWN_CHECKS_CI))
 own-checks: $(addprefix own-,$(OWN_CHECKS))
 
 # Whole sign-off of every level from its GDS, partition first, then the
-# top, the functional ECO on it, and the project's own checks. Every part
-# runs, and the target fails at the end if any of them failed.
+# top, the functional ECO on it, the project's own checks on the released
+# top and on the ECO's, the integrator's check of every hand-off, and the
+# stage hashes. Every part runs, and the target fails at the end if any of
+# them failed. The own checks run SIGNOFF_JOBS at a time (four flat sessions
+# of about 7 GB each fit beside nothing else).
+SIGNOFF_JOBS ?= 4
 signoff: final-cts_channel views-cts_channel final-cts_group eco
 	status=0; \
 	signoff run signoff/cts_channel.toml --out $(BUILD)/signoff/cts_channel || status=1; \
 	signoff run signoff/cts_group.toml --out $(BUILD)/signoff/cts_group || status=1; \
 	signoff run signoff/cts_group_eco1.toml --out $(BUILD)/signoff/cts_group-eco1 || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) eco-flat || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k handoff-check || status=1; \
+	$(MAKE) --no-print-directory handoff-check-eco1 || status=1; \
+	$(MAKE) --no-print-directory stage-hashes || status=1; \
 	exit $$status
 
 # Everything CI runs
@@ -84,7 +93,7 @@ signoff: final-cts_channel views-cts_channel final-cts_group eco
 # inner make would otherwise build a second time beside the outer one.
 TEST_JOBS ?= 3
 TEST_PARTS = bench mutants place early check-layout check-floorplan routed equivalence own-checks-ci \
-  metrics-cases xsim-cases eco-bench eco-routed eco-cases equivalence-eco1
+  metrics-cases xsim-cases eco-bench eco-routed eco-cases eco-change-cases equivalence-eco1
 test:
 	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target $(TEST_PARTS)
 $(addprefix own-,$(OWN_CHECKS)): final-cts_channel views-cts_channel final-cts_group
