@@ -44,7 +44,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # clock-tree step repairs both. The top's script extracts the routed wires
 # before the ECO reads the SDC (route_timing.tcl).
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/cts_group/route_timing.tcl
-export ECO_SETUP_MARGIN = 10
+# Setup is repaired to 20 ps at the top. The specification counts the FTL
+# budget from the mean of every register of the block, which the flat session
+# sees, and the flow and sign-off count it from the top's own registers,
+# 13 to 17 ps earlier at SS (doc/constraints.rst). With 10 ps the FTL inputs
+# missed flat timing by 5.4 ps, with 20 ps they passed by 5.9 ps (runs
+# straps-a and straps-c, runs/ftl-margin-2.rst).
+export ECO_SETUP_MARGIN = 20
 # Hold is repaired to 10 ps at the top: with 5 ps the FTL inputs missed
 # hold by up to 14 ps at sign-off (run cts_group-signoff-slack-11), and with
 # 15 ps their setup missed by 14 ps (run cts_group-route-13).
