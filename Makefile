@@ -70,14 +70,31 @@ own-checks: $(addprefix own-,$(OWN_CHECKS))
 # top, the functional ECO on it, the project's own checks on the released
 # top and on the ECO's, the integrator's check of every hand-off, and the
 # stage hashes. Every part runs, and the target fails at the end if any of
-# them failed. The own checks run SIGNOFF_JOBS at a time (four flat sessions
-# of about 7 GB each fit beside nothing else).
+# them failed. The sign-off runs go one at a time, each beside the build of
+# the next layout (two jobs); the own checks run SIGNOFF_JOBS at a time (four
+# flat sessions of about 7 GB each).
 SIGNOFF_JOBS ?= 4
-signoff: final-cts_channel views-cts_channel final-cts_group eco
+SIGNOFF_RUNS := cts_channel cts_group cts_group-eco1
+signoff_config = signoff/$(subst -,_,$(1)).toml
+$(BUILD)/signoff/cts_channel.exit: $(BUILD)/cts_channel/final/done $(BUILD)/cts_channel/views/done
+$(BUILD)/signoff/cts_group.exit: $(BUILD)/cts_group/final/done $(BUILD)/signoff/cts_channel.exit
+$(BUILD)/signoff/cts_group-eco1.exit: $(ECO_DIR)/final/done $(ECO_DIR)/synth/synth.v $(BUILD)/signoff/cts_group.exit
+$(addprefix $(BUILD)/signoff/,$(addsuffix .exit,$(SIGNOFF_RUNS))): $(BUILD)/signoff/%.exit:
+	@mkdir -p $(@D)
+	signoff run $(call signoff_config,$*) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; echo $$? > $@
+	@grep -E '^(SIGNOFF|FAIL|OPEN)' $(BUILD)/signoff/$*.log || true
+
+.PHONY: signoff-runs
+signoff-runs:
+	rm -f $(addprefix $(BUILD)/signoff/,$(addsuffix .exit,$(SIGNOFF_RUNS)))
+	$(MAKE) --no-print-directory -j2 $(addprefix $(BUILD)/signoff/,$(addsuffix .exit,$(SIGNOFF_RUNS)))
+
+signoff:
 	status=0; \
-	signoff run signoff/cts_channel.toml --out $(BUILD)/signoff/cts_channel || status=1; \
-	signoff run signoff/cts_group.toml --out $(BUILD)/signoff/cts_group || status=1; \
-	signoff run signoff/cts_group_eco1.toml --out $(BUILD)/signoff/cts_group-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	for run in $(SIGNOFF_RUNS); do \
+	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$run.log 2>/dev/null || { echo "signoff $$run: not SIGNOFF PASS"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) eco-flat || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
