@@ -5,7 +5,7 @@ The plan was worked through case by case before design work, looking for
 faults that can be shown with a concrete failing case. The table keeps each
 fault found, what the design does about it, and the run that covers it. Runs
 named ``test=...`` are testbench runs (see ``verification.rst``).
-Rows C1 to C12 were found later, in the layouts and reports of closure, and
+Rows C1 to C18 were found later, in the layouts and reports of closure, and
 name the check that now covers each.
 
 .. list-table::
@@ -152,6 +152,36 @@ name the check that now covers each.
      - medium
      - The repairs in shift keep port buffers, and the partition's routed repairs hold its output ports to 288 ps (``ECO_PORT_MAX_TRANSITION``).
      - the top's electrical check
+   * - C13
+     - The partition's 0.12 um M5 supply pins fed the top's grid through a few microns of thin metal, so the top's IR drop read 2.72% against 2.0% at the partitions.
+     - medium
+     - M5 straps of 0.312 um, built after placement so that placement and the clock tree stay as they were (``runs/partition-straps-2.rst``).
+     - sign-off's ir at both levels, ``make ir-spread``; run ``release-1.3-signoff``
+   * - C14
+     - Global placement counts the M5 straps in its routing estimate, and the clock tree that follows a placement change moved by 48 ps at SS, past the top's insertion margin.
+     - medium
+     - Placement sees the straps at 0.12 um; the grid is rebuilt at full width once the cells are placed. The tree's sensitivity to placement stays.
+     - ``make clock-targets``; run ``release-1.3-signoff``
+   * - C15
+     - The top's floorplan did not rerun when the partition's LEF changed, so the top's grid kept stacks sized for the old supply pins.
+     - low
+     - The partition's LEF is an input of the top's floorplan stamp.
+     - run ``straps-a`` (the stale top was caught by reading the stamps and stopped)
+   * - C16
+     - The top's routed ECO read its SDC before extracting the routed wires, so the FTL inputs' hold budget counted from a register 19 ps early at FF, and the ECO padded them until their setup margin stopped it.
+     - medium
+     - The ECO extracts first (``flow/cts_group/route_timing.tcl``, ``runs/ftl-margin-1.rst``).
+     - sign-off's slack check, FTL inputs +4.75 to +12.5 ps; run ``release-1.3-signoff``
+   * - C17
+     - The specification counts the FTL budget from the mean of every register of the block, which lies 13 to 17 ps after the top's own mean that the flow and sign-off see, so flat timing missed where sign-off passed.
+     - medium
+     - The top's routed ECO repairs setup to 20 ps (``runs/ftl-margin-2.rst``).
+     - ``make flat-timing``; run ``release-1.3-signoff``
+   * - C18
+     - ECO 1's change script was searched for in every build, 20 minutes with random patterns, and a wrong search was caught only by the proofs.
+     - low
+     - The script is committed with the hashes of the netlists it was made on, checked before it is applied, and proved by sign-off's equiv and ``make equivalence-eco1``; ``make eco-search`` compares a new search with it.
+     - ``make eco-change-cases`` (an edited script and another top are refused); run ``release-1.3-signoff``
 
 Checked and found sound: the rates, the south-edge pin count against the M5
 and M7 pitches, the single-port schedule of the reassembly and queue SRAMs,
