@@ -24,22 +24,21 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The cells that the patch removes: the released gates left without loads
 # once the changed registers and the moved pins are fed from the new cones
 # (eco/1-change.txt lists them; make eco-search-commit writes this list)
-except = ["_35417_", "_35442_", "_35554_", "_35555_", "_35557_", "_35561_", "_36041_", "_43972_",
-          "_43977_", "_43980_", "_43983_", "_43986_", "_43989_", "_43992_", "_43995_", "_43998_",
-          "_44001_", "_44004_", "_44007_", "_44010_", "_44013_", "_44016_", "_44019_", "_44027_",
-          "_44030_", "_44032_", "_44035_", "_44036_", "_44037_", "_44067_", "_46534_", "_46535_",
-          "_46536_", "_46537_", "_46538_", "_46539_", "_46540_", "_46541_", "_46542_", "_46543_",
-          "_46544_", "_46545_", "_46546_", "_46547_", "_46548_", "_46551_", "_46552_", "_46553_",
-          "_46555_", "_46556_", "_46557_", "_46558_", "_46560_", "_46561_", "_46562_", "_46563_",
-          "_46564_", "_46565_", "_46566_", "_46567_", "_46568_", "_46569_", "_46900_", "_47108_",
-          "_47109_", "_48187_", "rebuffer14845", "rebuffer14846", "rebuffer14942", "rebuffer15023",
-          "rebuffer15086", "rebuffer15153", "rebuffer27000", "rebuffer3767", "rebuffer9226",
-          "remap25212"]
+except = ["_35417_", "_35442_", "_35554_", "_35555_", "_35561_", "_36041_", "_43972_", "_43977_",
+          "_43980_", "_43983_", "_43986_", "_43989_", "_43992_", "_43995_", "_43998_", "_44001_",
+          "_44004_", "_44007_", "_44010_", "_44013_", "_44016_", "_44019_", "_44027_", "_44030_",
+          "_44032_", "_44035_", "_44036_", "_44037_", "_44067_", "_46534_", "_46535_", "_46536_",
+          "_46537_", "_46538_", "_46539_", "_46540_", "_46541_", "_46542_", "_46543_", "_46544_",
+          "_46545_", "_46546_", "_46547_", "_46548_", "_46551_", "_46552_", "_46553_", "_46555_",
+          "_46556_", "_46557_", "_46558_", "_46560_", "_46561_", "_46562_", "_46563_", "_46564_",
+          "_46565_", "_46566_", "_46567_", "_46568_", "_46569_", "_46900_", "_47108_", "_47109_",
+          "_48187_", "rebuffer14845", "rebuffer14846", "rebuffer14942", "rebuffer15023",
+          "rebuffer15086", "rebuffer3767", "rebuffer9227", "remap23598", "remap23599"]
 reason = "the patch removes the released gates that its rewiring leaves without loads"
 
 # Bounds of the patch, set from its size before the whole run: the patch
-# copies 95 cells, moves 63 pins and removes 76 cells, and its repair may
-# add about as many buffers again. No released cell may move.
+# copies 95 cells, moves 59 pins and removes 74 cells (eco/1-change.txt), and
+# its repair may add about as many buffers again. No released cell may move.
 [[goal]]
 figure = "cells_added"
 max = 250
