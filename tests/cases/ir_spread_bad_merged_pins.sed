@@ -2,8 +2,14 @@
 # input: lef
 # expect: via columns of the partition's grid, not one strap
 /^  PIN VDD$/,/^  END VDD$/ {
-  s/^        RECT  44\.712 1\.071 44\.832 195\.489 ;$/        RECT  1.512 1.071 44.832 195.489 ;/
-  /RECT  1\.512 1\.071 44\.832 /!{
-    /^ *RECT /d
+  /^ *RECT /{
+    x
+    /^merged$/{
+      x
+      d
+    }
+    s/.*/merged/
+    x
+    s/^\( *RECT \).*$/\1 1.08 1.071 48.168 195.489 ;/
   }
 }
