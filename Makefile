@@ -72,7 +72,9 @@ own-checks: $(addprefix own-,$(OWN_CHECKS))
 # stage hashes. Every part runs, and the target fails at the end if any of
 # them failed. The sign-off runs go one at a time, each beside the build of
 # the next layout (two jobs); the own checks run SIGNOFF_JOBS at a time (four
-# flat sessions of about 7 GB each).
+# flat sessions of about 7 GB each). The flat sessions run first and alone:
+# flat timing, crossing skew and clock targets all read them, and started
+# side by side each of them ran the same sessions into the same folder.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RUNS := cts_channel cts_group cts_group-eco1
 signoff_config = signoff/$(subst -,_,$(1)).toml
@@ -95,6 +97,7 @@ signoff:
 	for run in $(SIGNOFF_RUNS); do \
 	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$run.log 2>/dev/null || { echo "signoff $$run: not SIGNOFF PASS"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k $(FLAT_DONE) || status=1; \
 	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) eco-flat || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
