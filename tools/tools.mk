@@ -51,11 +51,15 @@ synth-cts_group: $(BUILD)/cts_group/synth/synth.v $(BUILD)/cts_group/synth/count
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so make
-# reruns a stage on changed content and never on a newer date alone.
+# reruns a stage on changed content and never on a newer date alone. Each
+# make writes its own scratch file: the own checks ask for the same stamps
+# from several makes side by side, and with one shared scratch file a make
+# found it taken by another and printed a change that did not happen.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' $(1); cat $(2); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(@D) changed"; fi
+	@{ printf '%s\n' $(1); cat $(2); } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; \
+	else mv $@.new.$$$$ $@ && echo "stamp: inputs of $(@D) changed"; fi
 endef
 
 rtl_sources = $(shell sed -e 's/\#.*//' -e 's://.*::' $(1) 2>/dev/null)
