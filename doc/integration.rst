@@ -25,6 +25,11 @@ since an ingress REJECT may come after the RELEASE of its register. The
 ECO changes no pin, no partition and no clock, so the notes below hold for
 both releases.
 
+Release 1.3 widens each partition's M5 supply straps, which are its supply
+pins, from 0.12 to 0.312 um, on the same 5.4 um pitch, and carries ECO 1 on
+the new top (run ``release-1.3-signoff-2``). The partition's other pins, its
+outline, the top's outline, pins and grid are unchanged.
+
 Outline and pins
 ----------------
 
@@ -106,9 +111,10 @@ the levels, because their drops add: 2.0% for the top, from the M9 straps to
 the top's cells and to each partition's M5 supply pins, and 1.0% for a
 partition, from those pins to its cells. That split uses the whole 3% inside
 the block, so whatever the chip's grid drops before the M9 straps is outside
-it and must be budgeted by the chip. Sign-off's figure for the top misses
-its share for a reason of its solver, and the project's own check stands in
-(see *Known limits*); both figures stand in the README's table of targets.
+it and must be budgeted by the chip. Both levels meet their share in
+sign-off from release 1.3 on, and the project's own check ``make ir-spread``
+adds the two levels' drops; the figures stand in the README's table of
+targets.
 
 Clocks
 ------
@@ -331,29 +337,26 @@ Known limits
 The open items of ``signoff/pending`` at this layout, each with the key it
 stands under there:
 
-``cts_group:ir:drop/VDD``, ``cts_group:ir:drop/VSS``
-    Sign-off's drop at the top reads 2.72% (VDD) and 2.38% (VSS) at the
-    partitions' supply nodes against the top's 2.0%. Its solver feeds each
-    partition's whole current at one node per M5 strap, where no real grid
-    draws it (``runs/ir-1.rst``). The project's own check ``make ir-spread``,
-    which feeds that current at the partition's own vias, stands in; its
-    figures are in the README's table of targets. The chip's grid must keep
-    its own drop to the M9 straps inside what the specification leaves
-    outside the block.
-
-``cts_group:slack:hold/shift/*``
-    Hold in shift misses by 13.3 ps at FF and 5.3 ps at TT at the PHY
-    inputs that the top passes straight to the partitions' pins
-    (``phyN_cmd_ready``, ``phyN_rd_valid``, ``phyN_rd_data``). It binds only
-    with ``test_mode`` at 1 and the PHY inputs driven within ``scan_clk``'s
-    budget; func mode and every other shift path pass.
-
 ``global-route-overflow``
-    The top's global route overflows 58 tracks, almost all on M6 over the
-    centre column's SRAMs and over the partitions. The detailed router
-    leaves no violation, so the GDS is clean; the item matters only to a
-    later change that adds routing there.
+    The top's global route overflows 41 tracks, 39 of them on M6 over the
+    centre column's SRAMs and over the partitions (runs ``straps-c`` and
+    ``release-1.3-signoff-2``). The detailed router leaves no violation,
+    so the GDS is clean; the item matters only to a later change that adds
+    routing there.
+
+``top-insertion-margin``
+    The core clock's insertion at SS is 612.5 ps from ``clk_core`` to the
+    latest register, within the specification's 650 ps; the chip's clock
+    plan can count on 650 ps, but the margin below it is 37.5 ps, not the
+    62.8 ps of release 1.1. The latest registers are 77 of the top's own,
+    below two weak branch buffers of the tree.
+
+``partition-clock-latency``, ``hold-margins``
+    The partition's mean register latency in its SS view is 392.0 ps
+    (389.4 ps in release 1.2), its hold +11.64 ps, and the ECO's top's hold
+    +7.65 ps in shift at FF; every figure meets its limit, and they are
+    listed because release 1.3 was to keep release 1.2's.
 
 The hand-off check (``make handoff-check``) compares an integrator's timing
-of the hand-off files with sign-off's; its result on these layouts and the
-differences it reports at the top are in the README.
+of the hand-off files with sign-off's; on these layouts and on the ECO's top
+it matched within 4.7 ps (``runs/release-1.3.rst``).

@@ -96,3 +96,10 @@ ci-5,2026-12-24,both,ci,,,,,,,,49c2730
 cts_group-route-ftl0,2026-12-24,cts_group,route,1.6,,8.1,,0,,,818e94f
 cts_group-route-ftl1,2026-12-24,cts_group,route,1.6,,8.1,,0,,,1696fec-dirty
 cts_group-route-ftl2,2026-12-24,cts_group,route,1.6,0,8.1,,0,,,2ae923b-dirty
+cts_channel-signoff-release-1.3,2026-12-24,cts_channel,signoff,18.4,0,11.6,3,0,5231.4,36719,f2385e3
+cts_group-signoff-release-1.3,2026-12-24,cts_group,signoff,2.5,0,9.1,41,0,9871.9,61710,f2385e3
+cts_group-eco1-signoff-release-1.3,2026-12-24,cts_group-eco1,signoff,2.5,0,7.7,,0,9876.0,,f2385e3
+cts_channel-signoff-release-1.3-2,2026-12-24,cts_channel,signoff,18.4,0,11.6,3,0,5231.4,36719,efd5a7f
+cts_group-signoff-release-1.3-2,2026-12-24,cts_group,signoff,2.5,0,9.1,41,0,9871.9,61710,efd5a7f
+cts_group-eco1-signoff-release-1.3-2,2026-12-24,cts_group-eco1,signoff,2.5,0,7.7,,0,9876.0,,efd5a7f
+branches-a,2026-12-24,cts_group,signoff-slack,1.4,0,6.7,37,,,,efd5a7f-dirty
