@@ -5,7 +5,7 @@ The plan was worked through case by case before design work, looking for
 faults that can be shown with a concrete failing case. The table keeps each
 fault found, what the design does about it, and the run that covers it. Runs
 named ``test=...`` are testbench runs (see ``verification.rst``).
-Rows C1 to C18 were found later, in the layouts and reports of closure, and
+Rows C1 to C21 were found later, in the layouts and reports of closure, and
 name the check that now covers each.
 
 .. list-table::
@@ -182,6 +182,21 @@ name the check that now covers each.
      - low
      - The script is committed with the hashes of the netlists it was made on, checked before it is applied, and proved by sign-off's equiv and ``make equivalence-eco1``; ``make eco-search`` compares a new search with it.
      - ``make eco-change-cases`` (an edited script and another top are refused); run ``release-1.3-signoff``
+   * - C19
+     - The IR spread's bad case that merges a partition's supply pins named the 0.12 um strap's coordinates, so with the 0.312 um pins it deleted every shape, and the check stopped with 'cannot judge' for a reason other than the one the case is there to show; ``make ir-spread-cases`` failed in run ``release-1.3-signoff``.
+     - low
+     - The case merges the partition's VDD straps by layer and net, whatever their width (``tests/cases/ir_spread_bad_merged_pins.sed``, ``runs/release-1.3.rst``).
+     - ``make ir-spread-cases``; run ``release-1.3-signoff-2``
+   * - C20
+     - ``make signoff`` asked for three reports that read the same flat sessions (flat timing, crossing skew, clock targets) side by side, so each session started up to three times into one folder and two reports read files that another start was rewriting; crossing skew and clock targets failed in run ``release-1.3-signoff`` with 'no crossing.txt'.
+     - low
+     - The flat sessions run once, four at a time, before the own checks that read them (``Makefile``, target ``signoff``).
+     - run ``release-1.3-signoff-2``
+   * - C21
+     - The tree builder left ``BUFx2`` cells at two branches of the top's core tree (133 ps of slew at SS against 37 to 72 ps at the leaves), and the 77 top registers below them and a ``BUFx4`` branch set the core insertion at 612.5 ps against 587.2 ps in release 1.1 (target 650 ps).
+     - low
+     - Open: sizing the branches up took the top's registers to 570.6 ps, but the feed-throughs from the PHY lost 1.1 ps of setup and 2.3 ps of hold, and the core figure then stood at a partition register, 589.2 ps (``runs/top-insertion-1.rst``). Not taken; ``top-insertion-margin`` in ``signoff/pending``.
+     - ``make clock-targets``; runs ``release-1.3-signoff-2``, ``branches-a``
 
 Checked and found sound: the rates, the south-edge pin count against the M5
 and M7 pitches, the single-port schedule of the reassembly and queue SRAMs,
