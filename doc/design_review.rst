@@ -5,7 +5,7 @@ The plan was worked through case by case before design work, looking for
 faults that can be shown with a concrete failing case. The table keeps each
 fault found, what the design does about it, and the run that covers it. Runs
 named ``test=...`` are testbench runs (see ``verification.rst``).
-Rows C1 to C21 were found later, in the layouts and reports of closure, and
+Rows C1 to C22 were found later, in the layouts and reports of closure, and
 name the check that now covers each.
 
 .. list-table::
@@ -197,6 +197,11 @@ name the check that now covers each.
      - low
      - Open: sizing the branches up took the top's registers to 570.6 ps, but the feed-throughs from the PHY lost 1.1 ps of setup and 2.3 ps of hold, and the core figure then stood at a partition register, 589.2 ps (``runs/top-insertion-1.rst``). Not taken; ``top-insertion-margin`` in ``signoff/pending``.
      - ``make clock-targets``; runs ``release-1.3-signoff-2``, ``branches-a``
+   * - C22
+     - Content stamps shared one scratch file, so makes that asked for the same stamp side by side (the own checks of ``make signoff``) could find it taken by another and print a change of inputs that did not happen; had the move of one landed after another's check, stages would have run again under the checks.
+     - low
+     - Each make writes its own scratch file (``tools/tools.mk``, ``runs/release-1.3.rst``).
+     - eight makes side by side on one stamp: seven false changes before, none after; the CI trial of ``f56bac6``
 
 Checked and found sound: the rates, the south-edge pin count against the M5
 and M7 pitches, the single-port schedule of the reassembly and queue SRAMs,

@@ -193,7 +193,7 @@ ECO's top hold                                       +8.1 ps                **+7
 partition mean latency, SS view (release 1.2's)      389.4 ps               **392.0 ps**
 core insertion, SS (margin of 587.2 ps)              587.2 ps (1.1)         **612.5 ps**
 stage hashes repeat                                  not recorded           yes, three builds
-CI time                                              58.6 min (shared)      see ``runs/ci-5.rst``
+CI time                                              58.6 min (shared)      17.5, 17.9 min (ci-7, -8)
 ==================================================== ====================== =========================
 
 The bold rows are open and stand in ``signoff/pending`` with their causes:

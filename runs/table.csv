@@ -103,3 +103,5 @@ cts_channel-signoff-release-1.3-2,2026-12-24,cts_channel,signoff,18.4,0,11.6,3,0
 cts_group-signoff-release-1.3-2,2026-12-24,cts_group,signoff,2.5,0,9.1,41,0,9871.9,61710,efd5a7f
 cts_group-eco1-signoff-release-1.3-2,2026-12-24,cts_group-eco1,signoff,2.5,0,7.7,,0,9876.0,,efd5a7f
 branches-a,2026-12-24,cts_group,signoff-slack,1.4,0,6.7,37,,,,efd5a7f-dirty
+ci-7,2026-12-24,both,ci,,,,,,,,efd5a7f
+ci-8,2026-12-24,both,ci,,,,,,,,f56bac6
