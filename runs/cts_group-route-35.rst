@@ -1,5 +1,5 @@
 cts_group: clock across the hierarchy, crossing skew, flat timing and global-route overflow
-==========================================================================================
+===========================================================================================
 
 Runs ``cts_group-route-15`` to ``cts_group-route-35``, from the layout of
 ``cts_group-route-14`` (commit ``1cf7705``) to the final layout of
@@ -27,8 +27,8 @@ route-14 (``flat-reports-1`` in ``runs/table.csv``)::
 Clock insertion and skew
 ------------------------
 
-Diagnosis. The routed ECO was not the cause: in route-14 it ran with
-``-all_gains``, but the clock nets after the tree and after the ECO held the
+Diagnosis. The routed ECO was not the cause: in route-14 it took rounds
+for any gain (``tools/logs/ftl-margin-1.txt``), but the clock nets after the tree and after the ECO held the
 same buffers. The top's registers stood 180 ps late for two reasons found in
 the tree step's database: the tree builder hung the pad chain and the
 divider on an ``INVx1`` leaf 90 um from the clock mux, which took 161 ps

@@ -40,11 +40,10 @@ from ``u_reassembly.g_meta[0].g_slot[103].meta_q[0]``, which the routed tree
 clocks at 254.5 ps at FF (early), against 273.5 ps for the register that
 sign-off picks on the same layout. The ECO's first func pass thus saw the FTL
 inputs 19 ps short of hold that sign-off does not see, and padded them until
-its 10 ps setup margin stopped it::
-
-    [INFO RCX-0910] Routed: setup slack -23.026, total -42.308, hold slack -10.399
-    [INFO RSZ-0032] Inserted 2534 hold buffers.
-    [INFO RCX-0992] At some ends more of -hold_margin would cost the setup margin. There the rounds keep 2.132.
+its 10 ps setup margin stopped it: the router reported -23.0 ps of setup and
+-10.4 ps of hold after routing, inserted 2,534 hold buffers, and kept
+2.1 ps where more hold margin would have cost the setup margin (its log
+lines are in ``tools/logs/ftl-margin-1.txt``).
 
 The register that release 1.0's ``at_mean_arrival`` picked for both corners
 on the same unrouted arrivals lies near the routed mean at FF. A timing
@@ -94,8 +93,8 @@ none                                  1.16         4.16       12.99            0
 
 So the router's hold repair times setup in every scene, func's included,
 and keeps it at the setup margin it is given, which is 0 when none is
-given. ``repair_routed_timing`` also takes back a whole round that loses a
-check met before in any mode (``RCX-0912``). The shift passes of the routed
+given. The router's routed repair also takes back a whole round that loses
+a check met before in any mode (``tools/logs/ftl-margin-1.txt``). The shift passes of the routed
 ECO and of its sign-off extraction step now get ``ECO_SHIFT_SETUP_MARGIN``,
 which the top sets to its func margin (10 ps). The partition sets none and
 repairs as before.
