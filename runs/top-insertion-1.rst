@@ -70,6 +70,19 @@ moves is taken from setup or hold there. The step was therefore not
 committed to the flow; the diff stays here with its figures. The ECO, the
 rest of sign-off and the own checks were not run on ``branches-a``.
 
+Where the rest of the insertion lies
+------------------------------------
+
+Every partition register's insertion is the top's path to the partition's
+clock pin plus the view's latency (392.0 ps mean at SS). The same session
+reads the top's part at SS: the clock mux ``u_core_clock_mux.u_mux``, an
+``AO22x1`` with 100 ps of output slew, is reached at 75.0 ps; the partition
+root buffer, 58 um north of it, at 141.8 ps; the side buffers, on the 236 um
+net that the root drives, at 212.8 ps (west) and 199.5 ps (east); the pins
+at 217.8 and 203.7 ps. A later attempt can look there, at the mux's drive
+and the trunk's wire, where any change moves the partitions, the top's
+balance and the port budgets together. None was tried in this release.
+
 What stays open: the core insertion margin of release 1.1 (612.5 ps against
 587.2 ps; the target of 650 ps is met), in ``signoff/pending`` as
 ``top-insertion-margin``.
