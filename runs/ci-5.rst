@@ -31,12 +31,23 @@ every check they ran passing. The commit adds only the stamp fix of
 ``tools/tools.mk`` to ``efd5a7f``; its log shows no false stamp change
 (``stamp: inputs ... changed`` appears only where a stage was first built).
 
+ci-9: a trial from a clean clone of 8630238
+-------------------------------------------
+
+The same on the commit before this record, which adds only documents and
+run records to ``f56bac6``. It exited 0 after 1,512 s (25 min 12 s), with
+nothing else of the project running. It took 7 minutes longer than ci-8 on
+the same flow and layouts, mostly in the top's routed sign-off checks
+(``routing`` 267 s against 182 s, ``slack`` 213 s against 130 s, mutants
+541 s against 502 s); the cause was not found.
+
 =============== =========== ========== ============================ ======
 run             commit      time       machine                      exit
 =============== =========== ========== ============================ ======
 release 1.2     ``49c2730`` 58.6 min   this one, shared with 3 runs 2
 ci-7            ``efd5a7f`` 17.5 min   CI's                         0
 ci-8            ``f56bac6`` 17.9 min   this one, quiet              0
+ci-9            ``8630238`` 25.2 min   this one, quiet              0
 =============== =========== ========== ============================ ======
 
 CI is within the requirements' 30 minutes, with every check that it ran in

@@ -105,3 +105,4 @@ cts_group-eco1-signoff-release-1.3-2,2026-12-24,cts_group-eco1,signoff,2.5,0,7.7
 branches-a,2026-12-24,cts_group,signoff-slack,1.4,0,6.7,37,,,,efd5a7f-dirty
 ci-7,2026-12-24,both,ci,,,,,,,,efd5a7f
 ci-8,2026-12-24,both,ci,,,,,,,,f56bac6
+ci-9,2026-12-24,both,ci,,,,,,,,8630238

@@ -101,9 +101,10 @@ make rules, fixed in `8706f8f` and `efd5a7f` (design review C19, C20).
   clean clones, gave identical hashes at every stage; no second machine was
   at hand (`runs/determinism-1.rst`, `runs/release-1.3.rst`).
 - CI no longer runs the ECO's patch search, and keeps every other check:
-  the landing of `efd5a7f` passed CI in 1,049 s, and a trial from a clean
-  clone of `f56bac6` on this machine, with nothing else running, in 1,076 s
-  (`runs/ci-5.rst`).
+  the landing of `efd5a7f` passed CI in 1,049 s, and trials from clean
+  clones on this machine, with nothing else of the project running, in
+  1,076 s (`f56bac6`) and 1,512 s (`8630238`, slower in the top's routed
+  checks for a cause not found) (`runs/ci-5.rst`).
 
 ## Release notes, 1.2 (superseded)
 
@@ -269,7 +270,7 @@ released layouts and on the ECO's top; the hand-off check against sign-off;
 one-go `make signoff` from a clean checkout; stage hashes that repeat
 between builds on this machine. CI (`make test`) runs the flow through
 detailed routing at both levels and applies the committed ECO script, in
-about 18 minutes (`runs/ci-5.rst`).
+18 to 25 minutes (`runs/ci-5.rst`).
 
 Open, each in `signoff/pending` under a key of the project's own, with its
 figure and cause; none is a limit of the specification that the release
