@@ -295,3 +295,83 @@ Checked and found sound in the change: the back-to-back CONFIGs, a disable
 with requests queued and in flight, ``PAGE_SHARE`` at its limit beside a
 disabled channel, LOAD and UNLOAD for a disabled channel, and each reset in
 the middle of these.
+
+Clock gating and power plan
+---------------------------
+
+The power plan of release 1.4 (``spec.rst``, Power) was worked through in
+the same way, from the requirements and the changed specification alone,
+before the RTL changed. The cases asked for were a gate enabled late, a gated
+branch at a crossing pair, shift through a gated bank, a reset in the middle
+of a transfer and throughput at the workload. The plan was corrected where
+the rows say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan did not say where the arbiter's valid bits are kept. Read as part of a gated key, a valid bit is held after the die's last line is granted, and the same line is granted again 8 cycles later. After power-up a key of a die that never had an offer stays unknown, and a four-state run can carry it into the grant.
+     - high
+     - The valid bits of the three stages are not gated and clear in reset. The keys load in reset too.
+     - ``test=workload``, ``test=order``, the four-state runs (``make xsim``) and the gate enable check
+   * - P2
+     - Synthesis gates the banks at the 2:1 and 4:1 crossings too. The gate's clock comes before its registers', so the gate enable's path and the registers behind the gate shift against their partners by the gate's delay, up to 61 ps at SS by the plan's own figures.
+     - high
+     - Every crossing pair is measured by ``make crossing-skew`` at SS and FF in both modes, and must keep 20 ps inside 60 ps. The gate enables' setup is timed by sign-off as a clock gating check.
+     - ``make crossing-skew``, sign-off slack
+   * - P3
+     - By the plan's first figures the top's own cells come to about 12.6 mW, above the 12.4 mW goal.
+     - medium
+     - The slot gates of the reassembly stand behind a gate for each group of 16 slots, and every two-word queue loads only valid words.
+     - sign-off power at the top (goal ``cell_power_mw``)
+   * - P4
+     - The arbiter's stages stay open in 11 to 12 cycles of 16 at line rate, so they save about 0.2 mW, and the plan's 1.5 mW for the partition's registers had no derivation.
+     - medium
+     - The saving is measured, not taken from the plan: most of it comes from the banks that synthesis gates in the die tracker and the burst sequencer.
+     - sign-off power at the partition (goal ``cell_power_mw``)
+   * - P5
+     - The SRAM figures read as 1.345 pJ on each rising edge give 1.6 mW per macro, not 3.3 mW, and the top's column mixed the partitions into the cell rows.
+     - medium
+     - The model charges both edges (3.2 mW per macro, 3.3 mW with leakage). The table now says which figures include the partitions, and the SRAM saving is marked an estimate.
+     - release 1.3's ``power/instances.tsv``
+   * - P6
+     - No setup budget was given for the gate enables, which are sampled 50 to 80 ps before the registers behind the gate are clocked.
+     - medium
+     - Sign-off times every gate's enable against the gate's own clock pin at SS and FF in both modes, and synthesis keeps the multiplexer where an enable is late.
+     - sign-off slack
+   * - P7
+     - "Loads when new data is valid" leaves out the move from the behind word to the head while the link is idle, so one request goes out twice and the next is lost.
+     - medium
+     - The head loads when the word it takes is valid, from the behind word or from the input.
+     - ``test=workload``, ``test=stall``, ``test=full``
+   * - P8
+     - The dividers stop in reset, so a ``clk_ch`` bank with a synchronous reset sees no edge while the core reset is held.
+     - medium
+     - None needed for gating: this is so in release 1.3 too, and the partition's PHY side is reset by ``phy_rst_n`` as the interface specifies. Every gated bank with a reset has the reset term in its enable.
+     - ``test=reset_core``, ``test=reset_both``
+   * - P9
+     - The partition has little room left at 64% utilization, and gates add cells.
+     - medium
+     - Measured: gating removes the enable multiplexers, and the partition synthesizes to fewer cells than release 1.3.
+     - synthesis cell counts, the placement checks
+   * - P10
+     - The SRAM gates are open in shift, so the SRAMs are clocked and may be written with shifted values.
+     - low
+     - None: as in release 1.3, where the SRAM clocks ran in shift. No chain reads an SRAM.
+     - ``make scan-shift``
+   * - P11
+     - The SRAM clock pins move behind a gate, which takes margin from the read paths and from hold at the SRAM inputs.
+     - low
+     - The pins keep one buffer behind their gate, and the tree builder balances the gate's branch against the registers.
+     - sign-off slack
+
+Checked and found sound: the ``grant_hold`` rule drops only stage results
+that never reach a grant and delays none, gating costs no throughput, the
+free and page map enables, the SRAM gate by ``ce`` with read data held
+between accesses, and shift through the gated banks.

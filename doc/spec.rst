@@ -203,6 +203,140 @@ divider. The tree delivers ``clk_core`` to each pin early by the insertion
 delay of the partition's timing view (about 400 ps at SS), so the
 partition's registers and the top's registers see about the same arrival.
 
+Power
+-----
+
+Sign-off measures power on the final netlist at TT, with the activity of
+the bench's ``+test=workload`` run at the signed-off period. Release 1.3
+(run ``release-1.3-signoff-2``) gave these figures, and its
+``power/instances.tsv`` shows where they go.
+
+=========================== =============== =================
+figure (mW)                 ``cts_channel`` ``cts_group``
+=========================== =============== =================
+total                       14.92           131.37
+macros                      9.68            115.89
+cells                       5.24            15.48
+clock tree and gates        1.91            6.64
+registers                   2.90            5.41
+other logic                 0.43            3.43
+leakage                     0.29            1.24
+=========================== =============== =================
+
+At the top the total and the macros count the four partitions at their own
+run's 14.92 mW each, and the cells are the top's own.
+
+Every SRAM is clocked on every edge, and its abstract model charges 1.345 pJ
+on each edge of ``clk`` whether ``ce_in`` is set or not: 3.3 mW per macro,
+6.68 mW of the partition and 30.22 mW of the top's own SRAMs. A queue SRAM
+is accessed in about one cycle of eight, a reassembly SRAM in about one of
+four. The partition has 5,847 registers and 32 gates, and 1,812 of its
+registers are clocked on every edge, at about 1.4 uW each (2.62 mW). The top
+has 14,155 registers and 537 gates, and 2,842 of them are clocked on every
+edge (4.12 mW).
+
+The specification sets no power target. The project's goals are a fifth
+below release 1.3 at both levels, for the total and for the cells alone.
+The totals rest on the SRAMs' abstract model, which charges clock energy on
+every edge, so their part of the saving is an estimate.
+
+=========================== =========== ======================================
+goal                        limit       release 1.3
+=========================== =========== ======================================
+``cts_channel`` total       11.9 mW     14.92 mW
+``cts_channel`` cells       4.19 mW     5.24 mW
+``cts_group`` total         105.0 mW    131.37 mW
+top's own cells             12.4 mW     15.48 mW
+=========================== =========== ======================================
+
+Clock gating
+~~~~~~~~~~~~
+
+Every gate is the kit's ``ICGx1``, which latches its enable while the clock
+is low and passes the rising edge only if the enable was set. Its test pin
+takes ``scan_en``, so in mode ``shift`` every gate is open and every chain
+shifts. A gate stands in the clock domain of the registers behind it.
+
+=================================== ================================ ============= =======================
+what is gated                       enable                           domain        release 1.3 line
+=================================== ================================ ============= =======================
+each SRAM's clock, in its wrapper   the SRAM's ``ce``                ``clk_core``  ``fakeram*``, 3.3 mW each
+register banks with a load enable   the bank's load condition, with  their own     the banks below
+of 4 bits or more, at most 32       its synchronous reset
+registers behind a gate, added by
+synthesis
+arbiter stage 1 (die keys)          ``grant_hold`` below 4 and the   ``clk_core``  ``die_key_q`` 400 bits,
+                                    die has an offer, or reset                     0.586 mW
+arbiter stage 2 (group keys)        ``grant_hold`` below 3 and the   ``clk_core``  ``group_key_q`` 100 bits,
+                                    group is valid, or reset                       0.146 mW
+arbiter stage 3                     ``grant_hold`` below 2, or reset ``clk_core``  ``best_die_q``,
+                                                                                   ``best_entry_q``
+FTL ingress head and behind words   the word taken is valid (the     ``clk_core``  ``head`` and ``behind``
+                                    behind word or a new dispatch)                 448 bits, 0.651 mW
+two-word queues of the ingress,     the word taken is valid          ``clk_core``  ``packet``, ``spare``,
+the response path and the table                                                    ``head``, ``spare``,
+writes                                                                             ``write_head`` and others,
+                                                                                   734 bits, 1.05 mW
+reassembly slot gates, by groups    a slot of the group is written   ``clk_core``  512 gates, 0.6 mW
+of 16 slots
+request table free and page maps    a write to the 16-entry group    ``clk_core``  ``free_map``,
+                                                                                   ``page_map`` 512 bits,
+                                                                                   0.720 mW
+=================================== ================================ ============= =======================
+
+The arbiter's stages may stop while ``grant_hold`` counts down, because a
+stage's result reaches a grant only if ``grant_hold`` is 0 when it gets to
+stage 4. Stage 1 sampled in the cycle that ``grant_hold`` is 4 would reach
+stage 4 with ``grant_hold`` at 1, so it is never used. The key of a die
+without an offer, or of a group without a valid die, is never read. The
+valid bits of the stages are not gated: they load on every edge and clear in
+reset, so a key held from an earlier offer is never taken as valid. The keys
+load in reset too, so none stays unknown after it.
+
+Every two-word queue (a head and a spare behind it) is read only while its
+valid bits are set. The head loads when it takes a valid word, from the
+spare or from the input, and the spare loads only when a valid input finds
+it empty, so neither loads while the queue is idle. A free or page map
+bit changes only when an entry of its group is reserved, allocated or freed,
+so each group of 16 bits loads only then.
+
+Synthesis gates only banks that share one load enable, as the RTL writes it.
+In the partition it adds no gate behind the RTL's own gates (the window and
+page head gates of each die). At the top every register stands behind the
+clock mux, which synthesis takes for a gate, so there the option is off;
+synthesis then adds none behind another gate either.
+
+Reset and the first cycle after it. A bank with a synchronous reset has the
+reset term in its enable, so its gate is open while ``rst_n`` is low and the
+bank loads its reset value on every edge of the reset, as before. A bank
+without a reset keeps its value in reset unless its enable is set, and no
+enable reads a register that the reset leaves unknown. After the reset is
+released every enable is formed from reset registers and ports, so no gate
+enable is unknown in the first cycle. An SRAM's ``ce`` is 0 in reset.
+
+Clock trees. A gate is a sink of its level's core tree, and the registers
+behind it hang on the gate's output. With at most 32 registers behind a
+gate, the tree builder puts one or two buffers behind it at most. The gate
+adds its own delay (about 25 ps at SS), which the tree builder balances
+against the ungated registers like any other level of the tree. The SRAM
+clock pins stay one buffer behind their gate. Synthesis also gates banks at
+the 2:1 and 4:1 crossings, whose registers then stand a gate's delay from
+their partners before the tree builder balances them. Every crossing pair is
+measured by the crossing skew check at SS and FF in both modes, and each must
+stay at least 20 ps inside the specification's 60 ps. A gate's enable is
+timed against the gate's own clock pin, which comes before the registers
+behind it, as a clock gating check of sign-off.
+
+Expected saving, from release 1.3's ``power/instances.tsv``: the SRAM gates
+take the model's clock energy down by the access rate (about 5.8 mW in the
+partition and 23 mW among the top's own SRAMs), and this saving rests on the
+abstract model alone. A register that loads one cycle in four or fewer
+saves about 1 uW, and its share of the tree below the gates. The arbiter's
+stages stay open in 11 to 12 cycles of 16 at line rate and save about
+0.2 mW. The rest of each level's cell saving comes from the banks that
+synthesis gates and the queues that load only valid words, and is measured
+by sign-off rather than derived here.
+
 Sizing
 ------
 
