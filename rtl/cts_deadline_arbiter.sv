@@ -32,6 +32,8 @@ module cts_deadline_arbiter #(
   integer j;
   integer k;
 
+  reg [2:0] grant_hold;
+
   // Candidate j beats an earlier-listed candidate i only with a strictly
   // earlier key. The key's low bit is 1 for a page, so on equal deadlines a
   // line beats a page.
@@ -121,10 +123,23 @@ module cts_deadline_arbiter #(
     end
   end
 
+  // Stage loads
+  // A stage's result reaches a grant only if grant_hold is 0 when it gets to
+  // stage 4, so stage 1 loads only while grant_hold is below 4, stage 2 below
+  // 3 and stage 3 below 2. A die's or group's key loads only while it is
+  // valid, since later stages never read the key of an invalid one, and in
+  // reset, which loads zeros so that no key stays unknown. The valid bits
+  // load on every edge.
+  wire stage1_open = grant_hold < 3'd4;
+  wire stage2_open = grant_hold < 3'd3;
+  wire stage3_open = grant_hold < 3'd2;
+
   always @(posedge clk) begin
     for (i = 0; i < 16; i = i + 1) begin
-      die_key_q[i]   <= die_key_d[i];
-      die_entry_q[i] <= die_entry_d[i];
+      if (!rst_n || (stage1_open && die_valid_d[i])) begin
+        die_key_q[i]   <= die_key_d[i];
+        die_entry_q[i] <= die_entry_d[i];
+      end
     end
   end
 
@@ -167,9 +182,11 @@ module cts_deadline_arbiter #(
 
   always @(posedge clk) begin
     for (i = 0; i < 4; i = i + 1) begin
-      group_key_q[i]   <= group_key_d[i];
-      group_die_q[i]   <= group_die_d[i];
-      group_entry_q[i] <= group_entry_d[i];
+      if (!rst_n || (stage2_open && group_valid_d[i])) begin
+        group_key_q[i]   <= group_key_d[i];
+        group_die_q[i]   <= group_die_d[i];
+        group_entry_q[i] <= group_entry_d[i];
+      end
     end
   end
 
@@ -203,15 +220,16 @@ module cts_deadline_arbiter #(
   end
 
   always @(posedge clk) begin
-    best_die_q   <= best_die_d;
-    best_entry_q <= best_entry_d;
+    if (!rst_n || stage3_open) begin
+      best_die_q   <= best_die_d;
+      best_entry_q <= best_entry_d;
+    end
   end
 
   // stage 4: grant, spaced and checked against the current allows
   reg       grant_valid_q;
   reg [3:0] grant_die_q;
   reg [2:0] grant_entry_q;
-  reg [2:0] grant_hold;
 
   wire best_allowed = best_entry_q[2] ? allow_page : allow_line;
   wire grant_next   = best_valid_q & best_allowed & (grant_hold == 3'd0);

@@ -529,21 +529,23 @@ module cts_die_tracker #(
   wire [6:0]  queue_row = ring_push ? write_row : read_row;
 
   cts_sram_128x64 u_queue_even (
-    .clk  (clk),
-    .ce   ((ring_push & ~request_die[0]) | (refill_read & ~refill_check_die[0])),
-    .we   (ring_push),
-    .addr (queue_row),
-    .wdata(request_row),
-    .rdata(even_rdata)
+    .clk    (clk),
+    .scan_en(scan_en),
+    .ce     ((ring_push & ~request_die[0]) | (refill_read & ~refill_check_die[0])),
+    .we     (ring_push),
+    .addr   (queue_row),
+    .wdata  (request_row),
+    .rdata  (even_rdata)
   );
 
   cts_sram_128x64 u_queue_odd (
-    .clk  (clk),
-    .ce   ((ring_push & request_die[0]) | (refill_read & refill_check_die[0])),
-    .we   (ring_push),
-    .addr (queue_row),
-    .wdata(request_row),
-    .rdata(odd_rdata)
+    .clk    (clk),
+    .scan_en(scan_en),
+    .ce     ((ring_push & request_die[0]) | (refill_read & refill_check_die[0])),
+    .we     (ring_push),
+    .addr   (queue_row),
+    .wdata  (request_row),
+    .rdata  (odd_rdata)
   );
 
   wire [49:0] refill_row = refill_die[0] ? odd_rdata[49:0] : even_rdata[49:0];

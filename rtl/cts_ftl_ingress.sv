@@ -130,11 +130,12 @@ module cts_ftl_ingress (
     end
   end
 
+  // Both words load only valid data
   always @(posedge clk_core) begin
-    if (packet_load) begin
+    if (packet_load && (spare_valid || link_accept)) begin
       packet <= spare_valid ? spare : link_word;
     end
-    if (!spare_valid) begin
+    if (!spare_valid && link_accept) begin
       spare <= link_word;
     end
   end
@@ -294,11 +295,12 @@ module cts_ftl_ingress (
         end
       end
 
+      // The words are read only while valid, so they load only valid data
       always @(posedge clk_core) begin
-        if (head_load) begin
+        if (head_load && (behind_valid || dispatch_valid[c])) begin
           head <= behind_valid ? behind : dispatch_word;
         end
-        if (!behind_valid) begin
+        if (!behind_valid && dispatch_valid[c]) begin
           behind <= dispatch_word;
         end
       end

@@ -105,10 +105,10 @@ module cts_ftl_response (
       end
 
       always @(posedge clk_core) begin
-        if (head_load) begin
+        if (head_load && (spare_valid || near_valid)) begin
           head <= spare_valid ? spare : near_event;
         end
-        if (!spare_valid) begin
+        if (!spare_valid && near_valid) begin
           spare <= near_event;
         end
       end
@@ -148,10 +148,10 @@ module cts_ftl_response (
   end
 
   always @(posedge clk_core) begin
-    if (ingress_head_load) begin
+    if (ingress_head_load && (ingress_spare_valid || ingress_push)) begin
       ingress_head <= ingress_spare_valid ? ingress_spare : ingress_rsp_data;
     end
-    if (!ingress_spare_valid) begin
+    if (!ingress_spare_valid && ingress_push) begin
       ingress_spare <= ingress_rsp_data;
     end
   end
@@ -281,10 +281,10 @@ module cts_ftl_response (
   end
 
   always @(posedge clk_core) begin
-    if (out_head_load) begin
+    if (out_head_load && (out_spare_valid || stage_push)) begin
       out_head <= out_spare_valid ? out_spare : stage_word;
     end
-    if (!out_spare_valid) begin
+    if (!out_spare_valid && stage_push) begin
       out_spare <= stage_word;
     end
   end

@@ -188,6 +188,7 @@ module cts_group (
   cts_request_table u_request_table (
     .clk_core         (clk_root),
     .rst_core_n       (rst_core_n),
+    .scan_en          (scan_en),
     .alloc_valid      (alloc_valid),
     .alloc_page       (alloc_page),
     .alloc_entry      (alloc_entry),

@@ -142,7 +142,22 @@ module cts_reassembly (
   // Per-slot table index and segment
   wire [15:0] slot_meta [4][128];
 
+  // Each group of 16 slots has a gate ahead of its slots' gates, so that the
+  // slots' gates see a clock only when a slot of their group is written.
   for (genvar channel = 0; channel < 4; channel++) begin : g_meta
+    wire [7:0] group_clk;
+
+    for (genvar group = 0; group < 8; group++) begin : g_group
+      localparam logic [2:0] GROUP = group;
+
+      cts_clock_gate u_gate (
+        .clk        (clk_core),
+        .enable     (meta_write[channel] & (arrive_slot[channel][6:4] == GROUP)),
+        .test_enable(scan_en),
+        .gated_clk  (group_clk[group])
+      );
+    end
+
     for (genvar slot = 0; slot < 128; slot++) begin : g_slot
       localparam logic [6:0] SLOT = slot;
 
@@ -151,7 +166,7 @@ module cts_reassembly (
       logic [15:0] meta_q;
 
       cts_clock_gate u_gate (
-        .clk        (clk_core),
+        .clk        (group_clk[slot/16]),
         .enable     (meta_write[channel] & (arrive_slot[channel] == SLOT)),
         .test_enable(scan_en),
         .gated_clk  (meta_clk)
@@ -593,75 +608,83 @@ module cts_reassembly (
   end
 
   cts_sram_256x128 u_data_low0 (
-    .clk  (clk_core),
-    .ce   (ce_low[0]),
-    .we   (write_low[0]),
-    .addr (addr_low[0]),
-    .wdata(arrive_data[0]),
-    .rdata(rdata_low[0])
+    .clk    (clk_core),
+    .scan_en(scan_en),
+    .ce     (ce_low[0]),
+    .we     (write_low[0]),
+    .addr   (addr_low[0]),
+    .wdata  (arrive_data[0]),
+    .rdata  (rdata_low[0])
   );
 
   cts_sram_256x128 u_data_high0 (
-    .clk  (clk_core),
-    .ce   (ce_high[0]),
-    .we   (write_high[0]),
-    .addr (addr_high[0]),
-    .wdata(arrive_data[0]),
-    .rdata(rdata_high[0])
+    .clk    (clk_core),
+    .scan_en(scan_en),
+    .ce     (ce_high[0]),
+    .we     (write_high[0]),
+    .addr   (addr_high[0]),
+    .wdata  (arrive_data[0]),
+    .rdata  (rdata_high[0])
   );
 
   cts_sram_256x128 u_data_low1 (
-    .clk  (clk_core),
-    .ce   (ce_low[1]),
-    .we   (write_low[1]),
-    .addr (addr_low[1]),
-    .wdata(arrive_data[1]),
-    .rdata(rdata_low[1])
+    .clk    (clk_core),
+    .scan_en(scan_en),
+    .ce     (ce_low[1]),
+    .we     (write_low[1]),
+    .addr   (addr_low[1]),
+    .wdata  (arrive_data[1]),
+    .rdata  (rdata_low[1])
   );
 
   cts_sram_256x128 u_data_high1 (
-    .clk  (clk_core),
-    .ce   (ce_high[1]),
-    .we   (write_high[1]),
-    .addr (addr_high[1]),
-    .wdata(arrive_data[1]),
-    .rdata(rdata_high[1])
+    .clk    (clk_core),
+    .scan_en(scan_en),
+    .ce     (ce_high[1]),
+    .we     (write_high[1]),
+    .addr   (addr_high[1]),
+    .wdata  (arrive_data[1]),
+    .rdata  (rdata_high[1])
   );
 
   cts_sram_256x128 u_data_low2 (
-    .clk  (clk_core),
-    .ce   (ce_low[2]),
-    .we   (write_low[2]),
-    .addr (addr_low[2]),
-    .wdata(arrive_data[2]),
-    .rdata(rdata_low[2])
+    .clk    (clk_core),
+    .scan_en(scan_en),
+    .ce     (ce_low[2]),
+    .we     (write_low[2]),
+    .addr   (addr_low[2]),
+    .wdata  (arrive_data[2]),
+    .rdata  (rdata_low[2])
   );
 
   cts_sram_256x128 u_data_high2 (
-    .clk  (clk_core),
-    .ce   (ce_high[2]),
-    .we   (write_high[2]),
-    .addr (addr_high[2]),
-    .wdata(arrive_data[2]),
-    .rdata(rdata_high[2])
+    .clk    (clk_core),
+    .scan_en(scan_en),
+    .ce     (ce_high[2]),
+    .we     (write_high[2]),
+    .addr   (addr_high[2]),
+    .wdata  (arrive_data[2]),
+    .rdata  (rdata_high[2])
   );
 
   cts_sram_256x128 u_data_low3 (
-    .clk  (clk_core),
-    .ce   (ce_low[3]),
-    .we   (write_low[3]),
-    .addr (addr_low[3]),
-    .wdata(arrive_data[3]),
-    .rdata(rdata_low[3])
+    .clk    (clk_core),
+    .scan_en(scan_en),
+    .ce     (ce_low[3]),
+    .we     (write_low[3]),
+    .addr   (addr_low[3]),
+    .wdata  (arrive_data[3]),
+    .rdata  (rdata_low[3])
   );
 
   cts_sram_256x128 u_data_high3 (
-    .clk  (clk_core),
-    .ce   (ce_high[3]),
-    .we   (write_high[3]),
-    .addr (addr_high[3]),
-    .wdata(arrive_data[3]),
-    .rdata(rdata_high[3])
+    .clk    (clk_core),
+    .scan_en(scan_en),
+    .ce     (ce_high[3]),
+    .we     (write_high[3]),
+    .addr   (addr_high[3]),
+    .wdata  (arrive_data[3]),
+    .rdata  (rdata_high[3])
   );
 
   // Assembly register

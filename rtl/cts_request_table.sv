@@ -7,6 +7,7 @@
 module cts_request_table (
   input  wire        clk_core,
   input  wire        rst_core_n,
+  input  wire        scan_en,
 
   // allocation from the ingress
   input  wire        alloc_valid,
@@ -39,8 +40,8 @@ module cts_request_table (
   localparam [1:0] PORT_READ  = 2'd1;
   localparam [1:0] PORT_TAG   = 2'd2;
 
-  reg [255:0] free_map;
-  reg [255:0] page_map;
+  wire [255:0] free_map;
+  wire [255:0] page_map;
 
   // free inputs
   reg       free_a_valid;
@@ -127,17 +128,41 @@ module cts_request_table (
   wire [7:0]  reserve_index = {group_pick, bit_first};
 
   // free map
-  always @(posedge clk_core) begin
-    for (int entry = 0; entry < 256; entry = entry + 1) begin
-      if (!rst_core_n) begin
-        free_map[entry] <= 1'b1;
-      end else if ((free_a_valid & (free_a_index == entry[7:0])) | (free_b_valid & (free_b_index == entry[7:0]))) begin
-        free_map[entry] <= 1'b1;
-      end else if (reserve & (group_pick == entry[7:4]) & bit_lowest[entry[3:0]]) begin
-        free_map[entry] <= 1'b0;
+  // A group of 16 entries is clocked only when one of them is freed or
+  // reserved, or in reset.
+  generate
+    for (genvar group = 0; group < 16; group = group + 1) begin : g_free_group
+      localparam [3:0] GROUP = group;
+      reg  [15:0] free_bits;
+      wire        group_write = ~rst_core_n
+                              | (free_a_valid & (free_a_index[7:4] == GROUP))
+                              | (free_b_valid & (free_b_index[7:4] == GROUP))
+                              | (reserve & (group_pick == GROUP));
+      wire        group_clk;
+
+      cts_clock_gate u_gate (
+        .clk        (clk_core),
+        .enable     (group_write),
+        .test_enable(scan_en),
+        .gated_clk  (group_clk)
+      );
+
+      always @(posedge group_clk) begin
+        for (int bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
+          if (!rst_core_n) begin
+            free_bits[bit_index] <= 1'b1;
+          end else if ((free_a_valid & (free_a_index == {GROUP, bit_index[3:0]})) |
+                       (free_b_valid & (free_b_index == {GROUP, bit_index[3:0]}))) begin
+            free_bits[bit_index] <= 1'b1;
+          end else if (reserve & (group_pick == GROUP) & bit_lowest[bit_index]) begin
+            free_bits[bit_index] <= 1'b0;
+          end
+        end
       end
+
+      assign free_map[group*16 +: 16] = free_bits;
     end
-  end
+  endgenerate
 
   // reserved entries
   reg write_spare_valid;
@@ -178,15 +203,33 @@ module cts_request_table (
   wire freed_a_page = free_a_valid & page_map[free_a_index];
   wire freed_b_page = free_b_valid & page_map[free_b_index];
 
-  always @(posedge clk_core) begin
-    for (int entry = 0; entry < 256; entry = entry + 1) begin
-      if (!rst_core_n) begin
-        page_map[entry] <= 1'b0;
-      end else if (alloc_take & (candidate_head == entry[7:0])) begin
-        page_map[entry] <= alloc_page;
+  generate
+    for (genvar group = 0; group < 16; group = group + 1) begin : g_page_group
+      localparam [3:0] GROUP = group;
+      reg  [15:0] page_bits;
+      wire        group_write = ~rst_core_n | (alloc_take & (candidate_head[7:4] == GROUP));
+      wire        group_clk;
+
+      cts_clock_gate u_gate (
+        .clk        (clk_core),
+        .enable     (group_write),
+        .test_enable(scan_en),
+        .gated_clk  (group_clk)
+      );
+
+      always @(posedge group_clk) begin
+        for (int bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
+          if (!rst_core_n) begin
+            page_bits[bit_index] <= 1'b0;
+          end else if (alloc_take & (candidate_head == {GROUP, bit_index[3:0]})) begin
+            page_bits[bit_index] <= alloc_page;
+          end
+        end
       end
+
+      assign page_map[group*16 +: 16] = page_bits;
     end
-  end
+  endgenerate
 
   // Both sums are formed from registers so that the late alloc_take only
   // selects between them.
@@ -227,10 +270,10 @@ module cts_request_table (
   end
 
   always @(posedge clk_core) begin
-    if (write_head_load) begin
+    if (write_head_load && (write_spare_valid || alloc_take)) begin
       write_head <= write_spare_valid ? write_spare : {candidate_head, alloc_entry};
     end
-    if (!write_spare_valid) begin
+    if (!write_spare_valid && alloc_take) begin
       write_spare <= {candidate_head, alloc_entry};
     end
   end
@@ -299,12 +342,13 @@ module cts_request_table (
   wire [63:0] table_data;
 
   cts_sram_256x64 u_table (
-    .clk  (clk_core),
-    .ce   (port_enable),
-    .we   (port_write),
-    .addr (port_address),
-    .wdata(port_data),
-    .rdata(table_data)
+    .clk    (clk_core),
+    .scan_en(scan_en),
+    .ce     (port_enable),
+    .we     (port_write),
+    .addr   (port_address),
+    .wdata  (port_data),
+    .rdata  (table_data)
   );
 
   assign table_read_data = table_data;

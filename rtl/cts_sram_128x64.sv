@@ -1,6 +1,7 @@
 // Single-port SRAM wrapper around fakeram7_128x64
 module cts_sram_128x64 (
   input  wire         clk,
+  input  wire         scan_en,
   input  wire         ce,
   input  wire         we,
   input  wire [6:0]  addr,
@@ -8,8 +9,19 @@ module cts_sram_128x64 (
   output wire [63:0] rdata
 );
 
+  // The macro's clock runs only in the cycles that access it. Its read data
+  // holds between accesses, so the gate changes no output.
+  wire macro_clk;
+
+  cts_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (ce),
+    .test_enable(scan_en),
+    .gated_clk  (macro_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (ce),
     .we_in  (we),
     .addr_in(addr),
