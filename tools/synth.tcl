@@ -49,6 +49,15 @@ set_keep_registers
 set_design_rules -same_polarity
 set_thread_count [required SYNTH_THREADS]
 
+# Clock gating
+# Register banks with a load enable of at least SYNTH_GATE_MIN_BITS bits get
+# a gate of the kit, at most 32 registers behind one. SYNTH_GATE_OPTIONS adds
+# -not_behind_gates where the RTL's own gates should not get a second one.
+if {[info exists env(SYNTH_GATE_MIN_BITS)] && $env(SYNTH_GATE_MIN_BITS) > 0} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $env(SYNTH_GATE_MIN_BITS) -max_bits 32 \
+    {*}[expr {[info exists env(SYNTH_GATE_OPTIONS)] ? $env(SYNTH_GATE_OPTIONS) : ""}]
+}
+
 link_design $top
 read_sdc -read_dir [required SYNTH_SDC_DIR] [required SYNTH_SDC]
 

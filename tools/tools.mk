@@ -29,6 +29,10 @@ asap7_libs = $(foreach vt,$(1),\
 SYNTH_LIBS := $(call asap7_libs,$(SYNTH_VT),SS)
 
 SYNTH_EFFORT ?= high
+SYNTH_GATE_MIN_BITS ?= 4
+# The top's registers all stand behind its clock mux, which synthesis counts
+# as a gate, so only the partition keeps the RTL's gates from a second one.
+SYNTH_GATE_OPTIONS_cts_channel = -not_behind_gates
 SYNTH_SDC_DIR ?= /opt/signoff
 
 # Per-level inputs
@@ -67,7 +71,7 @@ rtl_sources = $(shell sed -e 's/\#.*//' -e 's://.*::' $(1) 2>/dev/null)
 $(BUILD)/%/synth/inputs.sha: FORCE
 	$(call write_stamp,'$(GATESYN) $(shell $(GATESYN) --version 2>/dev/null | tail -1)' \
 	  '$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS_$*)' '$(DONT_USE_CELLS)' '$(SYNTH_BLACKBOX_$*)' \
-	  '$(THREADS) $(SYNTH_EFFORT)',\
+	  '$(THREADS) $(SYNTH_EFFORT) $(SYNTH_GATE_MIN_BITS) $(SYNTH_GATE_OPTIONS_$*)',\
 	  $(LEVEL_FILELIST_$*) $(call rtl_sources,$(LEVEL_FILELIST_$*)) $(LEVEL_SDC_$*) \
 	  $(SYNTH_MACRO_LIBS_$*) $(PROJECT_ROOT)/tools/synth.tcl)
 
@@ -84,6 +88,8 @@ $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha
 	SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
 	SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$*)" \
 	SYNTH_THREADS=$(THREADS) \
+	SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) \
+	SYNTH_GATE_OPTIONS="$(SYNTH_GATE_OPTIONS_$*)" \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	/usr/bin/time -v -o $(@D)/synth.time \
 	$(GATESYN) --run-record $(@D)/run_record.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
