@@ -241,6 +241,80 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
+# Weak branch buffers
+# The tree builder can leave a small buffer at a branch of the tree. At the
+# top it put BUFx2 at two branches of the core tree, whose output slew at SS
+# read 133 ps after routing against 37 to 72 ps at the leaf buffers, and the
+# 43 registers below them came 60 to 90 ps after the rest of the top's, the
+# latest of all (612.5 ps insertion, run release-1.3-signoff). A tree buffer
+# that drives other tree buffers, and whose output slew at the slow corner is
+# over the slowest leaf buffer's, is sized up one step of TREE_BUFFER_SIZES at
+# a time until it is not. Leaf buffers, which drive only registers, clock
+# gates and macros, set the bound and are left as built; inverters of the
+# tree are left too.
+proc tree_output_slew {inst} {
+  set pin [get_pins [$inst getName]/Y]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+if {[info exists ::env(BRANCH_SLEW_REPAIR)] && $::env(BRANCH_SLEW_REPAIR)} {
+  set sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+  set branches {}
+  set leaf_slew 0.0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set drives_tree 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [string match clkbuf_* [[$iterm getInst] getName]]} {
+        set drives_tree 1
+      }
+    }
+    if {$drives_tree} {
+      lappend branches $inst
+    } else {
+      set leaf_slew [expr {max($leaf_slew, [tree_output_slew $inst])}]
+    }
+  }
+  set resized 0
+  foreach inst $branches {
+    set slew [tree_output_slew $inst]
+    set before [[$inst getMaster] getName]
+    while {$slew > $leaf_slew} {
+      set master [[$inst getMaster] getName]
+      set index [lsearch -exact $sizes $master]
+      if {$index < 0} {
+        # Not on the ladder: the first size larger than the cell's drive
+        regexp {x(\d+)} $master -> drive
+        set index -1
+        foreach size $sizes {
+          regexp {x(\d+)} $size -> step
+          if {$step <= $drive} {
+            incr index
+          }
+        }
+      }
+      if {$index + 1 >= [llength $sizes]} {
+        break
+      }
+      replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
+      estimate_parasitics -placement
+      set slew [tree_output_slew $inst]
+    }
+    set after [[$inst getMaster] getName]
+    if {$after ne $before} {
+      incr resized
+      puts [format "branch buffer %s: %s to %s, output slew %.1f ps (leaf bound %.1f ps)" \
+        [$inst getName] $before $after $slew $leaf_slew]
+    }
+  }
+  puts [format "branch buffers: %d of %d sized up, leaf bound %.1f ps" $resized [llength $branches] $leaf_slew]
+}
+
 # Divided against core registers
 # The pad chain matches the divider, but the core tree below it is deeper
 # than the divided tree, so the divided registers came up to 106 ps early at

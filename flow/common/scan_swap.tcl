@@ -48,10 +48,37 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Clock gates
+# Synthesis ties the test pin of the gates that it adds low. Every gate takes
+# scan_en instead, so that the registers behind it shift.
+set gates_tied 0
+set gates [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+foreach inst $gates {
+  set test_pin [$inst findITerm SE]
+  set old_net [$test_pin getNet]
+  if {$old_net eq $scan_enable} {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr gates_tied
+
+  # a tie cell left with no load goes
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {[string match TIE* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+
 set plain 0
 foreach inst [$block getInsts] {
   if {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
     incr plain
   }
 }
-puts "scan_swap: $swapped flops swapped to SDFH, $kept divider flops kept, $plain other sequential cells"
+puts "scan_swap: $swapped flops swapped to SDFH, $kept divider flops kept, $plain other sequential cells, $gates_tied clock gates tied to scan_en"

@@ -16,6 +16,8 @@ export BYPASS_IN_PLACE = 0
 export DIVIDER_RUN_DIRECT = 0
 export CLOCK_ROOT_SPLIT = 0
 export PARTITION_LATENCY = 
+# Branch buffers of the tree no slower than its leaves, as at the top
+export BRANCH_SLEW_REPAIR = 1
 export CTS_ARGS = -max_skew 40
 # Hold is repaired in mode shift too (cts_finish.tcl). Without it the PHY
 # read data missed hold into the divided registers by 37 ps at sign-off

@@ -21,6 +21,10 @@ export DIVIDER_RUN_DIRECT = 1
 # after the clk_dec registers, and 556 crossing pairs in func at the slow
 # corner missed by up to 112.7 ps (make crossing-skew on cts_group-route-30).
 export BALANCE_DIVIDED = clk_dec
+# Branch buffers of the tree no slower than its leaves: the tree builder left
+# two BUFx2 at branches of the core tree, 133 ps of slew at SS, and the top's
+# latest registers below them (run release-1.3-signoff).
+export BRANCH_SLEW_REPAIR = 1
 # Leaf clusters of up to 30 registers and 40 um take 20 ps off the top's
 # core tree (runs cts_group-route-19 to -22).
 export CTS_ARGS = -max_skew 60 -sink_clustering_size 30 -sink_clustering_max_diameter 40
