@@ -109,3 +109,14 @@ reason = "RANGE is answered by the ingress: cts_ftl_ingress rejects a LINE with 
 module = "cts_burst_sequencer"
 text = ["if (command_free) begin"]
 reason = "the else arm is a command held while phy_cmd_ready is 0; a PHY within the interface lowers ready only while it holds 3 commands (or is in reset, when phy_cmd_valid is 0), and the channel keeps at most 3 units committed from grant until the core sees their eighth beat, after the PHY has dropped them, so a command never meets a full PHY"
+
+# Power goals of release 1.4, a fifth below release 1.3's 14.92 mW and its
+# cells' 5.24 mW at the workload (doc/spec.rst, Power)
+[[goal]]
+figure = "power_mw"
+max = 11.9
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 4.19

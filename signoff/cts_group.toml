@@ -98,3 +98,15 @@ scheme = "reset"
 from = ["rst_n", "rst_dec_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through the two-stage reset synchronizer of each domain"
+
+# Power goals of release 1.4, a fifth below release 1.3's 131.37 mW and the
+# top's own cells' 15.48 mW at the workload (doc/spec.rst, Power). The
+# partitions count among the macros.
+[[goal]]
+figure = "power_mw"
+max = 105.0
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 12.4
