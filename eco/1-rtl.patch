@@ -1,5 +1,5 @@
 diff --git a/rtl/cts_ftl_ingress.sv b/rtl/cts_ftl_ingress.sv
-index 561fa55..1b2a6f0 100644
+index 4932b85..b8d20cd 100644
 --- a/rtl/cts_ftl_ingress.sv
 +++ b/rtl/cts_ftl_ingress.sv
 @@ -23,6 +23,7 @@ module cts_ftl_ingress (
@@ -19,7 +19,7 @@ index 561fa55..1b2a6f0 100644
    localparam [3:0] CODE_BAD_KIND   = 4'd1;
    localparam [3:0] CODE_BAD_CONFIG = 4'd5;
  
-@@ -174,34 +177,54 @@ module cts_ftl_ingress (
+@@ -175,34 +178,54 @@ module cts_ftl_ingress (
    wire request      = (is_line | is_page) & ~reject;
    wire dispatch     = request | is_load | is_unload;
  
@@ -84,7 +84,7 @@ index 561fa55..1b2a6f0 100644
  
    // configuration registers
 diff --git a/rtl/cts_group.sv b/rtl/cts_group.sv
-index 763b1b7..36e6d1d 100644
+index 8f757a5..b7ebb02 100644
 --- a/rtl/cts_group.sv
 +++ b/rtl/cts_group.sv
 @@ -112,6 +112,7 @@ module cts_group (
@@ -103,7 +103,7 @@ index 763b1b7..36e6d1d 100644
      .ingress_rsp_valid(ingress_rsp_valid),
      .ingress_rsp_data (ingress_rsp_data),
      .ingress_rsp_ready(ingress_rsp_ready),
-@@ -194,6 +196,7 @@ module cts_group (
+@@ -195,6 +197,7 @@ module cts_group (
      .alloc_ready      (alloc_ready),
      .alloc_index      (alloc_index),
      .page_count       (page_count),
@@ -112,10 +112,10 @@ index 763b1b7..36e6d1d 100644
      .table_read_index (table_read_index),
      .table_read_ready (table_read_ready),
 diff --git a/rtl/cts_request_table.sv b/rtl/cts_request_table.sv
-index 4386cef..36489df 100644
+index 800b737..d3bcd2d 100644
 --- a/rtl/cts_request_table.sv
 +++ b/rtl/cts_request_table.sv
-@@ -15,6 +15,7 @@ module cts_request_table (
+@@ -16,6 +16,7 @@ module cts_request_table (
    output wire        alloc_ready,
    output wire [7:0]  alloc_index,
    output wire [8:0]  page_count,
@@ -123,7 +123,7 @@ index 4386cef..36489df 100644
  
    // entry reads for the reassembly
    input  wire        table_read_valid,
-@@ -145,7 +146,11 @@ module cts_request_table (
+@@ -170,7 +171,11 @@ module cts_request_table (
    assign alloc_ready = candidate_head_valid & ~write_spare_valid;
    assign alloc_index = candidate_head;
  
@@ -136,8 +136,8 @@ index 4386cef..36489df 100644
  
    always @(posedge clk_core) begin
      if (!rst_core_n) begin
-@@ -189,9 +194,11 @@ module cts_request_table (
-   end
+@@ -232,9 +237,11 @@ module cts_request_table (
+   endgenerate
  
    // Both sums are formed from registers so that the late alloc_take only
 -  // selects between them.
@@ -149,7 +149,7 @@ index 4386cef..36489df 100644
  
    always @(posedge clk_core) begin
      if (!rst_core_n) begin
-@@ -199,7 +206,7 @@ module cts_request_table (
+@@ -242,7 +249,7 @@ module cts_request_table (
        pages_held <= 9'd0;
      end else begin
        pages_freed <= {1'b0, freed_a_page} + {1'b0, freed_b_page};
