@@ -1,5 +1,5 @@
-# Four-state simulation with the check that no control signal is unknown
-# after reset (doc/xsim.rst)
+# Four-state simulation with the checks that no control signal and no clock-gate
+# enable is unknown after reset (doc/xsim.rst)
 #
 # Every run is four-state: no -initreg and no --x-initial, so every register
 # and every sequential cell starts at X.
@@ -39,6 +39,12 @@ XSIM_BENCH_LISTS ?= $(PROJECT_ROOT)/tests/xsim/sram.f $(PROJECT_ROOT)/tests/xsim
 XSIM_RTL_FILES = $(addprefix -f ,$(XSIM_RTL_LISTS))
 XSIM_NETLISTS = $(BUILD)/cts_group/final/final.v $(BUILD)/cts_channel/final/final.v
 XSIM_BENCH_FILES = $(addprefix -f ,$(XSIM_BENCH_LISTS))
+# Clock-gate enable check, bound into the RTL's gate wrapper, or into the kit's
+# ICG cells wherever a netlist is run. In xsim-channel the cell bind also
+# reaches the top's wrappers, each of which holds one ICG.
+XSIM_GATE_CHECK = $(PROJECT_ROOT)/tests/xsim/gate_enable_check.sv
+XSIM_GATE_RTL = $(XSIM_GATE_CHECK) $(PROJECT_ROOT)/tests/xsim/gate_enable_rtl.sv
+XSIM_GATE_CELLS = $(XSIM_GATE_CHECK) $(PROJECT_ROOT)/tests/xsim/gate_enable_cells.sv
 # The final netlists are brought up to date first; XSIM_NETLIST_DEPS= runs on
 # the netlists as they are.
 XSIM_NETLIST_DEPS ?= $(BUILD)/cts_group/final/done $(BUILD)/cts_channel/final/done
@@ -51,8 +57,8 @@ $(XSIM_DIR)/cells/asap7_%.v: $(XSIM_KIT_FILES)
 
 # Bench runs: $(1) folder, $(2) design files and flags. Each test of
 # XSIM_TESTS is its own simulation, and passes only when Poppy exits 0, the
-# bench prints BENCH PASS and the check prints its PASS line; a compile error,
-# a missing model, a failed assertion, an $error or a time-out fails it.
+# bench prints BENCH PASS and both checks print their PASS lines; a compile
+# error, a missing model, a failed assertion, an $error or a time-out fails it.
 define xsim_runs
 	@mkdir -p $(1); cd $(PROJECT_ROOT); status=0; \
 	for test in $(XSIM_TESTS); do \
@@ -60,11 +66,12 @@ define xsim_runs
 	    timeout $(XSIM_TIMEOUT_S) $(POPPY) sim $(XSIM_FLAGS) $(2) $(XSIM_BENCH_FILES) +test=$$test > $(1)/$$test.log 2>&1; \
 	  code=$$?; \
 	  errors=$$(grep -c '^ERROR' $(1)/$$test.log); \
-	  grep -E '^(run |xcheck: |BENCH )' $(1)/$$test.log | sed 's/^/  /'; \
+	  grep -E '^(run |xcheck: |gate_enable: |BENCH )' $(1)/$$test.log | sed 's/^/  /'; \
 	  grep '^ERROR' $(1)/$$test.log | sort | uniq -c | sort -rn | head -8 | sed 's/^/  /'; \
 	  grep -m 5 -E '(^|: )(error|fatal)' $(1)/$$test.log | sed 's/^/  /'; \
 	  echo "  $$test: exit $$code, $$errors errors, $$(tail -1 $(1)/$$test.time 2>/dev/null)"; \
-	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(1)/$$test.log && grep -q '^xcheck: PASS' $(1)/$$test.log; then \
+	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(1)/$$test.log && grep -q '^xcheck: PASS' $(1)/$$test.log \
+	    && grep -q '^gate_enable: PASS' $(1)/$$test.log; then \
 	    echo "  $$test: PASS"; \
 	  else \
 	    if [ $$code -eq 124 ]; then echo "  $$test: timed out after $(XSIM_TIMEOUT_S) s"; fi; \
@@ -78,12 +85,12 @@ xsim: xsim-rtl xsim-netlist
 
 xsim-rtl: $(XSIM_CELLS)
 	@echo "xsim-rtl: RTL of cts_group with its partitions, four-state, tests $(XSIM_TESTS), seed $(XSIM_SEED)"
-	$(call xsim_runs,$(XSIM_DIR)/rtl,$(XSIM_CELLS) $(XSIM_RTL_FILES))
+	$(call xsim_runs,$(XSIM_DIR)/rtl,$(XSIM_CELLS) $(XSIM_RTL_FILES) $(XSIM_GATE_RTL))
 	@echo "xsim-rtl: PASS"
 
 xsim-netlist: $(XSIM_CELLS) $(XSIM_NETLIST_DEPS)
 	@echo "xsim-netlist: final netlists of cts_group and cts_channel, four-state, no timing, tests $(XSIM_TESTS), seed $(XSIM_SEED)"
-	$(call xsim_runs,$(XSIM_DIR)/netlist,$(XSIM_NETLIST_FLAGS) $(XSIM_CELLS) $(XSIM_NETLISTS))
+	$(call xsim_runs,$(XSIM_DIR)/netlist,$(XSIM_NETLIST_FLAGS) $(XSIM_CELLS) $(XSIM_NETLISTS) $(XSIM_GATE_CELLS))
 	@echo "xsim-netlist: PASS"
 
 # The partition's final netlist under the RTL of the top, a run that needs
@@ -92,7 +99,7 @@ xsim-channel: $(XSIM_CELLS) $(if $(XSIM_NETLIST_DEPS),$(BUILD)/cts_channel/final
 	@mkdir -p $(XSIM_DIR)/channel
 	@sed -e 's://.*::' $(PROJECT_ROOT)/rtl/cts_group.f | grep -v '/cts_channel\.sv *$$' > $(XSIM_DIR)/channel/rtl_top.f
 	@echo "xsim-channel: RTL of cts_group with the final netlist of cts_channel, four-state, no timing, tests $(XSIM_TESTS), seed $(XSIM_SEED)"
-	$(call xsim_runs,$(XSIM_DIR)/channel,$(XSIM_NETLIST_FLAGS) $(XSIM_CELLS) -f $(XSIM_DIR)/channel/rtl_top.f $(BUILD)/cts_channel/final/final.v)
+	$(call xsim_runs,$(XSIM_DIR)/channel,$(XSIM_NETLIST_FLAGS) $(XSIM_CELLS) -f $(XSIM_DIR)/channel/rtl_top.f $(BUILD)/cts_channel/final/final.v $(XSIM_GATE_CELLS))
 	@echo "xsim-channel: PASS"
 
 # Bad inputs: tests/cases/xsim_bad_NAME.LEVEL.sed edits LEVEL's final netlist,
@@ -120,12 +127,12 @@ xsim-cases: $(XSIM_CELLS) $(XSIM_NETLIST_DEPS)
 	    echo "$$name: the case changes nothing in $$level or has no expect line"; status=1; continue; \
 	  fi; \
 	  cd $(PROJECT_ROOT) && /usr/bin/time -f '%e s, %M kB' -o $$dir/run.time \
-	    timeout $(XSIM_TIMEOUT_S) $(POPPY) sim $(XSIM_FLAGS) $(XSIM_NETLIST_FLAGS) $(XSIM_CELLS) $$top $$channel $(XSIM_BENCH_FILES) \
+	    timeout $(XSIM_TIMEOUT_S) $(POPPY) sim $(XSIM_FLAGS) $(XSIM_NETLIST_FLAGS) $(XSIM_CELLS) $$top $$channel $(XSIM_BENCH_FILES) $(XSIM_GATE_CELLS) \
 	    +test=$(XSIM_CASE_TEST) $(XSIM_CASE_FLAGS) > $$dir/sim.log 2>&1; \
 	  code=$$?; \
 	  if [ $$code -ne 0 ] && [ $$code -ne 124 ] && grep -qF "$$expect" $$dir/sim.log; then \
 	    echo "$$name: fails as it must (exit $$code, '$$expect', $$(tail -1 $$dir/run.time))"; \
-	    grep -E "xcheck: (FAIL|dut)" $$dir/sim.log | head -4 | sed 's/^/  /'; \
+	    grep -E "(xcheck|gate_enable): (FAIL|dut|cts_tb)" $$dir/sim.log | head -4 | sed 's/^/  /'; \
 	  else \
 	    echo "$$name: NOT caught (exit $$code), log in $$dir/sim.log"; status=1; \
 	    grep -m 3 -E '(^|: )(error|fatal)' $$dir/sim.log | sed 's/^/  /'; \
