@@ -460,6 +460,35 @@ Known misses
     the PHY's depth. The interface gives ``phyN_cmd_die`` no meaning while
     ``phyN_cmd_valid`` is 0, so the bench does not check it there.
 
+Four-state runs
+---------------
+
+The bench also runs in the four-state simulator on the RTL and on the final
+netlists, with no start value in any register, for ``+test=reset_both`` and
+``+test=reset_core`` (``make xsim``, described in ``doc/xsim.rst``). Two checks
+are bound in for these runs, and an X or Z seen by either fails the run. They
+keep sampling through the later resets of both tests. The gate check is needed
+because an unknown enable reaches only the registers behind its gate and may
+never show at a port. In its bad input the bench and the control-signal check
+both pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - check
+     - what it watches
+     - from
+     - bad input that fails it
+   * - control signals (``tb/cts_xcheck.sv``)
+     - 76 control ports of ``cts_group`` and of each partition, at both edges of ``clk_core``
+     - the first rising edge of ``clk_core`` after ``rst_n`` first rises
+     - ``xsim_bad_dec_divider_run``, ``xsim_bad_ch_reset_sync`` and ``xsim_bad_req_ready_undriven``
+   * - clock-gate enables (``tests/xsim/gate_enable_check.sv``)
+     - ``ENA`` and ``SE`` of every clock gate, at each rising edge of the gate's own clock: the RTL's ``cts_clock_gate`` wrappers, and in the netlists every ICG cell, including those that synthesis added
+     - the edge at which the control-signal check arms
+     - ``xsim_bad_gate_enable.cts_channel``
+
 Scan shift
 ----------
 

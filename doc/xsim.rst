@@ -2,10 +2,12 @@ Four-state X check
 ==================
 
 A short run of the top-level bench in the four-state simulator shows that no
-control signal of ``cts_group`` or of its partitions is unknown after reset.
+control signal of ``cts_group`` or of its partitions is unknown after reset, and
+that no clock gate is enabled by an unknown value.
 It runs once on the RTL and once on the final netlists with the kit's cell
-models and no timing. The rules are in ``tools/xsim.mk``. The checker is in
-``tb/cts_xcheck.sv``, and the file lists and the bind are in ``tests/xsim/``.
+models and no timing. The rules are in ``tools/xsim.mk``. The control-signal
+checker is in ``tb/cts_xcheck.sv``. The gate check, the file lists and the binds
+are in ``tests/xsim/``.
 
 Targets
 -------
@@ -34,7 +36,8 @@ Both end with the bench's table check. A run passes only when all three of these
 * the simulator exits 0, so no ``$error`` and no failed assertion in the bench, the
   checker or the RTL;
 * the bench prints ``BENCH PASS``;
-* the checker prints its ``xcheck: PASS`` line.
+* the checker prints its ``xcheck: PASS`` line;
+* the gate check prints its ``gate_enable: PASS`` line.
 
 A compile error, a missing cell model, a missing netlist or a run longer than
 ``XSIM_TIMEOUT_S`` (900 s) fails the run. ``xsim-netlist`` and ``xsim-cases`` first
@@ -84,6 +87,46 @@ for later resets. An X or Z gives one ``$error`` per signal, which names the sig
 its value, the time and the edge. At the end the checker prints how many signals it
 watched and how many samples it took. It also fails if it was never armed.
 
+Clock-gate enables
+------------------
+
+Every clock gate of the design is a kit ICG, either behind the RTL wrapper
+``cts_clock_gate`` or added by synthesis (instances ``clockgate$_N`` in the
+netlists). An unknown enable gives an unknown clock pulse to every register
+behind the gate, which the control-signal check sees only if it reaches a
+watched port. ``tests/xsim/gate_enable_check.sv`` therefore puts a check into
+every gate:
+
+================ ===================================================== =====
+target           bound into                                            gates
+================ ===================================================== =====
+``xsim-rtl``     every ``cts_clock_gate`` (``gate_enable_rtl.sv``)       714
+``xsim-netlist`` every ICG cell of the kit, all ten sizes at the three   1,289
+                 Vts (``gate_enable_cells.sv``)
+``xsim-channel`` the same cells, which also reach the ICG inside each    1,238
+                 wrapper of the top's RTL
+``xsim-cases``   the same cells                                        1,289
+================ ===================================================== =====
+
+The gate counts are those of the runs in Results below. In the netlists, 83 of
+the top's 629 gates and 131 of each partition's 165 were added by synthesis.
+
+The cells are bound by module name because the flow resizes the gates and
+changes their Vt. Each check samples the gate's enable (``ENA``) and test enable
+(``SE``) at every rising edge of its own clock pin, since the value at that edge
+decides the next pulse. It takes the arming of the control-signal check from
+``cts_tb.u_xcheck``, so it starts at the same ``clk_core`` edge and follows
+``+xcheck_arm_cycles``. An X or Z gives one ``$error`` per gate, which names the
+gate's path, both values and the time. At the end, ``cts_gate_enable_summary``
+in the bench prints one line with the number of gates and samples. It fails when
+no gate was bound, when the check never armed, or when a gate was never clocked
+after arming. The bench runs scan shift only while ``rst_n`` is held, so ``SE``
+is checked in functional mode alone.
+
+A check bound inside the kit's cells makes the netlist runs several times
+slower. On a machine shared with other jobs, ``reset_core`` on the netlists took
+17.6 s with the check, and 5.1 to 8.7 s in three runs without it.
+
 Cell models
 -----------
 
@@ -121,6 +164,26 @@ the ``clk_dec`` crossing in ``cts_reassembly``, which compared with ``==``: an
 unwritten data word is X, so the comparison was X. They now compare with
 ``===``.
 
+The gate check was first run on the RTL that adds gates to the SRAM wrappers
+and to the request table's free and page maps, and on final netlists made before
+the request table's gates (they hold none of its 32 group gates). From ``make
+xsim-rtl`` and ``make xsim-netlist XSIM_NETLIST_DEPS=`` on 4 threads, compile
+included:
+
+============ ================ ========== ============== ========== ==========
+run          test             gates      gate samples   wall time  memory
+============ ================ ========== ============== ========== ==========
+RTL          ``reset_both``   714        9,412,662      2.7 s      0.7 GB
+RTL          ``reset_core``   714        2,250,528      0.7 s      0.5 GB
+netlist      ``reset_both``   1,289      16,992,887     69.7 s     1.8 GB
+netlist      ``reset_core``   1,289      4,062,928      17.6 s     1.7 GB
+============ ================ ========== ============== ========== ==========
+
+Every enable and test enable was known in every sample from 48.8 ns, the first
+``clk_core`` edge after the release of ``rst_n``, to the end of each run. The
+bench and the control-signal check passed in all four. ``make xsim-channel
+XSIM_NETLIST_DEPS=`` also passed, with 1,238 gates.
+
 Bad inputs
 ----------
 
@@ -135,7 +198,23 @@ case                                             expected failure
                                                  ``xcheck: dut.u_channel0.phy_rst_n is x``
 ``xsim_bad_req_ready_undriven.cts_channel``      ``req_ready`` is cut from its driver:
                                                  ``xcheck: dut.u_channel0.req_ready is z``
+``xsim_bad_gate_enable.cts_channel``             ``ENA`` of the synthesized gate
+                                                 ``clockgate$_1`` is moved to an undriven net:
+                                                 ``gate_enable: cts_tb.dut.u_channel0.clockgate$_1
+                                                 enable is z``
 ================================================ ==============================================
 
 Each case runs ``reset_core`` with ``+watchdog_cycles=8000``, because a broken
-design can stall the bench, and takes 9 to 23 s. All three fail as they must.
+design can stall the bench. With the gate check bound in, each takes 20 to 44 s.
+All four fail as they must. In ``xsim_bad_gate_enable`` the bench and the
+control-signal check pass, and only the gate check fails. Its error names
+``clockgate$_1`` of each of the four partitions first, and 388 of the 1,289
+gates saw an unknown enable at least once. We take this to be X spreading from
+the registers behind the open gate into other enables.
+
+The cases edit netlists only, so the bind into ``cts_clock_gate`` was tried once
+by hand. A private copy of ``rtl/cts_sram_256x64.sv`` with the gate's ``enable``
+left open, run as ``reset_core`` with the files and flags of ``xsim-rtl``, failed
+with ``gate_enable: cts_tb.dut.u_request_table.u_table.u_gate enable is z``. The
+other two failures of the summary, no gate bound and never armed, were also seen
+once by hand. A gate never clocked after arming has not been tried.
