@@ -55,6 +55,19 @@ if {[llength [get_cells -quiet *_divider.u_bypass1*]] == 0} {
 }
 set bypass_cells [list [get_cells *_divider.u_bypass0*] [get_cells *_divider.u_bypass1*]]
 
+# Core clock mux
+# Every register of the top is clocked through the mux of scan_clk and
+# clk_core. Placement's repairs took the wrapper's AO22x2 down to AO22x1, in
+# one build at RVT, and the partitions' clock pins came 50 to 110 ps later
+# (trial builds of release 1.4). It takes the largest AO22 at SLVT and is
+# kept from later repairs.
+set core_mux [get_cells -quiet u_core_clock_mux.u_mux]
+if {[llength $core_mux] == 1} {
+  replace_cell $core_mux AO22x2_ASAP7_75t_SL
+  set_dont_touch $core_mux
+  puts "core clock mux: [get_full_name $core_mux] AO22x2_ASAP7_75t_SL"
+}
+
 # SRAM clock pins
 # The tree builder puts macros on a tree of their own, which clocks them well
 # before the registers around them. Take them off now and hang them on the

@@ -237,6 +237,47 @@ if {[info exists ::env(ECO_SIGNOFF_PARASITICS)] && $::env(ECO_SIGNOFF_PARASITICS
     detailed_route
     ::eco_signoff_parasitics signoff_parasitics_after
   }
+
+  # Output port buffers held back for hold
+  # An output that a partition drives reaches its port through one buffer,
+  # which alone sets its hold against the forwarded clock. Setup repair takes
+  # these buffers to SLVT, which left the PHY command outputs 7.6 ps of hold
+  # at FF (trial build p2, against 9.6 ps in release 1.3). A buffer on a port
+  # of ECO_HOLD_VT_PORTS whose hold at the fast corner is under the hold
+  # margin takes the LVT cell of its size, which has the same footprint and
+  # pins, and keeps it only if setup at the slow corner stays above
+  # ECO_HOLD_VT_SETUP.
+  if {[info exists ::env(ECO_HOLD_VT_PORTS)] && $::env(ECO_HOLD_VT_PORTS) ne ""} {
+    set slow [::flow_scene func slow]
+    set fast [::flow_scene func fast]
+    set swapped 0
+    set kept 0
+    foreach port [get_ports -quiet $::env(ECO_HOLD_VT_PORTS)] {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(BUF\w+)_ASAP7_75t_SL$} $master -> base]} {
+        continue
+      }
+      set hold [get_property [lindex [find_timing_paths -to $port -path_delay min -scenes $fast] 0] slack]
+      if {$hold >= $::env(ECO_HOLD_MARGIN)} {
+        continue
+      }
+      replace_cell [get_full_name $cell] ${base}_ASAP7_75t_L
+      set setup [get_property [lindex [find_timing_paths -to $port -path_delay max -scenes $slow] 0] slack]
+      if {$setup < $::env(ECO_HOLD_VT_SETUP)} {
+        replace_cell [get_full_name $cell] $master
+        incr kept
+      } else {
+        incr swapped
+      }
+    }
+    puts "hold Vt on output ports: $swapped buffers to LVT, $kept kept for setup"
+  }
+
   foreach mode {func shift} sdc [list $::env(LEVEL_SDC) $::env(LEVEL_SHIFT_SDC)] {
     ::flow_read_mode $mode $sdc
     ::eco_interface_report $mode $report

@@ -74,6 +74,9 @@ export ECO_SHIFT_SETUP_MARGIN = $(ECO_SETUP_MARGIN)
 # Hold in both modes is checked once more on sign-off's extraction, and
 # repaired where it misses at the fast corner (route_eco.tcl).
 export ECO_SIGNOFF_PARASITICS = 1
+# PHY outputs whose port buffers may take LVT for hold, keeping 10 ps of setup
+export ECO_HOLD_VT_PORTS = phy*_cmd_* phy*_rst_n
+export ECO_HOLD_VT_SETUP = 10
 
 # Finish
 # The partition's own GDS goes into the merge in place of its abstract.
