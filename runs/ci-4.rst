@@ -11,8 +11,8 @@ ci-4, commit ``c8fff68``: failed
 
 It stopped after 21 minutes (exit 2) in the partition's floorplan::
 
-    read_db /work/ci/build/cts_channel/orfs/results/asap7/cts_channel/base/1_synth.odb
-    [ERROR ORD-0007] /work/ci/build/cts_channel/orfs/results/asap7/cts_channel/base/1_synth.odb does not exist.
+    read_db build/cts_channel/orfs/results/asap7/cts_channel/base/1_synth.odb
+    [ERROR ORD-0007] build/cts_channel/orfs/results/asap7/cts_channel/base/1_synth.odb does not exist.
 
 The floorplan rule calls the flow's make with two targets,
 ``do-1_synth do-floorplan``, which have no order between them. Under CI's

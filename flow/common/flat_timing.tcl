@@ -161,6 +161,11 @@ proc ::flat::header {channel title} {
     if {$kind eq "liberty"} {
       continue
     }
+    # paths relative to the project, whichever machine made the report
+    set root [file dirname [file dirname $::script_dir]]
+    if {[string first $root/ $file] == 0} {
+      set file [string range $file [string length $root/] end]
+    }
     puts $channel [format "  %-8s %-50s %-24s %s UTC, %d bytes" $kind $file $scope $stamp $size]
   }
   set libs [lmap entry $files_read {expr {[lindex $entry 0] eq "liberty" ? [file tail [lindex $entry 1]] : [continue]}}]
