@@ -98,15 +98,26 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   set loads {}
+  set kept {}
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
     if {![string match BUF* $master] && ![string match HB* $master]} {
       lappend loads [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      if {[[$iterm getInst] isDoNotTouch]} {
+        lappend kept [$iterm getInst]
+      }
     }
   }
   if {[llength $loads] > 0} {
+    # a kept load (the top's clock mux on test_mode) is let go for the insertion
+    foreach inst $kept {
+      $inst setDoNotTouch 0
+    }
     set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
       -buffer_name port_buffer -net_name port_buffer]
+    foreach inst $kept {
+      $inst setDoNotTouch 1
+    }
     set_dont_touch $buffer
     lappend unbuffered [$bterm getName]
   }
