@@ -142,7 +142,22 @@ module cts_reassembly (
   // Per-slot table index and segment
   wire [15:0] slot_meta [4][128];
 
+  // Each group of 16 slots has a gate ahead of its slots' gates, so that the
+  // slots' gates see a clock only when a slot of their group is written.
   for (genvar channel = 0; channel < 4; channel++) begin : g_meta
+    wire [7:0] group_clk;
+
+    for (genvar group = 0; group < 8; group++) begin : g_group
+      localparam logic [2:0] GROUP = group;
+
+      cts_clock_gate u_gate (
+        .clk        (clk_core),
+        .enable     (meta_write[channel] & (arrive_slot[channel][6:4] == GROUP)),
+        .test_enable(scan_en),
+        .gated_clk  (group_clk[group])
+      );
+    end
+
     for (genvar slot = 0; slot < 128; slot++) begin : g_slot
       localparam logic [6:0] SLOT = slot;
 
@@ -151,7 +166,7 @@ module cts_reassembly (
       logic [15:0] meta_q;
 
       cts_clock_gate u_gate (
-        .clk        (clk_core),
+        .clk        (group_clk[slot/16]),
         .enable     (meta_write[channel] & (arrive_slot[channel] == SLOT)),
         .test_enable(scan_en),
         .gated_clk  (meta_clk)
