@@ -374,6 +374,26 @@ if {$::env(BALANCE_DIVIDED) ne ""} {
     set head [$block findInst [get_full_name $head]]
     incr stages
   }
+  # The core side can still be late with one pad stage left, where gates
+  # behind gates make its tree deeper than the divided one (the top's
+  # reassembly slots). The divided root then takes the stages still missing
+  # ahead of it.
+  set divided_pads 0
+  if {$stages > 0} {
+    set divided_root [$block findInst [get_full_name [get_cells clock_divided_root*]]]
+  }
+  while {$stages > 0} {
+    $divided_root setDoNotTouch 0
+    set pad [insert_buffer -buffer_cell $::clock_pad_cell -load_pins [get_pins [$divided_root getName]/A] \
+      -buffer_name clock_divided_pad -net_name clock_divided_pad]
+    set_dont_touch $pad
+    $divided_root setDoNotTouch 1
+    incr divided_pads
+    incr stages -1
+  }
+  if {$divided_pads > 0} {
+    puts "clock balance: $divided_pads pad stages ahead of [$divided_root getName]"
+  }
   estimate_parasitics -placement
   puts [format "clock balance: core registers %.1f ps after %s" \
     [expr {[mean_clock_arrival clk_core] - [mean_clock_arrival $divided_clock]}] $divided_clock]
