@@ -318,7 +318,16 @@ Clock trees. A gate is a sink of its level's core tree, and the registers
 behind it hang on the gate's output. With at most 32 registers behind a
 gate, the tree builder puts one or two buffers behind it at most. The gate
 adds its own delay (about 25 ps at SS), which the tree builder balances
-against the ungated registers like any other level of the tree. The SRAM
+against the ungated registers like any other level of the tree. The
+reassembly's slot registers stand behind two gates, so the top's core tree
+is one gate deeper than its divided tree can follow: with every pad stage
+taken off, the core registers still came 36 ps after the ``clk_dec``
+registers. The divided root then takes the missing stages ahead of it, as
+pad stages of its own (``cts_finish.tcl``). Every register of the top is
+behind the core clock mux, which placement's repairs had shrunk to an RVT
+``AO22x1``. It is set to the largest ``AO22`` at SLVT before the tree and
+kept, which brought the partitions' clock pins from 316 to 193 ps at SS in
+the placed estimate (trial builds ``p2`` and ``p2c``). The SRAM
 clock pins stay one buffer behind their gate. Synthesis also gates banks at
 the 2:1 and 4:1 crossings, whose registers then stand a gate's delay from
 their partners before the tree builder balances them. Every crossing pair is
