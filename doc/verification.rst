@@ -460,6 +460,14 @@ Known misses
     the PHY's depth. The interface gives ``phyN_cmd_die`` no meaning while
     ``phyN_cmd_valid`` is 0, so the bench does not check it there.
 
+  The mutant checks of release 1.4's RTL (``--only mutants`` on commit
+  ``8cb338f``, with the reassembly's group gates not yet back) left the same
+  three survivors. Two mutants drew on the new gate enables: the table's group
+  enable stuck at 1 was proved to change no output, as a power-saving enable
+  should, and the arbiter's ``stage2_open`` inverted was caught by
+  ``+test=reset_core``. The release run's own mutant check is the one that
+  binds.
+
 Four-state runs
 ---------------
 
