@@ -323,8 +323,8 @@ the rows say so.
    * - P2
      - Synthesis gates the banks at the 2:1 and 4:1 crossings too. The gate's clock comes before its registers', so the gate enable's path and the registers behind the gate shift against their partners by the gate's delay, up to 61 ps at SS by the plan's own figures.
      - high
-     - Every crossing pair is measured by ``make crossing-skew`` at SS and FF in both modes, and must keep 20 ps inside 60 ps. The gate enables' setup is timed by sign-off as a clock gating check.
-     - ``make crossing-skew``, sign-off slack
+     - Every crossing pair is measured by ``make crossing-skew`` at SS and FF in both modes, and must keep 20 ps inside 60 ps. The gate enables' setup is timed by sign-off as a clock gating check. Where the gates behind gates make the top's core tree later than its divided tree with one pad stage left, the divided root takes pad stages of its own (``runs/power-1.rst``).
+     - ``make crossing-skew``, sign-off slack; trial ``p2`` read 47.0 ps at the top, the build of the fix about 30 ps
    * - P3
      - By the plan's first figures the top's own cells come to about 12.6 mW, above the 12.4 mW goal.
      - medium

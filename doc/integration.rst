@@ -30,6 +30,10 @@ pins, from 0.12 to 0.312 um, on the same 5.4 um pitch, and carries ECO 1 on
 the new top (run ``release-1.3-signoff-2``). The partition's other pins, its
 outline, the top's outline, pins and grid are unchanged.
 
+Release 1.4 gates the clocks of the SRAMs and of most register banks and
+carries ECO 1 on the new top (run ``release-1.4-signoff``). The pins, the
+outlines, the supply grid and the clocks seen at the ports are unchanged.
+
 Outline and pins
 ----------------
 
@@ -115,6 +119,36 @@ it and must be budgeted by the chip. Both levels meet their share in
 sign-off from release 1.3 on, and the project's own check ``make ir-spread``
 adds the two levels' drops; the figures stand in the README's table of
 targets.
+
+Power
+-----
+
+Power is sign-off's, on the final netlists with extracted wires, at TT and
+the signed-off period, with the activity of the testbench's sustained
+workload (``+test=workload``, 8.29 us). Leakage at SS comes from
+``flow/common/leakage_report.tcl`` on the same netlists. Figures of run
+``release-1.4-signoff``:
+
+=================================== ================ ===================
+figure                              ``cts_channel``  ``cts_group``, with
+                                                     the four partitions
+=================================== ================ ===================
+total at the workload, TT           6.57 mW          69.5 mW
+cells (logic, registers, tree)      3.28 mW          9.56 mW (the top's
+                                                     own)
+SRAMs, from their abstract model    0.29 mW          7.71 mW
+SRAMs, the specification's figures  3.0 mW           26.0 mW
+leakage at SS                       0.41 mW          3.39 mW
+=================================== ================ ===================
+
+The SRAMs' dynamic power rests on their abstract model, which charges clock
+energy at every edge of the macro's clock pin; each SRAM's clock is gated by
+its access, so the model's figure follows the access rate of the workload,
+and another workload gives another figure. The specification's fixed
+figures per SRAM (1.5 mW for ``fakeram7_128x64``, 3.0 mW for
+``fakeram_256x128``, 2.0 mW for ``fakeram_256x64``) are added on top and
+stand in the IR figures too. Leakage at SS is about seven times that at TT
+for the cells; the SRAMs' views give one leakage figure at every corner.
 
 Clocks
 ------
