@@ -113,7 +113,7 @@ signoff:
 # inner make would otherwise build a second time beside the outer one.
 TEST_JOBS ?= 3
 TEST_PARTS = bench mutants place early check-layout check-floorplan routed equivalence own-checks-ci \
-  metrics-cases xsim-cases eco-bench eco-routed eco-cases eco-change-cases equivalence-eco1
+  metrics-cases xsim-cases eco-bench eco-routed eco-cases eco-change-cases own-equivalence-eco1
 test:
 	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target $(TEST_PARTS)
 $(addprefix own-,$(OWN_CHECKS)): final-cts_channel views-cts_channel final-cts_group
