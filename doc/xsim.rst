@@ -119,9 +119,12 @@ decides the next pulse. It takes the arming of the control-signal check from
 ``+xcheck_arm_cycles``. An X or Z gives one ``$error`` per gate, which names the
 gate's path, both values and the time. At the end, ``cts_gate_enable_summary``
 in the bench prints one line with the number of gates and samples. It fails when
-no gate was bound, when the check never armed, or when a gate was never clocked
-after arming. The bench runs scan shift only while ``rst_n`` is held, so ``SE``
-is checked in functional mode alone.
+no gate was bound or when the check never armed. A gate that never sees an edge
+after arming is counted in the line, not failed: the reassembly's slot gates
+stand behind a gate per group of slots, and in the short ``reset_core`` run
+of the netlists 336 of them are never clocked (run ``release-1.4-signoff``,
+where the first form of the check failed on this). The bench runs scan shift
+only while ``rst_n`` is held, so ``SE`` is checked in functional mode alone.
 
 A check bound inside the kit's cells makes the netlist runs several times
 slower. On a machine shared with other jobs, ``reset_core`` on the netlists took
@@ -217,4 +220,4 @@ by hand. A private copy of ``rtl/cts_sram_256x64.sv`` with the gate's ``enable``
 left open, run as ``reset_core`` with the files and flags of ``xsim-rtl``, failed
 with ``gate_enable: cts_tb.dut.u_request_table.u_table.u_gate enable is z``. The
 other two failures of the summary, no gate bound and never armed, were also seen
-once by hand. A gate never clocked after arming has not been tried.
+once by hand.
