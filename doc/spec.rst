@@ -346,6 +346,11 @@ stages stay open in 11 to 12 cycles of 16 at line rate and save about
 synthesis gates and the queues that load only valid words, and is measured
 by sign-off rather than derived here.
 
+Release 1.4 measured (run ``release-1.4-signoff``): 6.57 mW in the partition,
+3.28 mW of it in cells, and 69.54 mW in the group, the top's own cells
+9.56 mW. The SRAM gates took the model's part of the partition's SRAMs from
+6.68 to 0.29 mW and of the top's from 30.22 to 7.71 mW.
+
 Sizing
 ------
 

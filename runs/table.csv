@@ -106,3 +106,13 @@ branches-a,2026-12-24,cts_group,signoff-slack,1.4,0,6.7,37,,,,efd5a7f-dirty
 ci-7,2026-12-24,both,ci,,,,,,,,efd5a7f
 ci-8,2026-12-24,both,ci,,,,,,,,f56bac6
 ci-9,2026-12-24,both,ci,,,,,,,,8630238
+p1,2026-12-24,both,power-trial,,,,,,,,ee2ea40-dirty
+p2,2026-12-24,both,power-trial,7.9,0,7.6,,,,,ee2ea40-dirty
+p2c,2026-12-24,both,power-trial,4.6,0,9.25,,,,,ee2ea40-dirty
+p2d,2026-12-24,both,power-trial,,,,,,,,ee2ea40-dirty
+p3,2026-12-24,cts_channel,tree-placement,,,,,,,,5d4c727-dirty
+m14,2026-12-24,both,build,,,,26,0,,,780dfe9
+release-1.4-signoff-0,2026-12-25,cts_channel,signoff,22.0,0,12.2,,0,,,aa5a949
+release-1.4-signoff,2026-12-25,cts_channel,signoff,22.0,0,12.2,9,0,5213.2,31667,780dfe9
+release-1.4-signoff,2026-12-25,cts_group,signoff,4.6,0,9.3,26,0,10024.3,31798,780dfe9
+release-1.4-signoff,2026-12-25,cts_group-eco1,signoff,-14.2,-28.3,9.3,,0,10084.6,31807,780dfe9
