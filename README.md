@@ -11,59 +11,112 @@ top level `cts_group` holds four copies of the hardened channel partition
 
 ![routed top](doc/images/cts_group_routed.png)
 
-(The routed top of run `release-1.3-signoff-2`, drawn by `make picture-routed-cts_group`.)
+(The routed top of run `release-1.3-signoff-2`, drawn by `make picture-routed-cts_group`; release 1.4 keeps its floorplan, and no new picture was drawn.)
 
-**Status: release 1.3, signed off.** Release 1.3 is commit `efd5a7f`. One
+**Status: release 1.4; the partition and the top are signed off, Functional ECO 1 is not.** Release 1.4 is commit `780dfe9`. One
 `make signoff` in a clean clone of it, with `build/` empty (run
-`release-1.3-signoff-2`, 1 h 44 min on this machine, `runs/release-1.3.rst`),
-rebuilt both levels and Functional ECO 1 to GDS and gave SIGNOFF PASS at
-`cts_channel` (29 checks), `cts_group` (30 checks) and `cts_group-eco1`
-(31 checks, `frozen` and `goals` among them); every check of the project's
-own passed on the released layouts and on the ECO's top, and the
-integrator's check `make handoff-check` matched sign-off within 5 ps at
-both levels and on the ECO's top. Later commits change only documents, run
-records, the text of `signoff/pending` and one make include that no stage
-reads (`runs/release-1.3.rst`). What the release leaves open is listed at the
-end of this file and in `signoff/pending`; none of it is a limit of the
-specification that the run misses.
+`release-1.4-signoff`, 2 h 14 min on this machine, exit 2, `runs/release-1.4.rst`),
+rebuilt both levels and Functional ECO 1 to GDS. Sign-off gave SIGNOFF PASS at `cts_channel` (29 checks) and `cts_group` (30 checks), with the power goals met, and SIGNOFF FAIL at `cts_group-eco1` (gatesim, equiv and rtl at 29 page map registers of the request table; setup at two FTL inputs open). Three own checks failed in the run for faults of the checks and of the machine (the gate enable check's count of gates never clocked, an IR bad case sized for release 1.3's power, and the disk filled while the top's scan model compiled); after the fixes `ce7fd4a` they pass on the same layouts (`runs/release-1.4.rst`). Release 1.4
+gates the clocks of the SRAMs and of most register banks, and meets the
+project's power goals at both levels: 6.57 mW in the partition (14.92 mW in
+release 1.3) and 69.5 mW in the group (131.37 mW), at the workload, TT.
+What it leaves open is listed at the end of this file and in
+`signoff/pending`.
 
 ## Targets and results
 
-Every figure below comes from run `release-1.3-signoff-2` (one `make
-signoff` in a clean clone of `efd5a7f`) unless the run column names another.
-Timing is extracted after routing. Bold figures miss a target; the open
-items are listed at the end of this file and in `signoff/pending`.
+Every figure below comes from run `release-1.4-signoff` (one `make signoff`
+in a clean clone of `780dfe9`) unless the run column names another. Timing
+is extracted after routing. Bold figures miss a target or a margin that
+release 1.4 was to keep; the open items are listed at the end of this file
+and in `signoff/pending`.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `release-1.3-signoff-2` |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `release-1.3-signoff-2` |
-| whole sign-off, Functional ECO 1 (`cts_group-eco1`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks (equiv, rtl, gatesim 24 of 24, frozen, goals); 118 cells added, 74 removed, 0 moved, 333 nets rerouted | `release-1.3-signoff-2` |
-| setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +18.4 ps, hold +11.6 ps | `release-1.3-signoff-2` |
-| setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | setup +2.5 ps (func SS, `phy2_cmd_ready` into partition 2); hold +9.1 ps (shift FF) | `release-1.3-signoff-2` |
-| setup and hold, ECO's top | slack at least 0 | setup +2.5 ps; hold +7.7 ps (shift FF) | `release-1.3-signoff-2` |
-| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func: setup +5.9 ps (SS), +186.5 ps (FF); hold +24.8 ps (SS), +12.0 ps (FF); shift: setup +212.9 / +310.2 ps, hold +24.8 / +12.0 ps; the ECO's top: func SS setup +4.4 ps | `make flat-timing` in `release-1.3-signoff-2` |
-| static IR drop | 1.0% partition, 2.0% top, 3% both | sign-off: 0.280% partition, 1.386% (VDD) and 1.515% (VSS) top; `make ir-spread`: 1.386% and 1.515% at the top's cells, 1.047% and 0.981% from the M9 straps to a partition's cells | `release-1.3-signoff-2` |
-| insertion delay from `clk_core` | 650 ps core, 765 ps divided | 612.5 ps core, 565.4 ps `clk_ch`, 560.3 ps `clk_dec` (SS); 335.8 ps core at FF; func mode | `make clock-targets` in `release-1.3-signoff-2` |
-| skew | 60 ps in a partition, 120 ps across | 24.9 to 25.6 ps in each partition, 95.5 ps at the top's own registers and across (SS); 51.5 ps across (FF); func mode | `make clock-targets` in `release-1.3-signoff-2` |
-| crossing skew, `clk_core` to divided | 60 ps in a level, 120 ps across | func: worst 33.5 ps (top, FF), 18.6 ps (partitions, SS); shift: 26.4 ps (partitions, SS), 31.3 ps across (SS) | `make crossing-skew` in `release-1.3-signoff-2` |
-| line rate on the decoder bus | at least 0.995 units per `clk_dec` cycle | 1.000 | sign-off's goals, `release-1.3-signoff-2` |
-| coverage | 90% of lines and branches | 100% lines at both levels; branches 99.8% (top), 99.6% (partition) | `release-1.3-signoff-2` |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at both levels | `release-1.3-signoff-2` |
-| equivalence of the final netlists to the RTL | proved | sign-off's equiv and rtl pass at all three configurations; `make equivalence` and `make equivalence-eco1`: EQUIVALENT (the equivalence checker, exit 0) at both levels and for the ECO, on the same layouts (identical hashes) | `release-1.3-signoff-2`; CI trial ci-8 |
-| gate-level runs from random starts | pass | 24 of 24 at all three configurations | `release-1.3-signoff-2` |
-| scan shift through every chain | pattern out after the chain's length | passes at both levels and on the ECO's top, 8 chains each | `make scan-shift` in `release-1.3-signoff-2` |
-| control outputs known after reset (four-state) | never X or Z | known in every sample, RTL and netlists, released and ECO | `make xsim` in `release-1.3-signoff-2` |
-| DRC, LVS, routing | clean | clean at all three configurations; router DRC 0 | `release-1.3-signoff-2` |
-| hand-off views against sign-off | within 5 ps | within 4.7 ps at the partition, 3.1 ps at the top and 3.2 ps at the ECO's top (setup, hold and mean clock arrival, both modes, three corners) | `make handoff-check`, `make handoff-check-eco1` in `release-1.3-signoff-2` |
-| global-route overflow | 0 | **partition 3 tracks, top 41 tracks** (39 on M6 over the SRAMs and partitions), all on edges with free tracks, cleared by the detailed router | `release-1.3-signoff-2` |
-| partition utilization | 64% | 64.64% after routing | `make metrics-utilization` in `release-1.3-signoff-2` |
-| channels between partitions | at most 12 um | 10.368 um widest | `make metrics-channels` in `release-1.3-signoff-2` |
-| SLVT share | at most 32% of cells | 4.6% partition, 6.9% top, 5.3% whole | `make metrics-slvt` in `release-1.3-signoff-2` |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks (power goals met) | `release-1.4-signoff` |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (power goals met) | `release-1.4-signoff` |
+| whole sign-off, Functional ECO 1 (`cts_group-eco1`) | SIGNOFF PASS | **SIGNOFF FAIL: gatesim, equiv, rtl (29 page map registers); slack open (-14.2 ps)**; 27 checks pass, goals and frozen among them; 1,202 cells added, 494 removed, 0 moved, 2,735 nets rerouted | `release-1.4-signoff` |
+| setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +22.0 ps, hold +12.15 ps (release 1.3: +18.4, +11.64) | `release-1.4-signoff` |
+| setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | setup +4.6 ps (func SS, output `phy2_rst_n`); hold +9.25 ps (func FF, PHY command outputs) (release 1.3: +2.5, +9.1) | `release-1.4-signoff` |
+| setup and hold, ECO's top | slack at least 0 | **setup -14.2 ps (func SS, two FTL inputs)**; hold +9.25 ps | `release-1.4-signoff` |
+| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func: setup **+1.1 ps** (SS; +5.9 ps in release 1.3), +173.6 ps (FF); hold +31.0 ps (SS), +12.4 ps (FF); shift: setup +198.1 / +298.1 ps, hold +31.0 / +12.4 ps | `make flat-timing` in `release-1.4-signoff` |
+| static IR drop | 1.0% partition, 2.0% top, 3% both | sign-off: 0.208% partition, 0.811% (VDD) and 0.857% (VSS) top; `make ir-spread`: PASS, 0.262% and 0.238% from the M9 straps to a partition's cells | `release-1.4-signoff` |
+| insertion delay from `clk_core` | 650 ps core, 765 ps divided | 598.4 ps core (612.5 ps in release 1.3), 567.8 ps `clk_ch`, 557.7 ps `clk_dec` (SS); 337.1 ps core at FF; func mode | `make clock-targets` in `release-1.4-signoff` |
+| skew | 60 ps in a partition, 120 ps across | 33.7 ps in a partition, 71.7 ps at the top's own registers, 97.8 ps across (func SS); in shift at SS 37.3, 71.7 and **101.4 ps** | `make clock-targets` in `release-1.4-signoff` |
+| crossing skew, `clk_core` to divided | 60 ps in a level, 120 ps across | func: worst 30.3 ps (SS), 13.1 ps (FF); shift: **40.3 ps** (top, SS), 36.9 ps across | `make crossing-skew` in `release-1.4-signoff` |
+| power at the workload, TT (the project's goals) | 11.9 mW partition, 105.0 mW group; cells 4.19 and 12.4 mW | 6.57 mW and 69.54 mW; cells 3.28 and 9.56 mW (below) | sign-off's goals, `release-1.4-signoff` |
+| line rate on the decoder bus | at least 0.995 units per `clk_dec` cycle | 1.000 | sign-off's goals, `release-1.4-signoff` |
+| coverage | 90% of lines and branches | 100% lines at both levels; branches 99.8% (top), 99.6% (partition) | `release-1.4-signoff` |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (partition), 30 of 30 and 19 of 20 (top) | `release-1.4-signoff` |
+| equivalence of the final netlists to the RTL | proved | sign-off's equiv and rtl pass at both levels, fail on the ECO's top; `make equivalence` proves the partition; **`make equivalence-eco1`: exit 2** | `release-1.4-signoff`; build `m14` |
+| gate-level runs from random starts | pass | 24 of 24 at both levels; **23 of 24 on the ECO's top** | `release-1.4-signoff` |
+| scan shift through every chain | pattern out after the chain's length | partition: passes, 8 chains; top: the release run's model did not compile (the disk filled, see the release record), passes after the run on the same layouts, 8 chains | `make scan-shift` |
+| control outputs and clock gate enables known after reset (four-state) | never X or Z | known in every sample; the netlists' short run failed the gate check's count of gates never clocked, a fault of the check, fixed after the run: RTL and netlists pass after it, on the same layouts | `make xsim` |
+| DRC, LVS, routing | clean | clean at all three configurations; router DRC 0 | `release-1.4-signoff` |
+| hand-off views against sign-off | within 5 ps | func and FF within 5 ps; **mode shift differs by 5.4 to 11.1 ps** (hold and `scan_clk` arrival) at both levels | `make handoff-check` in `release-1.4-signoff` |
+| global-route overflow | 0 | **partition 9 tracks, top 26 tracks** (41 in release 1.3), all on edges with free tracks, cleared by the detailed router | build `m14`, the release layouts |
+| partition utilization | 64% | 64.42% after routing | `make metrics-utilization` in `release-1.4-signoff` |
+| channels between partitions | at most 12 um | 10.368 um widest | `make metrics-channels` in `release-1.4-signoff` |
+| SLVT share | at most 32% of cells | 2.1% partition, 5.8% top, 3.2% whole | `make metrics-slvt` in `release-1.4-signoff` |
+| hold cells (release 1.3's count to keep) | 1,900 partition, 10,420 top | **2,189 partition, 11,870 top** | build `m14`, the release layouts |
 | outline | 83,891 um2 at most, about 2:1 | 395.712 x 212 um (83,891 um2, 1.87:1); partition 49.248 x 196.56 um (9,680 um2) | sign-off's goals |
-| cells | plan: 60,000 per partition, 30,000 top | 36,719 logic cells per partition, 61,710 top (hold, delay and scan buffers included), 208,586 in all; 238,616 taps, fillers and decaps more | `make metrics-slvt` in `release-1.3-signoff-2` |
 
-## Release notes, 1.3
+### Power at the workload
+
+Sign-off's `power` at TT, with the activity of `+test=workload` at the
+signed-off period. The SRAMs' part rests on their abstract model, which
+charges clock energy at every edge of the macro's clock pin, so it is an
+estimate; the specification's fixed figures per SRAM (3.0 mW in the
+partition, 26.0 mW among the top's nine) are in both releases' totals.
+
+| figure (mW) | `cts_channel` 1.3 | `cts_channel` 1.4 | `cts_group` 1.3 | `cts_group` 1.4 | goal 1.4 |
+|---|---|---|---|---|---|
+| total (the group's with four partitions) | 14.92 | 6.57 | 131.37 | 69.54 | 11.9 / 105.0 |
+| cells (total less macros; the top's own) | 5.24 | 3.28 | 15.48 | 9.56 | 4.19 / 12.4 |
+| clock tree and gates | 1.91 | 1.75 | 6.64 | 3.16 | |
+| registers | 2.90 | 1.12 | 5.41 | 3.13 | |
+| other logic | 0.43 | 0.41 | 3.43 | 3.26 | |
+| SRAMs, abstract model (estimate) | 6.68 | 0.29 | 30.22 | 7.71 | |
+| leakage at TT | 0.29 | 0.28 | 1.24 | 1.24 | |
+| run | `release-1.3-signoff-2` | `release-1.4-signoff` | `release-1.3-signoff-2` | `release-1.4-signoff` | |
+
+Leakage at SS, from `flow/common/leakage_report.tcl` on the same netlists:
+0.41 mW in the partition (0.16 mW in its cells) and 1.73 mW at the top
+(0.57 mW in its own cells), 3.39 mW for the group with its partitions.
+
+## Release notes, 1.4
+
+Release 1.4 is commit `780dfe9`, run `release-1.4-signoff`
+(`runs/release-1.4.rst`). The power plan and its review are in
+`doc/spec.rst` (Power) and `doc/design_review.rst` (P1 to P11); the trial
+builds that led to it are in `runs/power-1.rst`.
+
+- Each SRAM wrapper gates its macro's clock by `ce`. Synthesis gates every
+  register bank with a load enable of 4 bits or more (at most 32 registers
+  behind a gate; `tools/`), and the RTL loads the arbiter's stages only
+  while their result can reach a grant, the two-word queues of the ingress,
+  response path and table writes only with valid words, and the table's
+  maps by groups of 16 entries; the reassembly's 512 slot gates stand behind
+  one gate per 16 slots. Every gate's test pin takes `scan_en`.
+- Clock trees: the top's core clock mux is kept at `AO22x2` SLVT (the
+  repairs had shrunk it, and the partitions' clock pins came 50 to 120 ps
+  later); the divided root takes pad stages of its own where the gated core
+  tree is deeper; the branch buffers are sized so that their slew is no
+  worse than the leaves', at both levels. Core insertion at SS is
+  598.4 ps (612.5 ps in release 1.3).
+- Timing: the PHY command outputs' port buffers take LVT cells where their
+  hold at FF is under 10 ps and setup keeps 10 ps.
+- Checks: the four-state runs check that no clock gate's enable is unknown
+  after reset (`doc/xsim.rst`), with a bad input that must fail; sign-off
+  has power goals at both levels.
+- Functional ECO 1 is searched again on the new top. Its search now pairs
+  the clock gates of synthesis by the registers they drive, since synthesis
+  numbers them afresh in the patched netlist. The patch is larger than on
+  release 1.3 and misses setup at two FTL inputs (pending).
+- The testbench is the locked one, unchanged (`signoff lock`).
+- Run records name files relative to the project.
+
+## Release notes, 1.3 (superseded)
 
 Release 1.3 is commit `efd5a7f`, run `release-1.3-signoff-2`
 (`runs/release-1.3.rst`). Its first one-go run, `release-1.3-signoff` at
@@ -206,10 +259,13 @@ The RTL is frozen at commit `cf799c0`. The outline is **395.712 x 212 um
 (83,891 um2, 1.87:1)**, derived from the routed partition at 64%
 (49.248 x 196.56 um, 64.5% in run `cts_channel-route-9`); see
 `doc/spec.rst`, Sizing. Later RTL changes need a reason from a report, a
-review or a failing test. One change since the freeze touches only a
+review or a failing test. One change after the freeze touches only a
 simulation check: commit `01bbf91` arms the burst sequencer's ring check by
 the clk_ch reset, after the top's gate-level runs from a random start failed
-it before that reset had cleared the counter it reads.
+it before that reset had cleared the counter it reads. Release 1.4 changes
+the RTL for power, each change named by the line of release 1.3's power
+report that called for it (`doc/spec.rst`, Power; `runs/power-1.rst`); the
+outline, pins and ports stay.
 
 ## Using the repository
 
@@ -231,6 +287,12 @@ it before that reset had cleared the counter it reads.
 
 The test command is `make test`. Results go to `build/`, which should be a
 link to a folder outside the checkout.
+
+Release 1.3 stays buildable from its commit: clone the repository, check
+out `efd5a7f`, link `build/` to an empty folder and run `make signoff` (1 h
+44 min on this machine in run `release-1.3-signoff-2`). Its testbench is the
+one that release 1.4 keeps unchanged (`signoff lock` passed in a clone of
+`efd5a7f` beside the lock), and nothing of release 1.4 is needed for it.
 
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, place-and-route, simulation and equivalence tools described in
@@ -257,47 +319,48 @@ KLayout.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review; model checking of
-the protocol and the scheduling pipeline; the RTL at `DIES` = 16, frozen;
-the testbench (thirteen runs with the run across the 24-bit deadline wrap,
-line rate 1.000, coverage and mutant bars met); constraints of both modes;
-synthesis, scan, floorplan, power grid, placement, clock trees, routing, the
-timing ECO on extracted wires and GDS of both levels; Functional ECO 1; the
-whole sign-off of the partition, the top and the ECO's top (SIGNOFF PASS
-each, with `ir` at both levels); flat timing, crossing skew, clock targets,
-scan shift, the four-state runs, the layout metrics and the IR spread on the
-released layouts and on the ECO's top; the hand-off check against sign-off;
-one-go `make signoff` from a clean checkout; stage hashes that repeat
-between builds on this machine. CI (`make test`) runs the flow through
-detailed routing at both levels and applies the committed ECO script, in
-18 to 25 minutes (`runs/ci-5.rst`).
+Closed: the specification, interface and design review, with the power plan
+and its review (P1 to P11); model checking of the protocol and the
+scheduling pipeline; the RTL at `DIES` = 16; the testbench (locked, thirteen
+runs with the run across the 24-bit deadline wrap, line rate 1.000, coverage
+and mutant bars met); constraints of both modes; synthesis with clock
+gating, scan, floorplan, power grid, placement, clock trees, routing, the
+timing ECO on extracted wires and GDS of both levels; the whole sign-off of
+the partition and the top (SIGNOFF PASS each, with `ir` and the power goals);
+the power goals at both levels; one-go `make signoff` from a clean checkout
+(it exits 2, for the ECO and the own checks listed below).
 
-Open, each in `signoff/pending` under a key of the project's own, with its
-figure and cause; none is a limit of the specification that the release
-misses:
+Open, each in `signoff/pending` with its figure and cause:
 
-- `global-route-overflow`: the top's global route overflows 41 tracks (39 on
-  M6), the partition's 3; the detailed router leaves no violation.
-- `top-insertion-margin`: core insertion at SS is 612.5 ps, inside the
-  650 ps target but not with the 587.2 ps of release 1.1; the latest
-  registers sit below two `BUFx2` branches that the tree builder made. Sizing
-  them up (run `branches-a`) brought the top's registers to 570.6 ps but cost
-  the PHY feed-throughs 1.1 ps of setup and 2.3 ps of hold, and the core
-  figure then stood at a partition register at 589.2 ps; not taken
-  (`runs/top-insertion-1.rst`).
-- `partition-clock-latency`: the partition's mean register latency at SS in
-  its views is 392.0 ps against release 1.2's 389.4 ps, the same 359-buffer
-  tree routed beside the wider straps (`runs/partition-straps-2.rst`).
-- `hold-margins`: the partition's hold is +11.64 ps against release 1.2's
-  +11.70 ps, for the same cause, and the ECO's top's +7.65 ps in shift at FF
-  against release 1.2's +8.1 ps, since the PHY inputs' hold budget in the
-  ECO's top counts from another register, 1.4 ps earlier.
+- Functional ECO 1 on the gated top (`cts_group-eco1`): sign-off FAILs
+  gatesim, equiv and rtl at 29 page map registers of the request table, whose
+  patch rests on cones matched by random signatures that miss a table full
+  beside a disabled channel, and setup at two FTL inputs (-14.2 ps, open);
+  `make equivalence-eco1` does not prove the ECO (exit 2). The patch is also
+  much larger than on release 1.3 (1,202 cells added against 118). CI runs
+  the ECO's equivalence as a listed miss.
+- `hold-cells`: 2,189 hold cells in the partition and 11,870 at the top,
+  against release 1.3's 1,900 and 10,420; one attempt (chains stitched gate
+  by gate) cut them to 1,262 and 4,764 but cost margins, not taken.
+- `flat-timing-margin`: flat timing in func at SS passes by +1.1 ps, against
+  release 1.3's +5.9 ps.
+- `partition-tree-placement`: a moved placement moved the partition's mean
+  register latency by 10.4 ps, against the 10 ps asked.
+- `global-route-overflow`: 26 tracks at the top (41 in release 1.3) and 9 in
+  the partition (3); the detailed router leaves no violation.
+- `eco-patch-size`: as above.
+- `handoff-check`: the hand-off views differ from sign-off by 5.4 to 11.1 ps
+  in mode shift at both levels (hold, `scan_clk` arrival); func and FF agree.
+- `clock-margins`: crossing skew 40.3 ps and skew across 101.4 ps in shift at
+  SS, 0.3 and 1.4 ps short of the 20 ps to spare.
+- CI: a trial from a clean clone of `ce7fd4a` passed in 32 min 55 s beside
+  the release run's last hour (CI's goal is 30 minutes; not timed alone).
+
 Also open, outside `signoff/pending`:
 
-- Not run: a rebuild on a second machine (none was at hand), so the cause of
-  release 1.1's -4.5 ps on another machine stays unknown; the hashes show
-  that builds on this machine repeat exactly.
-- The partition synthesizes to 31,983 cells at the largest `DIES`, 47%
+- Not run: a rebuild of release 1.4 on a second machine (run `review-1.3`
+  on a second machine repeated every stage hash of release 1.3).
+- The partition synthesizes to 31,667 cells at the largest `DIES`, 47%
   below the plan's 60,000, and the outline was derived again from it
   (`doc/spec.rst`, Sizing). Nothing was added to reach a size.
 
