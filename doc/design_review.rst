@@ -5,7 +5,7 @@ The plan was worked through case by case before design work, looking for
 faults that can be shown with a concrete failing case. The table keeps each
 fault found, what the design does about it, and the run that covers it. Runs
 named ``test=...`` are testbench runs (see ``verification.rst``).
-Rows C1 to C22 were found later, in the layouts and reports of closure, and
+Rows C1 to C28 were found later, in the layouts and reports of closure, and
 name the check that now covers each.
 
 .. list-table::
@@ -202,6 +202,36 @@ name the check that now covers each.
      - low
      - Each make writes its own scratch file (``tools/tools.mk``, ``runs/release-1.3.rst``).
      - eight makes side by side on one stamp: seven false changes before, none after; the CI trial of ``f56bac6``
+   * - C23
+     - Placement's repairs shrank the top's core clock mux to an RVT ``AO22x1``, and the partitions' clock pins came 316 ps after the port against 263 ps in release 1.3; core insertion read 676.2 ps against 650 ps (trial ``p2``).
+     - high
+     - The mux is set to ``AO22x2`` SLVT before the tree and kept (``cts_prepare.tcl``).
+     - ``make clock-targets``: 598.4 ps in run ``release-1.4-signoff``
+   * - C24
+     - Gates behind gates made the top's core tree deeper than its divided tree, 36 ps late with every pad stage off; crossing skew 47.0 ps at SS.
+     - medium
+     - The divided root takes the missing pad stages ahead of it (``cts_finish.tcl``).
+     - ``make crossing-skew``: 30.3 ps in func and 40.3 ps in shift at SS, run ``release-1.4-signoff``
+   * - C25
+     - Setup repair took the PHY command outputs' port buffers to SLVT, and their hold at FF fell to 7.6 ps.
+     - medium
+     - After the routed repairs such a buffer takes LVT where setup keeps 10 ps (``route_eco.tcl``).
+     - sign-off slack: +9.25 ps, run ``release-1.4-signoff``
+   * - C26
+     - Synthesis numbers its clock gates afresh in the ECO's patched netlist, so the patch search fed the routed gates' enables with other gates' functions; the workload failed on the ECO's netlist.
+     - high
+     - The search pairs the gates by the registers behind them (``flow/eco/cone_patch.py``). The ECO still fails at 29 page map registers, whose cones matched routed nets by random signatures (``signoff/pending``).
+     - sign-off's power and gatesim on the ECO's top, run ``release-1.4-signoff``
+   * - C27
+     - The gate enable check failed every run in which a gate saw no edge, as the slot gates behind shut group gates do.
+     - low
+     - Such gates are counted in the check's line (``tests/xsim/gate_enable_check.sv``).
+     - ``make xsim`` on the release layouts after ``ce7fd4a``
+   * - C28
+     - The IR spread's bad case of a partition's power added 45 mW, which exceeds no limit at release 1.4's power, so the case was not caught.
+     - low
+     - The case draws 0.2 W.
+     - ``make ir-spread-cases`` after ``ce7fd4a``
 
 Checked and found sound: the rates, the south-edge pin count against the M5
 and M7 pitches, the single-port schedule of the reassembly and queue SRAMs,
