@@ -352,18 +352,44 @@ SPEF           extracted wires of each level; the         One extraction with th
                partition's is read once per instance      used at SS, TT and FF alike. These
                                                           layouts have no SPEF per extraction
                                                           corner.
-SDC            ``func`` and ``shift`` as written in       Not resolved. Both source the sign-off's
-               ``constraints/``                           SDC helper for ``at_mean_arrival`` and
-                                                          are read with ``::clock_tree_built`` at
-                                                          1 once the tree is built. The resolved
-                                                          func SDC of the routed layout
-                                                          (``build/<level>/final/final.sdc``) is
-                                                          not in the copy, and these layouts have
-                                                          no resolved shift SDC.
-crossing skew  every ``clk_core`` to divided-clock        Not in the copy. The reports are
-               register pair, func and shift, at SS and   ``runs/crossing-skew-slow.txt`` and
-               FF, from ``make crossing-skew``            ``runs/crossing-skew-fast.txt``.
+SDC            ``func`` and ``shift`` of each corner,     No helper, script or Tcl control, so
+               read from ``constraints/`` on the final    each loads in a plain ``sta``. The port
+               layout with the tree built and written     budgets name their reference register.
+               out resolved                               In shift the clock gates' ``SE`` pins
+                                                          are held at 0 (below).
+crossing skew  every ``clk_core`` to divided-clock        In the top's folder only, copied from
+               register pair, func and shift, at SS and   the flat reports of the same layouts.
+               FF, from ``make crossing-skew``
 ============== ========================================== ==========================================
+
+Shift mode and the clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 has 687 clock gates at the top and 165 in each partition, all
+ICG cells of the kit. In shift, ``scan_en`` drives the ``SE`` pin of every
+gate to 1, and the gate passes the clock. The kit's Liberty puts a condition
+(``ENA + !ENA * SE``) on the gate's falling arc from ``CLK`` to ``GCLK`` and
+none on its rising arc. OpenSTA drops an arc without a condition once a
+conditional arc between the same pins is true, so with ``SE`` at 1 no rising
+edge reaches the registers behind the gates. Their paths are then not timed,
+without an error, and the mean clock arrival leaves them out. Sign-off
+removes that condition in its own copy of the Liberty and times every
+register (``runs/shift-timing-1.rst``).
+
+The hand-off shift SDCs therefore end with ``set_case_analysis 0`` on the
+``SE`` pin of every gate, and their port budgets were resolved with the same
+hold. At 0 neither condition of the gate is decided, so the timer keeps both
+arcs, with the delays that it takes at 1. It warns once per pin that the
+value propagated from ``scan_en`` differs from the constraint (OpenSTA
+message 1521), which is expected. The gates' ``ENA`` checks are then taken
+from the kit's ``!SE`` tables. With the hold, the integrator's timing agrees
+with sign-off within 0.1 ps at both levels (``runs/handoff-shift-1.rst``).
+
+When the chip times shift mode from its own SDC, it must hold the same pins
+at 0, or use a Liberty or timer that passes both edges through a gate whose
+test pin is 1. A quick test is that every register clock pin has an arrival
+for its active edge. With the kit's Liberty and ``SE`` at 1, 4,984 of the
+partition's 5,858 register clock pins have none in shift.
 
 Known limits
 ------------
@@ -392,5 +418,8 @@ stands under there:
     listed because release 1.3 was to keep release 1.2's.
 
 The hand-off check (``make handoff-check``) compares an integrator's timing
-of the hand-off files with sign-off's; on these layouts and on the ECO's top
-it matched within 4.7 ps (``runs/release-1.3.rst``).
+of the hand-off files with sign-off's. It also fails when a register clock
+pin gets no arrival for its active edge. On the layouts of release 1.3 and
+on that ECO's top it matched within 4.7 ps (``runs/release-1.3.rst``). On
+those of release 1.4 it matches within 0.1 ps in both modes at SS, TT and FF
+at both levels (``runs/handoff-shift-1.rst``).

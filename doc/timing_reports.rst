@@ -97,8 +97,11 @@ arc (the falling one, when ENA + SE) holds, so no rising edge reaches the
 registers behind the gates and their paths are not timed (25,560 registers
 on the build below). The session holds the gates' ``SE`` pins at 0 instead,
 so both arcs stay, and says so in every report; ``FLAT_SHIFT_GATES=as-read``
-keeps the hole, and ``flat-timing`` then fails on it. Sign-off runs that time
-shift mode with the same SDC have the same hole.
+keeps the hole, and ``flat-timing`` then fails on it. Sign-off times each
+level with its own copy of the kit's Liberty, in which that condition is
+removed, so its shift timing has no such hole (``runs/shift-timing-1.rst``).
+The hand-off SDCs of mode shift hold the same pins at 0 for an integrator's
+timer (``runs/handoff-shift-1.rst``).
 
 What the reports take
 ---------------------

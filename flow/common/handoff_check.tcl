@@ -128,6 +128,40 @@ if {$loaded} {
   lappend faults "$loaded driver(s) with loads have no parasitics, e.g. $examples"
 }
 
+# Registers that their active clock edge does not reach. Their paths go
+# untimed and their arrival drops out of the mean, with no warning from the
+# timer (a clock gate that passes one edge only, for example).
+proc active_edges {pin} {
+  set port [get_property $pin lib_pin_name]
+  set edges {}
+  foreach arc_set [[[$pin instance] liberty_cell] timing_arc_sets] {
+    if {[$arc_set role] in {"Reg Clk to Q" "Latch En to Q"} && [[$arc_set from] bus_name] eq $port} {
+      foreach arc [$arc_set timing_arcs] {
+        lappend edges [$arc from_edge_name]
+      }
+    }
+  }
+  return [lsort -unique $edges]
+}
+set edgeless {}
+set registers 0
+foreach pin [all_registers -clock_pins] {
+  incr registers
+  foreach edge [active_edges $pin] {
+    set late [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $late] || abs($late) > 1e9} {
+      lappend edgeless "[get_full_name $pin] ($edge)"
+      break
+    }
+  }
+}
+dict set result edgeless [llength $edgeless]
+if {!$registers} {
+  lappend faults "no register clock pins"
+} elseif {[llength $edgeless]} {
+  lappend faults "[llength $edgeless] of $registers register clock pin(s) get no active clock edge, e.g. [lrange $edgeless 0 2]"
+}
+
 # Worst slack over every check of each kind, as sign-off gives its figures
 foreach {kind delay} {setup max hold min} {
   set slack [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
