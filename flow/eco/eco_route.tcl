@@ -33,8 +33,10 @@ foreach net [lsort -unique $eco_touched_nets] {
   }
 }
 
-# New cells start at the centre of the placed pins they connect to. Cells
-# that only meet other new cells follow in a later pass.
+# New cells start at the centre of the drivers of their inputs and the loads
+# of their outputs. The other loads of an input net are left out, since a
+# cell on a widely shared net would otherwise land in the middle of the die.
+# Cells that only meet other new cells follow in a later pass.
 proc eco_centre {inst} {
   set xs {}
   set ys {}
@@ -43,9 +45,13 @@ proc eco_centre {inst} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    set input [$iterm isInputSignal]
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {$cell eq $inst || [$cell getPlacementStatus] in {NONE UNPLACED}} {
+        continue
+      }
+      if {$input && ![$other isOutputSignal]} {
         continue
       }
       set box [$cell getBBox]
@@ -53,6 +59,9 @@ proc eco_centre {inst} {
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     foreach bterm [$net getBTerms] {
+      if {$input && [$bterm getIoType] ne "INPUT"} {
+        continue
+      }
       set box [$bterm getBBox]
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
