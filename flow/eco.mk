@@ -122,6 +122,11 @@ eco-cases: $(ECO_DIR)/synth/synth.v $(BUILD)/cts_group/final/done $(BUILD)/cts_g
 	    echo "$$name: NOT caught (exit $$code)"; tail -3 $$log; status=1; \
 	  fi; \
 	done; \
+	for case in $(PROJECT_ROOT)/tests/cases/eco_proof_bad_*.py; do \
+	  name=$$(basename $$case .py); \
+	  python3 $$case --search $(PROJECT_FLOW)/eco/cone_patch.py $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	    --out $(ECO_DIR)/cases/$$name || status=1; \
+	done; \
 	exit $$status
 
 # The patched layout is a flow variant of the top: the released routed
@@ -190,3 +195,15 @@ eco-handoff: eco-view
 	$(MAKE) $(ECO_VIEW_MAKE_ARGS) $(ECO_HANDOFF_FILES)
 	cd $(ECO_HANDOFF) && sha256sum $(notdir $(ECO_HANDOFF_FILES)) > manifest.txt
 	cat $(ECO_HANDOFF)/manifest.txt
+
+# Picture of the patched top with the patch's cells marked
+.PHONY: picture-eco
+picture-eco: $(ECO_DIR)/final/done
+	rm -f $(ECO_DIR)/final/routed.png
+	LEVEL=cts_group DEF=$(ECO_DIR)/final/final.def LEFS="$(LAYOUT_LEFS_cts_group)" HIGHLIGHT='$(ECO_NAME)_*' \
+	  IMAGE=$(ECO_DIR)/final/routed.png WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -gui $(PROJECT_FLOW)/eco/eco_picture.tcl > $(ECO_DIR)/final/picture.log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/final/picture.log; exit 1; }
+	test -s $(ECO_DIR)/final/routed.png || { tail -5 $(ECO_DIR)/final/picture.log; exit 1; }
+	grep '^picture:' $(ECO_DIR)/final/picture.log
+	cp $(ECO_DIR)/final/routed.png $(PROJECT_ROOT)/doc/images/cts_group_eco1_routed.png
