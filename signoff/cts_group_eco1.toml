@@ -24,88 +24,49 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The cells that the patch removes: the released gates left without loads
 # once the changed registers and the moved pins are fed from the new cones
 # (eco/1-change.txt lists them; make eco-search-commit writes this list)
-except = ["_35845_", "_36227_", "_36228_", "_36525_", "_36561_", "_36589_", "_36590_", "_36591_",
-          "_36592_", "_36600_", "_36601_", "_36605_", "_36606_", "_36608_", "_36609_", "_36610_",
-          "_36611_", "_36612_", "_36613_", "_36614_", "_36615_", "_36616_", "_36617_", "_36620_",
-          "_36621_", "_36623_", "_36624_", "_36626_", "_36627_", "_36629_", "_36630_", "_36632_",
-          "_36633_", "_36635_", "_36636_", "_36638_", "_36639_", "_36641_", "_36642_", "_36644_",
-          "_36645_", "_36647_", "_36648_", "_36654_", "_36658_", "_36662_", "_36666_", "_36670_",
-          "_36674_", "_36678_", "_36682_", "_36686_", "_36690_", "_36694_", "_36698_", "_36702_",
-          "_36706_", "_36710_", "_36714_", "_36716_", "_36717_", "_36719_", "_36720_", "_36723_",
-          "_36725_", "_36726_", "_36728_", "_36729_", "_36731_", "_36732_", "_36733_", "_36735_",
-          "_36736_", "_36738_", "_36739_", "_36741_", "_36742_", "_36744_", "_36745_", "_36747_",
-          "_36748_", "_36751_", "_36753_", "_36754_", "_36756_", "_36757_", "_36759_", "_36760_",
-          "_36762_", "_36763_", "_36766_", "_36769_", "_36772_", "_36775_", "_36778_", "_36781_",
-          "_36784_", "_36787_", "_36790_", "_36793_", "_36796_", "_36799_", "_36802_", "_36805_",
-          "_36808_", "_36811_", "_36814_", "_36817_", "_36820_", "_36823_", "_36826_", "_36829_",
-          "_36832_", "_36835_", "_36838_", "_36841_", "_36844_", "_36847_", "_36850_", "_36851_",
-          "_36852_", "_36855_", "_36856_", "_36859_", "_36860_", "_36863_", "_36864_", "_36865_",
-          "_36868_", "_36869_", "_36870_", "_36871_", "_36874_", "_36875_", "_36876_", "_36879_",
-          "_36880_", "_36881_", "_36882_", "_36887_", "_36888_", "_36892_", "_36893_", "_36897_",
-          "_36898_", "_36901_", "_36902_", "_36907_", "_36912_", "_36915_", "_36916_", "_36920_",
-          "_36921_", "_36922_", "_36923_", "_36924_", "_36927_", "_36928_", "_36931_", "_36932_",
-          "_36935_", "_36936_", "_36939_", "_36940_", "_36943_", "_36944_", "_36945_", "_36946_",
-          "_36950_", "_36951_", "_44901_", "_44902_", "_44904_", "_44905_", "_44907_", "_44908_",
-          "_44910_", "_44911_", "_44913_", "_44914_", "_44916_", "_44917_", "_44919_", "_44920_",
-          "_44922_", "_44923_", "_44925_", "_44926_", "_44928_", "_44929_", "_44931_", "_44932_",
-          "_44934_", "_44935_", "_44937_", "_44938_", "_44940_", "_44941_", "_44943_", "_44944_",
-          "_44946_", "_44947_", "_44949_", "_44951_", "_44953_", "_44955_", "_44956_", "_44958_",
-          "_44977_", "_46816_", "_46817_", "_46818_", "_46819_", "_47439_", "_47441_", "_47442_",
+except = ["_35809_", "_35811_", "_35817_", "_35821_", "_35822_", "_35826_", "_35845_", "_36589_",
+          "_36590_", "_36591_", "_36592_", "_36600_", "_36601_", "_36605_", "_36606_", "_36608_",
+          "_36609_", "_36610_", "_36611_", "_36612_", "_36613_", "_36614_", "_36615_", "_36616_",
+          "_36617_", "_36620_", "_44951_", "_44955_", "_44956_", "_47439_", "_47441_", "_47442_",
           "_47443_", "_47445_", "_47446_", "_47447_", "_47448_", "_47449_", "_47450_", "_47451_",
           "_47452_", "_47453_", "_47454_", "_47455_", "_47456_", "_47457_", "_47458_", "_47459_",
           "_47460_", "_47461_", "_47462_", "_47463_", "_47464_", "_47465_", "_47466_", "_47467_",
-          "_47847_", "_47848_", "_47849_", "_47850_", "_47851_", "_47852_", "_47853_", "_47855_",
-          "_47856_", "_47858_", "_47859_", "_47860_", "_47861_", "_47862_", "_47992_", "_47995_",
-          "_47996_", "_47997_", "_48000_", "_48001_", "_48002_", "_48005_", "_48006_", "_48007_",
-          "_48010_", "_48011_", "_48030_", "_48031_", "_48032_", "_48033_", "_48964_", "_48965_",
-          "_48966_", "_48967_", "_49012_", "_49029_", "_49065_", "_49069_", "_49077_", "_49094_",
-          "_49098_", "_49103_", "_49106_", "_49111_", "_49115_", "_49133_", "_49134_", "_49139_",
-          "_49140_", "_49168_", "_49169_", "_49172_", "_49173_", "_49203_", "_49204_", "_49209_",
-          "_49210_", "_49215_", "_49216_", "_49230_", "_49231_", "_49234_", "_49235_", "_49236_",
-          "_49237_", "_49250_", "_49251_", "_49259_", "_49260_", "_49275_", "_49276_", "_49289_",
-          "_49290_", "_49291_", "_49317_", "_49318_", "_49320_", "_49325_", "_49326_", "_49337_",
-          "_49338_", "_49341_", "_49342_", "_49364_", "_49365_", "_49366_", "_49367_", "_49370_",
-          "_49371_", "_49378_", "_49380_", "_49383_", "_49397_", "_49398_", "_49401_", "_49402_",
-          "_49403_", "_49404_", "_49405_", "_49406_", "_49409_", "_49411_", "_49430_", "_49431_",
-          "_49442_", "_49444_", "_49445_", "_49446_", "_49473_", "_49474_", "_49475_", "_49477_",
-          "_49488_", "_49489_", "_49496_", "_49497_", "_49502_", "_49503_", "_49511_", "_49512_",
-          "_49535_", "_49536_", "_49562_", "_49563_", "_49570_", "_49571_", "_49574_", "_49576_",
-          "_49884_", "_49892_", "_49894_", "_49896_", "_49898_", "_49900_", "_49902_", "_49904_",
-          "_49906_", "_49908_", "_49910_", "_49912_", "_49914_", "_49916_", "_49927_", "_49929_",
-          "_49931_", "_49935_", "_49937_", "_49939_", "_49941_", "_49943_", "_49945_", "_49947_",
-          "_49949_", "_49951_", "_49953_", "_49957_", "_49959_", "_49963_", "_49965_", "_49967_",
-          "_49969_", "_49977_", "_49981_", "_49991_", "_49993_", "_49997_", "_49999_", "_50001_",
-          "_50003_", "_50005_", "hold32687", "hold34045", "hold34076", "hold34301", "hold34302",
-          "hold41283", "hold41546", "hold42314", "hold43045", "hold43076", "hold43077", "hold43118",
-          "hold43889", "hold43921", "hold43993", "rebuffer11143", "rebuffer12615", "rebuffer15293",
-          "rebuffer15294", "rebuffer15295", "rebuffer15296", "rebuffer15297", "rebuffer15298",
-          "rebuffer15351", "rebuffer15352", "rebuffer15353", "rebuffer15354", "rebuffer15355",
-          "rebuffer15356", "rebuffer15357", "rebuffer15384", "rebuffer15386", "rebuffer15387",
-          "rebuffer16291", "rebuffer16296", "rebuffer20925", "rebuffer21087", "rebuffer21119",
-          "rebuffer21121", "rebuffer21127", "rebuffer21138", "rebuffer2732", "rebuffer2733",
-          "rebuffer27955", "rebuffer27956", "rebuffer28713", "rebuffer28725", "rebuffer28726",
-          "rebuffer28727", "rebuffer38537", "rebuffer38550", "rebuffer38559", "rebuffer38560",
-          "rebuffer38561", "rebuffer38562", "rebuffer38563", "rebuffer38574", "rebuffer38575",
-          "rebuffer38577", "rebuffer38581", "rebuffer38582", "rebuffer38583", "rebuffer38584",
-          "rebuffer42461", "rebuffer42462", "rebuffer42466", "rebuffer42467", "rebuffer8209",
-          "rebuffer8604", "rebuffer8607", "rebuffer8610", "rebuffer8613", "rebuffer8625",
-          "rebuffer8631", "rebuffer8641", "rebuffer8651", "rebuffer8653", "rebuffer8668",
-          "rebuffer8695", "rebuffer8700", "rebuffer8743", "remap24655", "remap24754", "remap38596"]
+          "_47855_", "_47856_", "_47858_", "_47859_", "_47860_", "_47861_", "_47862_", "_47992_",
+          "_47995_", "_47996_", "_47997_", "_48000_", "_48001_", "_48002_", "_48005_", "_48006_",
+          "_48007_", "_48010_", "_48011_", "_48031_", "_48032_", "_48964_", "_48965_", "_49012_",
+          "_49094_", "_49098_", "_49103_", "_49106_", "_49111_", "_49115_", "_49133_", "_49137_",
+          "_49138_", "_49139_", "_49140_", "_49141_", "_49142_", "_49230_", "_49231_", "_49234_",
+          "_49235_", "_49236_", "_49237_", "_49250_", "_49251_", "_49263_", "_49264_", "_49275_",
+          "_49276_", "_49289_", "_49358_", "_49359_", "_49370_", "_49371_", "_49445_", "_49446_",
+          "_49473_", "_49474_", "_49496_", "_49497_", "_49502_", "_49503_", "_49554_", "_49555_",
+          "_49562_", "_49563_", "_49570_", "_49571_", "_49574_", "_49576_", "_49581_", "_49582_",
+          "_49585_", "_49586_", "_49884_", "_49892_", "_49894_", "_49896_", "_49898_", "_49900_",
+          "_49902_", "_49904_", "_49906_", "_49908_", "_49910_", "_49912_", "_49914_", "_49916_",
+          "_49927_", "_49929_", "_49931_", "_49935_", "_49937_", "_49939_", "_49941_", "_49943_",
+          "_49945_", "_49947_", "_49949_", "_49951_", "_49953_", "_49957_", "_49959_", "_49963_",
+          "_49965_", "_49967_", "_49969_", "_49977_", "_49981_", "_49991_", "_49993_", "_49997_",
+          "_49999_", "_50001_", "_50003_", "_50005_", "hold43045", "rebuffer12615", "rebuffer15384",
+          "rebuffer15386", "rebuffer15387", "rebuffer15398", "rebuffer16296", "rebuffer20925",
+          "rebuffer21087", "rebuffer21119", "rebuffer21121", "rebuffer21138", "rebuffer28725",
+          "rebuffer28726", "rebuffer28727", "rebuffer38550", "remap24655", "remap24849",
+          "remap38596"]
 reason = "the patch removes the released gates that its rewiring leaves without loads"
 
 # Bounds of the patch, set from its size before the whole run: the search
-# moves 125 loads, feeds 279 sinks from copied cones and removes 494 cells
+# moves 53 loads, feeds 195 sinks from copied cones and removes 191 cells
 # (eco/1-change.txt), and the build of that patch, with its repair, added
-# 1,202 cells and rerouted 2,735 nets (make eco, then --only on the same
-# layouts). Most of it lies at the enables of clock gates of synthesis, whose
-# logic the patched ingress and table change. No released cell may move.
+# 638 cells (462 from the patch, 176 repair buffers) and rerouted 1,477 nets
+# (make eco, then --only frozen on the same layouts). Most of it is the
+# table's two-word write queue, 144 registers that the released top holds
+# behind a clock gate and the patched synthesis by a multiplexer at D, fed
+# one cone a bit (runs/eco1-2.rst). No released cell may move.
 [[goal]]
 figure = "cells_added"
-max = 1250
+max = 650
 
 [[goal]]
 figure = "cells_removed"
-max = 500
+max = 195
 
 [[goal]]
 figure = "cells_moved"
@@ -113,7 +74,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2800
+max = 1500
 
 [[macro]]
 name = "cts_channel"
