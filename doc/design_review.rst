@@ -5,7 +5,7 @@ The plan was worked through case by case before design work, looking for
 faults that can be shown with a concrete failing case. The table keeps each
 fault found, what the design does about it, and the run that covers it. Runs
 named ``test=...`` are testbench runs (see ``verification.rst``).
-Rows C1 to C28 were found later, in the layouts and reports of closure, and
+Rows C1 to C32 were found later, in the layouts and reports of closure, and
 name the check that now covers each.
 
 .. list-table::
@@ -232,6 +232,26 @@ name the check that now covers each.
      - low
      - The case draws 0.2 W.
      - ``make ir-spread-cases`` after ``ce7fd4a``
+   * - C29
+     - The ECO search took a routed net for a net of the patched synthesis on equal random signatures. On the gated top such a pair differed only with the table full while a channel was disabled, and 29 page map registers took the wrong next state.
+     - high
+     - A match, a move and the finished patch are used only once a SAT solver proves them, over the registers, macro outputs and ports. Refuted matches copy the gate, and their counterexamples are kept as patterns (``flow/eco/cone_patch.py``, ``runs/eco1-2.rst``).
+     - ``make eco-cases`` (``eco_proof_bad_rare_match``); sign-off's equiv, rtl and gatesim on the ECO's top, run ``release-1.4.1-signoff``
+   * - C30
+     - The ECO's patch was ten times release 1.3's. Registers that one netlist gates and the other holds by a multiplexer differ at D while doing the same, and the old form of a shared select was never proposed, because thousands of nets agree on the few patterns outside every difference.
+     - medium
+     - Registers compare by next state through their clock gates, the old form is the candidate nearest in patterns, and only the loads that reach a changed sink move. The table's write queue is still fed one cone a bit (``signoff/pending``).
+     - sign-off's frozen and goals on the ECO's top, run ``release-1.4.1-signoff``
+   * - C31
+     - New ECO cells were placed at the centre of every pin on every net they touch, so a cell on a widely shared net landed far from its logic, and the patch missed setup at SS by 176.7 ps after routing.
+     - high
+     - Each new cell starts at the centre of its inputs' drivers and its outputs' loads (``flow/eco/eco_route.tcl``).
+     - sign-off slack on the ECO's top, run ``release-1.4.1-signoff``
+   * - C32
+     - In shift the plain timer passes no rising edge through the kit's ICG with ``SE`` at 1, so the hand-off check left the gated registers untimed and its shift SDCs counted the port budgets from another register (hold 11.1 ps off in the partition, 8.5 ps at the top).
+     - medium
+     - The hand-off session holds the gates' ``SE`` pins at 0 and writes that hold into the shift SDCs, and the check fails on a register clock pin with no active edge (``runs/handoff-shift-1.rst``).
+     - ``make handoff-check``, ``make handoff-check-cases``, run ``release-1.4.1-signoff``
 
 Checked and found sound: the rates, the south-edge pin count against the M5
 and M7 pitches, the single-port schedule of the reassembly and queue SRAMs,
