@@ -38,8 +38,8 @@ cts_group-eco1,exceptions,14
 cts_group-eco1,hold_slack_ns,0.00925
 cts_group-eco1,max_delays_ns,1.18
 cts_group-eco1,period_ns,0.8333
-cts_group-eco1,power_mw,69.5762
-cts_group-eco1,setup_slack_ns,-0.014172
+cts_group-eco1,power_mw,69.5648
+cts_group-eco1,setup_slack_ns,0.004585
 cts_group-eco1,synth_cells,31807
 cts_group-eco1,timed_endpoints,62708
-cts_group-eco1,wire_length_um,693397
+cts_group-eco1,wire_length_um,679293
