@@ -34,6 +34,11 @@ Release 1.4 gates the clocks of the SRAMs and of most register banks and
 carries ECO 1 on the new top (run ``release-1.4-signoff``). The pins, the
 outlines, the supply grid and the clocks seen at the ports are unchanged.
 
+Release 1.4.1 keeps release 1.4's layouts of both levels byte for byte and
+replaces ECO 1's patch with one whose every change is proved, signed off in
+run ``release-1.4.1-signoff`` (``runs/eco1-2.rst``). Its hand-off SDCs of
+mode shift hold the clock gates' test pins at 0 (below).
+
 Outline and pins
 ----------------
 

@@ -50,7 +50,8 @@ sinks after a move          6,848    6,844  4       0
 every sink after the patch  16,509   16,509 0       0
 =========================== ======== ====== ======= =========
 
-The 19 refuted matches are the kind that broke release 1.4's patch. 340
+Each of the 19 refuted matches had equal signatures, which was all that
+release 1.4's search asked of a match. 340
 counterexamples were kept, and they dropped 141 further candidates without a
 query. ``tests/cases/eco_proof_bad_rare_match.py`` builds a pair of small
 netlists in which a routed net agrees with the new one on every random

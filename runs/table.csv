@@ -116,3 +116,6 @@ release-1.4-signoff-0,2026-12-25,cts_channel,signoff,22.0,0,12.2,,0,,,aa5a949
 release-1.4-signoff,2026-12-25,cts_channel,signoff,22.0,0,12.2,9,0,5213.2,31667,780dfe9
 release-1.4-signoff,2026-12-25,cts_group,signoff,4.6,0,9.3,26,0,10024.3,31798,780dfe9
 release-1.4-signoff,2026-12-25,cts_group-eco1,signoff,-14.2,-28.3,9.3,,0,10084.6,31807,780dfe9
+release-1.4.1-signoff,2026-12-25,cts_channel,signoff,22.0,0,12.2,9,0,5213.2,31667,027d104
+release-1.4.1-signoff,2026-12-25,cts_group,signoff,4.6,0,9.3,26,0,10024.3,31798,027d104
+release-1.4.1-signoff,2026-12-25,cts_group-eco1,signoff,4.6,0,9.3,,0,10065.5,31807,027d104

@@ -11,53 +11,65 @@ top level `cts_group` holds four copies of the hardened channel partition
 
 ![routed top](doc/images/cts_group_routed.png)
 
-(The routed top of run `release-1.3-signoff-2`, drawn by `make picture-routed-cts_group`; release 1.4 keeps its floorplan, and no new picture was drawn.)
+(The routed top of run `release-1.4.1-signoff`, drawn by `make picture-routed-cts_group`.)
 
-**Status: release 1.4; the partition and the top are signed off, Functional ECO 1 is not.** Release 1.4 is commit `780dfe9`. One
-`make signoff` in a clean clone of it, with `build/` empty (run
-`release-1.4-signoff`, 2 h 14 min on this machine, exit 2, `runs/release-1.4.rst`),
-rebuilt both levels and Functional ECO 1 to GDS. Sign-off gave SIGNOFF PASS at `cts_channel` (29 checks) and `cts_group` (30 checks), with the power goals met, and SIGNOFF FAIL at `cts_group-eco1` (gatesim, equiv and rtl at 29 page map registers of the request table; setup at two FTL inputs open). Three own checks failed in the run for faults of the checks and of the machine (the gate enable check's count of gates never clocked, an IR bad case sized for release 1.3's power, and the disk filled while the top's scan model compiled); after the fixes `ce7fd4a` they pass on the same layouts (`runs/release-1.4.rst`). Release 1.4
-gates the clocks of the SRAMs and of most register banks, and meets the
-project's power goals at both levels: 6.57 mW in the partition (14.92 mW in
-release 1.3) and 69.5 mW in the group (131.37 mW), at the workload, TT.
-What it leaves open is listed at the end of this file and in
+![ECO's top](doc/images/cts_group_eco1_routed.png)
+
+(Functional ECO 1 on that top, with the patch's 462 cells marked in green at the ingress and the request table, drawn by `make picture-eco` from the same run.)
+
+**Status: release 1.4.1; the partition, the top and Functional ECO 1 are signed off.** Release 1.4.1 is commit `027d104`. One
+`make signoff` in a clean clone of it, with `build/` empty and no other build
+on the machine (run `release-1.4.1-signoff`, 06:24 to 08:05 UTC, 1 h 41 min on this machine, exit 0,
+`runs/release-1.4.1.rst`), rebuilt both levels and Functional ECO 1 to GDS.
+Sign-off gave SIGNOFF PASS at `cts_channel` (29 checks), `cts_group`
+(30 checks) and `cts_group-eco1` (31 checks, with `frozen` and its goals), and every own check and
+hand-off check passed.
+The layouts of both levels are release 1.4's: every stage hash equals run
+`release-1.4-signoff`'s. Release 1.4.1 makes ECO 1 correct by construction
+(every match and move of its patch search is proved by a SAT solver, and
+every register's next state of the patched netlist is proved before the
+script is written), cuts the patch from 1,202 to 638 cells, meets the ECO's
+setup with +4.6 ps, and brings the hand-off views of mode shift to within
+0.1 ps of sign-off. Release 1.4's power stands: 6.57 mW in the partition
+(14.92 mW in release 1.3) and 69.54 mW in the group (131.37 mW), at the
+workload, TT. What it leaves open is listed at the end of this file and in
 `signoff/pending`.
 
 ## Targets and results
 
-Every figure below comes from run `release-1.4-signoff` (one `make signoff`
-in a clean clone of `780dfe9`) unless the run column names another. Timing
+Every figure below comes from run `release-1.4.1-signoff` (one `make signoff`
+in a clean clone of `027d104`) unless the run column names another. Timing
 is extracted after routing. Bold figures miss a target or a margin that
 release 1.4 was to keep; the open items are listed at the end of this file
 and in `signoff/pending`.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks (power goals met) | `release-1.4-signoff` |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (power goals met) | `release-1.4-signoff` |
-| whole sign-off, Functional ECO 1 (`cts_group-eco1`) | SIGNOFF PASS | **SIGNOFF FAIL: gatesim, equiv, rtl (29 page map registers); slack open (-14.2 ps)**; 27 checks pass, goals and frozen among them; 1,202 cells added, 494 removed, 0 moved, 2,735 nets rerouted | `release-1.4-signoff` |
-| setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +22.0 ps, hold +12.15 ps (release 1.3: +18.4, +11.64) | `release-1.4-signoff` |
-| setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | setup +4.6 ps (func SS, output `phy2_rst_n`); hold +9.25 ps (func FF, PHY command outputs) (release 1.3: +2.5, +9.1) | `release-1.4-signoff` |
-| setup and hold, ECO's top | slack at least 0 | **setup -14.2 ps (func SS, two FTL inputs)**; hold +9.25 ps | `release-1.4-signoff` |
-| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func: setup **+1.1 ps** (SS; +5.9 ps in release 1.3), +173.6 ps (FF); hold +31.0 ps (SS), +12.4 ps (FF); shift: setup +198.1 / +298.1 ps, hold +31.0 / +12.4 ps | `make flat-timing` in `release-1.4-signoff` |
-| static IR drop | 1.0% partition, 2.0% top, 3% both | sign-off: 0.208% partition, 0.811% (VDD) and 0.857% (VSS) top; `make ir-spread`: PASS, 0.262% and 0.238% from the M9 straps to a partition's cells | `release-1.4-signoff` |
-| insertion delay from `clk_core` | 650 ps core, 765 ps divided | 598.4 ps core (612.5 ps in release 1.3), 567.8 ps `clk_ch`, 557.7 ps `clk_dec` (SS); 337.1 ps core at FF; func mode | `make clock-targets` in `release-1.4-signoff` |
-| skew | 60 ps in a partition, 120 ps across | 33.7 ps in a partition, 71.7 ps at the top's own registers, 97.8 ps across (func SS); in shift at SS 37.3, 71.7 and **101.4 ps** | `make clock-targets` in `release-1.4-signoff` |
-| crossing skew, `clk_core` to divided | 60 ps in a level, 120 ps across | func: worst 30.3 ps (SS), 13.1 ps (FF); shift: **40.3 ps** (top, SS), 36.9 ps across | `make crossing-skew` in `release-1.4-signoff` |
-| power at the workload, TT (the project's goals) | 11.9 mW partition, 105.0 mW group; cells 4.19 and 12.4 mW | 6.57 mW and 69.54 mW; cells 3.28 and 9.56 mW (below) | sign-off's goals, `release-1.4-signoff` |
-| line rate on the decoder bus | at least 0.995 units per `clk_dec` cycle | 1.000 | sign-off's goals, `release-1.4-signoff` |
-| coverage | 90% of lines and branches | 100% lines at both levels; branches 99.8% (top), 99.6% (partition) | `release-1.4-signoff` |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (partition), 30 of 30 and 19 of 20 (top) | `release-1.4-signoff` |
-| equivalence of the final netlists to the RTL | proved | sign-off's equiv and rtl pass at both levels, fail on the ECO's top; `make equivalence` proves the partition; **`make equivalence-eco1`: exit 2** | `release-1.4-signoff`; build `m14` |
-| gate-level runs from random starts | pass | 24 of 24 at both levels; **23 of 24 on the ECO's top** | `release-1.4-signoff` |
-| scan shift through every chain | pattern out after the chain's length | partition: passes, 8 chains; top: the release run's model did not compile (the disk filled, see the release record), passes after the run on the same layouts, 8 chains | `make scan-shift` |
-| control outputs and clock gate enables known after reset (four-state) | never X or Z | known in every sample; the netlists' short run failed the gate check's count of gates never clocked, a fault of the check, fixed after the run: RTL and netlists pass after it, on the same layouts | `make xsim` |
-| DRC, LVS, routing | clean | clean at all three configurations; router DRC 0 | `release-1.4-signoff` |
-| hand-off views against sign-off | within 5 ps | func and FF within 5 ps; **mode shift differs by 5.4 to 11.1 ps** (hold and `scan_clk` arrival) at both levels | `make handoff-check` in `release-1.4-signoff` |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks (power goals met) | `release-1.4.1-signoff` |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (power goals met) | `release-1.4.1-signoff` |
+| whole sign-off, Functional ECO 1 (`cts_group-eco1`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `frozen` and goals among them; 638 cells added (462 from the patch), 191 removed, 0 moved, 1,477 nets rerouted | `release-1.4.1-signoff` |
+| setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +22.0 ps, hold +12.15 ps (release 1.3: +18.4, +11.64) | `release-1.4.1-signoff` |
+| setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | setup +4.6 ps (func SS, output `phy2_rst_n`); hold +9.25 ps (func FF, PHY command outputs) (release 1.3: +2.5, +9.1) | `release-1.4.1-signoff` |
+| setup and hold, ECO's top | slack at least 0; release 1.3's ECO margins +2.5 / +7.7 ps | setup +4.6 ps (func SS, the top's own worst, output `phy2_rst_n`); hold +9.25 ps (release 1.4: -14.2, +9.25) | `release-1.4.1-signoff` |
+| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func: setup **+1.1 ps** (SS; +5.9 ps in release 1.3), +173.6 ps (FF); hold +31.0 ps (SS), +12.4 ps (FF); shift: setup +198.1 / +298.1 ps, hold +31.0 / +12.4 ps; ECO's top: func setup at SS **+0.1 ps** | `make flat-timing` in `release-1.4.1-signoff` |
+| static IR drop | 1.0% partition, 2.0% top, 3% both | sign-off: 0.208% partition, 0.811% (VDD) and 0.857% (VSS) top; `make ir-spread`: PASS, 0.262% and 0.238% from the M9 straps to a partition's cells | `release-1.4.1-signoff` |
+| insertion delay from `clk_core` | 650 ps core, 765 ps divided | 598.4 ps core (612.5 ps in release 1.3), 567.8 ps `clk_ch`, 557.7 ps `clk_dec` (SS); 337.1 ps core at FF; func mode | `make clock-targets` in `release-1.4.1-signoff` |
+| skew | 60 ps in a partition, 120 ps across | 33.7 ps in a partition, 71.7 ps at the top's own registers, 97.8 ps across (func SS); in shift at SS 37.3, 71.7 and **101.4 ps** | `make clock-targets` in `release-1.4.1-signoff` |
+| crossing skew, `clk_core` to divided | 60 ps in a level, 120 ps across | func: worst 30.3 ps (SS), 13.1 ps (FF); shift: **40.3 ps** (top, SS), 36.9 ps across | `make crossing-skew` in `release-1.4.1-signoff` |
+| power at the workload, TT (the project's goals) | 11.9 mW partition, 105.0 mW group; cells 4.19 and 12.4 mW | 6.57 mW and 69.54 mW; cells 3.28 and 9.56 mW (below) | sign-off's goals, `release-1.4.1-signoff` |
+| line rate on the decoder bus | at least 0.995 units per `clk_dec` cycle | 1.000 | sign-off's goals, `release-1.4.1-signoff` |
+| coverage | 90% of lines and branches | 100% lines at both levels; branches 99.8% (top), 99.6% (partition) | `release-1.4.1-signoff` |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (partition), 30 of 30 and 19 of 20 (top) | `release-1.4.1-signoff` |
+| equivalence of the final netlists to the RTL | proved | sign-off's equiv and rtl pass at both levels and on the ECO's top; the ECO's patch search proves every register's next state; `make equivalence` proves both levels (the top on build `m14`, both in CI); **`make equivalence-eco1`: exit 2** | `release-1.4.1-signoff`; build `m14`; CI |
+| gate-level runs from random starts | pass | 24 of 24 at both levels and on the ECO's top | `release-1.4.1-signoff` |
+| scan shift through every chain | pattern out after the chain's length | passes at both levels and on the ECO's top, 8 chains each | `make scan-shift` in `release-1.4.1-signoff` |
+| control outputs and clock gate enables known after reset (four-state) | never X or Z | known in every sample, RTL and netlists, and on the ECO's netlist with the patched bench | `make xsim` in `release-1.4.1-signoff` |
+| DRC, LVS, routing | clean | clean at all three configurations; router DRC 0 | `release-1.4.1-signoff` |
+| hand-off views against sign-off | within 5 ps | within 0.1 ps in both modes at SS, TT and FF, at both levels and on the ECO's top (release 1.4: mode shift differed by 5.4 to 11.1 ps) | `make handoff-check`, `make handoff-check-eco1` in `release-1.4.1-signoff` |
 | global-route overflow | 0 | **partition 9 tracks, top 26 tracks** (41 in release 1.3), all on edges with free tracks, cleared by the detailed router | build `m14`, the release layouts |
-| partition utilization | 64% | 64.42% after routing | `make metrics-utilization` in `release-1.4-signoff` |
-| channels between partitions | at most 12 um | 10.368 um widest | `make metrics-channels` in `release-1.4-signoff` |
-| SLVT share | at most 32% of cells | 2.1% partition, 5.8% top, 3.2% whole | `make metrics-slvt` in `release-1.4-signoff` |
+| partition utilization | 64% | 64.42% after routing | `make metrics-utilization` in `release-1.4.1-signoff` |
+| channels between partitions | at most 12 um | 10.368 um widest | `make metrics-channels` in `release-1.4.1-signoff` |
+| SLVT share | at most 32% of cells | 2.1% partition, 5.8% top, 3.2% whole | `make metrics-slvt` in `release-1.4.1-signoff` |
 | hold cells (release 1.3's count to keep) | 1,900 partition, 10,420 top | **2,189 partition, 11,870 top** | build `m14`, the release layouts |
 | outline | 83,891 um2 at most, about 2:1 | 395.712 x 212 um (83,891 um2, 1.87:1); partition 49.248 x 196.56 um (9,680 um2) | sign-off's goals |
 
@@ -84,7 +96,42 @@ Leakage at SS, from `flow/common/leakage_report.tcl` on the same netlists:
 0.41 mW in the partition (0.16 mW in its cells) and 1.73 mW at the top
 (0.57 mW in its own cells), 3.39 mW for the group with its partitions.
 
-## Release notes, 1.4
+## Release notes, 1.4.1
+
+Release 1.4.1 is commit `027d104`, run `release-1.4.1-signoff`
+(`runs/release-1.4.1.rst`). It keeps release 1.4's layouts of both levels
+(every stage hash equal) and changes Functional ECO 1, the hand-off views
+and the checks around them.
+
+- ECO 1's patch search proves what it uses. Signatures on random patterns
+  only propose. A routed net stands in for a net of the patched synthesis,
+  and a move of routed loads is kept, only once a SAT solver (python-sat,
+  which CI installs) shows them equal over the registers, macro outputs and
+  ports. Refuted matches are not used, their counterexamples are kept as
+  patterns, and the finished patch is proved at every register's next state
+  and every macro and output pin before the script is written. A bad input
+  whose routed net differs from the new one in a single state of a 32-bit
+  key must be refused (`tests/cases/eco_proof_bad_rare_match.py`, in CI).
+  Release 1.4's search takes that match (`runs/eco1-2.rst`).
+- The patch holds less: registers are compared by their next state through
+  their clock gates, so 21 registers whose gating differs are left alone, a
+  shared select moves in one step (the ingress's packet buffer, 93 bits),
+  and the new cells are placed by their drivers and loads. It adds 462
+  cells (638 with the repair's buffers), removes 191 and reroutes 1,477
+  nets, against 1,202, 494 and 2,735 in release 1.4, and meets setup by
+  +4.6 ps and hold by +9.25 ps at sign-off. The table's write queue is most
+  of what is left (`eco-patch-size`).
+- Hand-off in shift: the hand-off SDCs hold every clock gate's test pin at 0,
+  since with `scan_en` at 1 a plain timer passes no rising edge through the
+  kit's ICG and leaves the gated registers untimed; the check fails on such
+  a register (`runs/handoff-shift-1.rst`, `doc/integration.rst`).
+- The causes of three margins that release 1.4 narrowed (flat setup +1.1 ps,
+  crossing skew 40.3 ps and skew across 101.4 ps in shift) are read from
+  the paths, with the fix planned for the next base release
+  (`runs/margins-1.4.rst`).
+- The testbench is the locked one, unchanged (`signoff lock`).
+
+## Release notes, 1.4 (superseded)
 
 Release 1.4 is commit `780dfe9`, run `release-1.4-signoff`
 (`runs/release-1.4.rst`). The power plan and its review are in
@@ -274,7 +321,7 @@ outline, pins and ports stay.
 | `make test` | what CI runs: lock, design, testbench and coverage checks and mutants at both levels; synthesis, placement, clock tree, routing, ECO and GDS of both levels; early sign-off of each placed level; sign-off's placement, macro, grid, routing and slack checks of each routed level; router DRC; equivalence of the final netlists; the scan shift, four-state and layout-metric checks with their bad-input cases |
 | `make final-<level>` | the layout of one level through GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | rebuilds both levels and the ECO, runs the whole sign-off of each level and of the ECO, every check of the project's own on the released layouts and on the ECO's top, the hand-off checks and the stage hashes (not in CI; 1 h 44 min in run `release-1.3-signoff-2`) |
+| `make signoff` | rebuilds both levels and the ECO, runs the whole sign-off of each level and of the ECO, every check of the project's own on the released layouts and on the ECO's top, the hand-off checks and the stage hashes (not in CI; 1 h 41 min in run `release-1.4.1-signoff`) |
 | `make eco` | Functional ECO 1: the patches of `eco/` on a copy of the sources, its synthesis, the patch script on the released routed top, placement, routing, repair and GDS in `build/eco1/` |
 | `make eco-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the ECO's top in `build/eco1/view_build/handoff/cts_group/` |
 | `make own-checks-eco1` | the project's own checks on the ECO's top with the released partition: flat timing, crossing skew, clock targets, scan shift, the four-state runs with the patched bench, the layout metrics and the IR spread (`flow/eco_checks.mk`) |
@@ -288,17 +335,20 @@ outline, pins and ports stay.
 The test command is `make test`. Results go to `build/`, which should be a
 link to a folder outside the checkout.
 
-Release 1.3 stays buildable from its commit: clone the repository, check
-out `efd5a7f`, link `build/` to an empty folder and run `make signoff` (1 h
-44 min on this machine in run `release-1.3-signoff-2`). Its testbench is the
-one that release 1.4 keeps unchanged (`signoff lock` passed in a clone of
-`efd5a7f` beside the lock), and nothing of release 1.4 is needed for it.
+Releases 1.3 and 1.4 stay buildable from their commits: clone the
+repository, check out `efd5a7f` (1.3) or `780dfe9` (1.4), link `build/` to
+an empty folder and run `make signoff` (1 h 44 min in run
+`release-1.3-signoff-2`, 2 h 14 min in run `release-1.4-signoff`). Both use
+the locked testbench that release 1.4.1 keeps unchanged, and neither needs
+anything of a later release. Release 1.4.1 rebuilds release 1.4's layouts
+byte for byte (equal stage hashes, `runs/release-1.4.1.rst`).
 
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, place-and-route, simulation and equivalence tools described in
 [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with its ASAP7
 platform in `$FLOW_HOME`, OpenSTA (`sta`), Verilator, Yosys, OpenROAD and
-KLayout.
+KLayout. The ECO search imports the Python package python-sat
+(1.9.dev27), which `.ci/run` installs from PyPI when it is missing.
 
 ## Layout of the repository
 
@@ -327,43 +377,46 @@ and mutant bars met); constraints of both modes; synthesis with clock
 gating, scan, floorplan, power grid, placement, clock trees, routing, the
 timing ECO on extracted wires and GDS of both levels; the whole sign-off of
 the partition and the top (SIGNOFF PASS each, with `ir` and the power goals);
-the power goals at both levels; one-go `make signoff` from a clean checkout
-(it exits 2, for the ECO and the own checks listed below).
+the power goals at both levels; Functional ECO 1 on the gated top (SIGNOFF
+PASS, with `frozen` and its goals, its patch proved by the search); the
+hand-off views in both modes; one-go `make signoff` from a clean checkout
+exit 0 in run `release-1.4.1-signoff`.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Functional ECO 1 on the gated top (`cts_group-eco1`): sign-off FAILs
-  gatesim, equiv and rtl at 29 page map registers of the request table, whose
-  patch rests on cones matched by random signatures that miss a table full
-  beside a disabled channel, and setup at two FTL inputs (-14.2 ps, open);
-  `make equivalence-eco1` does not prove the ECO (exit 2). The patch is also
-  much larger than on release 1.3 (1,202 cells added against 118). CI runs
-  the ECO's equivalence as a listed miss.
+- `equivalence-eco1`: the equivalence checker does not prove the ECO's
+  netlist (exit 2, no relation between the registers found) in five jobs
+  (the patched synthesis's stages as hints, with the clock gates renamed
+  after them, the released top's stages, no hints, the resets named). The
+  same netlist passes sign-off's equiv, rtl and gate-level runs, and the
+  patch search proves it. CI runs the job as a listed miss.
+- `eco-patch-size`: the patch adds 462 cells (638 with the repair's
+  buffers), removes 191 and reroutes 1,477 nets, against release 1.3's 118,
+  74 and 333. 146 of its 379 changed sinks are the table's write queue,
+  which the released top holds behind two synthesis clock gates and the
+  patched synthesis by multiplexers, so each bit takes a copied cone.
 - `hold-cells`: 2,189 hold cells in the partition and 11,870 at the top,
   against release 1.3's 1,900 and 10,420; one attempt (chains stitched gate
   by gate) cut them to 1,262 and 4,764 but cost margins, not taken.
 - `flat-timing-margin`: flat timing in func at SS passes by +1.1 ps, against
-  release 1.3's +5.9 ps.
+  release 1.3's +5.9 ps (+0.1 ps on the ECO's top). The cause and the fix
+  planned for the next base release are in `runs/margins-1.4.rst`.
 - `partition-tree-placement`: a moved placement moved the partition's mean
   register latency by 10.4 ps, against the 10 ps asked.
 - `global-route-overflow`: 26 tracks at the top (41 in release 1.3) and 9 in
   the partition (3); the detailed router leaves no violation.
-- `eco-patch-size`: as above.
-- `handoff-check`: the hand-off views differ from sign-off by 5.4 to 11.1 ps
-  in mode shift at both levels (hold, `scan_clk` arrival); func and FF agree.
 - `clock-margins`: crossing skew 40.3 ps and skew across 101.4 ps in shift at
-  SS, 0.3 and 1.4 ps short of the 20 ps to spare.
-- CI: a trial from a clean clone of `ce7fd4a` passed in 32 min 55 s beside
-  the release run's last hour (CI's goal is 30 minutes; not timed alone).
+  SS, 0.3 and 1.4 ps short of the 20 ps to spare; cause and planned fix in
+  `runs/margins-1.4.rst`.
 
 Also open, outside `signoff/pending`:
 
-- Not run: a rebuild of release 1.4 on a second machine (run `review-1.3`
+- Not run: a rebuild of release 1.4.1 on a second machine (run `review-1.3`
   on a second machine repeated every stage hash of release 1.3).
 - The partition synthesizes to 31,667 cells at the largest `DIES`, 47%
   below the plan's 60,000, and the outline was derived again from it
   (`doc/spec.rst`, Sizing). Nothing was added to reach a size.
 
 Integration notes for the chip are in `doc/integration.rst`, the hand-off
-views and their check in `runs/release-1.3.rst` and `make handoff`, and the
+views and their check in `doc/integration.rst`, `runs/handoff-shift-1.rst` and `make handoff`, and the
 tools that run each step, with their versions, in `tools/README.rst`.
