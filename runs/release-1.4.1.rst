@@ -97,4 +97,10 @@ eco1        gds      3e8de0f4850c new patch (fbc8161d2f3c)
 CI
 --
 
-CI_RESULT
+``.ci/run`` from a clean clone of ``027d104``, started at 08:18:56 UTC once
+the release run had ended, with nothing else of the project running: exit 0
+in 1,417 s (23 min 37 s). Equivalence proved both levels, the proof's bad
+case and the ECO's other bad cases failed as they must, and
+``equivalence-eco1`` ended with the checker's exit 2, a listed miss
+(``signoff/pending``). The commits after ``027d104`` change documents and
+run records only.

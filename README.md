@@ -411,6 +411,10 @@ Open, each in `signoff/pending` with its figure and cause:
 
 Also open, outside `signoff/pending`:
 
+- CI: a trial from a clean clone of `027d104`, timed alone after the
+  release run, passed in 1,417 s (23 min 37 s); the ECO's equivalence in it is
+  the listed miss above (`runs/release-1.4.1.rst`).
+
 - Not run: a rebuild of release 1.4.1 on a second machine (run `review-1.3`
   on a second machine repeated every stage hash of release 1.3).
 - The partition synthesizes to 31,667 cells at the largest `DIES`, 47%
