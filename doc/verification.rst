@@ -180,6 +180,50 @@ wrap. A bind that matches no module is dropped without a message, so the
 partition's entry, whose ingress is never flattened, fails when the counter was
 not written.
 
+A second extra bench, ``tb/cts_bus_tb.sv`` with its own decoder model
+(``tb/cts_bus_decoder.sv``), judges the decoder bus from the ports. Its
+decoder follows the interface exactly: it samples at rising ``dec_clk`` edges,
+takes a unit only while its own ``rst_dec_n`` is 1, holds at most 8 units,
+returns one credit per unit taken since its own reset (at once, after a
+delay, at random or when the run says), and keeps its units across ``rst_n``
+alone. A unit counts as complete from its eighth beat at the PHY pins, and
+the checks allow it 80 ``clk_core`` cycles from there to the bus, which covers
+the completion latency, the pick and the output register. Every run fails when
+the decoder would hold a ninth unit, when a unit is lost, repeated outside a
+decoder reset or out of ring order, or on any REJECT, since the bench sends
+nothing to be rejected.
+
+================================= ========================================================== ======== ========
+plusargs                          what it drives and checks                                  review   time
+================================= ========================================================== ======== ========
+``+test=pick_page +seed=4``       a page of channel 1 (budget 100) against 24 LINEs of       D1       5.4 s
+                                  channel 2 (budget 5,000) with credits held for 500
+                                  cycles, then returned one cycle after each unit while
+                                  channel 3 LINEs arrive every 2 to 9 cycles, 12 rounds;
+                                  no unit while the page's next segment is 80 cycles past
+                                  its eighth beat
+``+test=pick_page +seed=5``       the same with other LINE offsets                            D1       5.5 s
+``+test=pick_random +seed=1``     random LINEs and PAGEs on every channel, credits held      D1       4.9 s
+                                  now and then for 100 to 400 cycles; no unit while a ring
+                                  head with a deadline more than 3 ticks earlier is 80
+                                  cycles past its eighth beat
+``+test=dec_reset_short +seed=1`` ``rst_dec_n`` at every ``clk_core`` phase of a             D2       3.7 s
+                                  ``clk_dec`` cycle and every length from 4 to 7 cycles,
+                                  48 times, half of them just after a unit went on the
+                                  bus; the decoder then keeps its units for 40 cycles
+``+test=core_reset_held +seed=1`` ``rst_n`` alone for 5 cycles at 4 phases while the         D3       1.4 s
+                                  decoder holds 8 units, which it keeps, credits at once
+                                  after the release, or credits 50 to 200 cycles later;
+                                  16 new LINEs must all arrive, and no 200 cycles may pass
+                                  without a unit while units wait and the decoder has room
+================================= ========================================================== ======== ========
+
+Times are Verilator's, one run after another, on the mended RTL. On the RTL
+of release 1.4.1 (commit ``67c6318``) each of these runs fails
+(``runs/decoder-bus-1.rst``). ``pick_page`` fails there only for some seeds,
+because the missed pick needs a table write or another ring's read in one
+exact cycle; seeds 4 and 5 fail in both simulators.
+
 Every run ends with the table check. Decoder credits are withheld and 300 LINEs
 are offered over 32 loaded planes of all channels. The link must take 256 plus
 one for every unit the decoder took meanwhile (those entries are freed), and at
