@@ -16,6 +16,7 @@ include flow/ir.mk
 include flow/eco.mk
 include flow/eco_checks.mk
 include flow/hashes.mk
+include flow/divider.mk
 
 .PHONY: all test bench mutants early routed equivalence check-floorplan check-layout scan-shift synth place signoff \
   own-checks own-checks-ci help
@@ -56,7 +57,7 @@ routed-cts_group: views-cts_channel
 # The project's own checks
 # A check that misses passes only while signoff/pending lists its target's
 # name as the key, with the figure and cause.
-OWN_CHECKS_CI = scan-shift xsim metrics-slvt metrics-utilization metrics-channels
+OWN_CHECKS_CI = scan-shift xsim metrics-slvt metrics-utilization metrics-channels divider-run
 # ir-spread reads the whole sign-off's power and current reports.
 OWN_CHECKS = $(OWN_CHECKS_CI) flat-timing crossing-skew clock-targets ir-spread ir-spread-cases
 own-%:
@@ -113,7 +114,7 @@ signoff:
 # inner make would otherwise build a second time beside the outer one.
 TEST_JOBS ?= 3
 TEST_PARTS = bench mutants place early check-layout check-floorplan routed equivalence own-checks-ci \
-  metrics-cases xsim-cases eco-bench eco-routed eco-cases eco-change-cases own-equivalence-eco1
+  metrics-cases xsim-cases divider-run-cases eco-bench eco-routed eco-cases eco-change-cases own-equivalence-eco1
 test:
 	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target $(TEST_PARTS)
 $(addprefix own-,$(OWN_CHECKS)): final-cts_channel views-cts_channel final-cts_group
