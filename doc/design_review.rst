@@ -425,3 +425,37 @@ Checked and found sound: the ``grant_hold`` rule drops only stage results
 that never reach a grant and delays none, gating costs no throughput, the
 free and page map enables, the SRAM gate by ``ce`` with read data held
 between accesses, and shift through the gated banks.
+
+Rows D1 to D4 were found at the ports of release 1.4.1 and mended in the RTL.
+Runs named ``bus:test=...`` are runs of the decoder-bus bench
+(``tb/cts_bus_tb.sv``, ``verification.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A ring that sends in every ``clk_dec`` cycle pops its head at each commit, and its refill read came back exactly at the next commit. When the table's port went to a table write, a tag read or a lower ring's read for one cycle, the head was empty at the cycle that the pick samples, and a later unit of another ring went in its place (about 25 times in 10,000 bus cycles), or the bus cycle stayed empty.
+     - high
+     - Three entries per head queue, so a refill has two commits to arrive, and the ring of the last commit reads first.
+     - ``bus:test=pick_page``, ``bus:test=pick_random``
+   * - D2
+     - ``rst_dec_n`` of 4 to 7 cycles, falling one cycle after a unit was launched: the unit reached the bus after the fall, the decoder took it once its own reset had ended, and the credit counter restarted at 8 without it. The decoder then held 9 units in 8 entries.
+     - high
+     - ``rst_dec_n`` has a synchronizer on ``dec_clk`` that clears ``dec_valid`` at once and releases two edges after the rise; the counter is set to 8 only by it and counts only units that were on the bus out of reset.
+     - ``bus:test=dec_reset_short``
+   * - D3
+     - ``rst_n`` alone while the decoder holds 8 units: the counter restarted at 8 on top of them, so the decoder held up to 16, and credits returned late lifted the 4-bit counter past 15 to 0, which stopped the bus until ``rst_dec_n``.
+     - high
+     - ``rst_n`` no longer touches the counter, and the counter counts credits whenever ``dec_clk`` runs.
+     - ``bus:test=core_reset_held``
+   * - D4
+     - ``rst_n`` falls alone inside the setup and hold window of the divider's state register at the edge that would raise the divided clock: the clock rises late or partly and falls at the next edge, a pulse shorter than one ``clk_core`` period on ``dec_clk`` and every ``phyN_clk``. No two-state simulation shows it.
+     - medium
+     - Each divider takes ``run`` into a register of its own, so its state register sees ``run`` change only just after a ``clk_core`` edge. The tree finishing step that wired the top's run inverter to the synchronizer is gone.
+     - ``make divider-run``: each divider's run input traced in the synthesized and final netlists of both levels (``runs/decoder-bus-1.rst``), with a bad case

@@ -254,13 +254,13 @@ Resets
 ====================== ======================================== ==================
 reset                  clears                                   minimum length
 ====================== ======================================== ==================
-``rst_n``              everything: dividers, time counters,     4 ``clk_core``
-                       queues, tables, slots, credits,          cycles
-                       configuration, and each PHY slice
-                       through ``phyN_rst_n``
-``rst_dec_n``          the ``clk_dec`` domain alone: the        4 ``clk_core``
-                       decoder-bus output register and the      cycles
-                       credit counter
+``rst_n``              everything but the credit counter:       4 ``clk_core``
+                       dividers, time counters, queues,         cycles
+                       tables, slots, configuration, and each
+                       PHY slice through ``phyN_rst_n``
+``rst_dec_n``          the decoder bus alone: ``dec_valid``     4 ``clk_core``
+                       and the credit counter, and the          cycles
+                       reassembly rewinds
 ====================== ======================================== ==================
 
 The specification sets no order between the two resets. When both are
@@ -269,13 +269,20 @@ accepts a transfer. ``clk_core`` must run while ``rst_n`` is asserted,
 because the dividers stop on a ``clk_core`` edge. After ``rst_n`` rises, ``ftl_req_ready`` rises no earlier than
 3 ``clk_core`` cycles later, and each ``phyN_rst_n`` stays low until
 ``phyN_clk`` has run 8 cycles. In the RTL each domain releases ``rst_n``
-through a ``cts_reset_sync`` of its own, the dividers are cleared
-synchronously from the core synchronizer, and ``rst_dec_n`` is combined with
-``rst_n`` before its synchronizer into ``clk_core``.
+through a ``cts_reset_sync`` of its own, and each divider takes the core
+synchronizer's output through a run register of its own, so that its state
+register sees it change only just after a ``clk_core`` edge. ``rst_dec_n`` is
+combined with ``rst_n`` before its synchronizer into ``clk_core``, and has a
+synchronizer of its own on ``dec_clk`` that clears ``dec_valid`` and sets the
+credit counter.
 
 The decoder must be reset by the same ``rst_dec_n`` that the block sees, and
 it must accept a repeated unit after its reset, because the block sends again
 each unit that the reset may have caught (``interface.rst``, *Resets*).
+``rst_dec_n`` must be asserted at power-up with ``rst_n``, because only
+``rst_dec_n`` sets the credit counter. Across ``rst_n`` alone the decoder
+keeps its units and returns their credits when it likes, and the block counts
+them.
 
 Scan
 ----

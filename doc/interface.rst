@@ -232,15 +232,27 @@ different requests leave in the order described under *Order of service*.
 Decoder credits
 ~~~~~~~~~~~~~~~
 
-The block holds a credit counter in the ``clk_dec`` domain. Its reset value is
-8, the decoder's input buffer depth. A unit is sent only with a credit, which
-it spends. Each ``dec_clk`` cycle with ``dec_credit`` at 1 returns one credit.
-The decoder must never return more credits than units it has taken since its
-own reset. One unit leaves in every ``dec_clk`` cycle in which one is
-complete as long as the decoder returns each credit within 3 ``dec_clk``
-cycles of taking the unit, because the block sees its credit counter about
-3 ``dec_clk`` cycles late. A slower decoder lowers the rate but loses
-nothing.
+The block holds a credit counter in the ``clk_dec`` domain. ``rst_dec_n``
+sets it to 8, the decoder's input buffer depth, and nothing else resets it. A
+unit is sent only with a credit, which it spends. Each ``dec_clk`` cycle with
+``dec_credit`` at 1 returns one credit. The decoder must never return more
+credits than units it has taken since its own reset, so the counter never
+exceeds 8 and the decoder never holds more than 8 units. One unit leaves in
+every ``dec_clk`` cycle in which one is complete as long as the decoder
+returns each credit within 3 ``dec_clk`` cycles of taking the unit, because
+the block sees its credit counter about 3 ``dec_clk`` cycles late. A slower
+decoder lowers the rate but loses nothing.
+
+The counter follows the decoder across both resets, in either order:
+
+====================== ==============================================================
+reset                  credit counter
+====================== ==============================================================
+``rst_dec_n`` alone    8 from the release on; the decoder has dropped its units
+``rst_n`` alone        unchanged: the units that the decoder holds stay counted, and
+                       their credits count when they come back after the release
+both, in either order  8 from the release of ``rst_dec_n`` on
+====================== ==============================================================
 
 PHY slice behaviour
 -------------------
@@ -374,19 +386,21 @@ Resets
 =============== ================================================================ ==================
 reset           what it clears                                                   minimum length
 =============== ================================================================ ==================
-``rst_n``       everything: time counters, dividers, queues, tables, slots,      4 ``clk_core``
-                credits, configuration registers; each PHY slice through         cycles
-                ``phyN_rst_n``
-``rst_dec_n``   the ``clk_dec`` domain alone: the decoder-bus output register    4 ``clk_core``
-                and the credit counter                                           cycles
+``rst_n``       everything but the credit counter: time counters, dividers,      4 ``clk_core``
+                queues, tables, slots, configuration registers; each PHY slice   cycles
+                through ``phyN_rst_n``
+``rst_dec_n``   the decoder bus: ``dec_valid`` and the credit counter; the       4 ``clk_core``
+                reassembly rewinds to its oldest unretired unit                  cycles
 =============== ================================================================ ==================
 
 ``rst_n``
     Assertion is asynchronous: every output that could offer or accept a
     transfer (``ftl_req_ready``, ``ftl_rsp_valid``, ``dec_valid``,
     ``phyN_cmd_valid``) goes to 0 at once, and ``phyN_rst_n`` goes to 0.
-    ``phyN_clk`` and ``dec_clk`` stop low on a ``clk_core`` edge, so neither
-    ever gives a pulse shorter than one ``clk_core`` period. Release goes
+    Each divider takes the reset through a register of its own, so
+    ``phyN_clk`` and ``dec_clk`` run as usual up to the first rising
+    ``clk_core`` edge after ``rst_n`` falls and are low from the second.
+    Neither ever gives a pulse shorter than one ``clk_core`` period. Release goes
     through a synchronizer in every clock domain. ``ftl_req_ready`` rises no
     earlier than 3 ``clk_core`` cycles after ``rst_n`` rises. Each
     ``phyN_rst_n`` stays 0 until ``phyN_clk`` has run 8 cycles after the
@@ -394,21 +408,22 @@ reset           what it clears                                                  
     progress is lost: the FTL must send LOAD and its requests again.
 
 ``rst_dec_n``
-    The block synchronizes ``rst_dec_n`` into ``clk_core`` and applies and
-    releases the ``clk_dec`` domain's reset on a ``clk_dec`` edge. While it is
-    held, ``dec_valid`` is 0 and ``dec_credit`` is ignored. On release the
-    credit counter is 8. Units in the reassembly buffers stay there and are
-    sent afterwards in the usual order. Every unit whose bus cycle lies in
-    the 3 ``dec_clk`` cycles before the reset was seen, or that was on the bus
-    while ``rst_dec_n`` was low, is sent again after release. A unit launched
-    just before the reset was seen can reach the bus after the decoder's
-    reset has ended, if ``rst_dec_n`` lasted less than 8 ``clk_core``
-    cycles, and it is then repeated although the decoder took it. The decoder must
-    therefore accept a repeated unit after its own reset. ``rst_dec_n`` does
-    not touch the FTL link, the partitions or ``dec_clk``.
+    Assertion clears the decoder bus at once: ``dec_valid`` is 0 from the
+    moment ``rst_dec_n`` falls, so the decoder samples 0 at every ``dec_clk``
+    edge from the first after the fall, and ``dec_credit`` is ignored.
+    Release goes through a synchronizer on ``dec_clk``: the credit counter is
+    8 from the second rising ``dec_clk`` edge after ``rst_dec_n`` rises, and
+    no unit goes on the bus before that edge. The core side sees the reset
+    through a synchronizer of its own and rewinds. Units in the reassembly
+    buffers stay there and are sent afterwards in the usual order. A unit
+    that went on the bus at ``dec_clk`` edge E is sent again exactly when
+    ``rst_dec_n`` falls before edge E + 4. A repeated unit is taken like any
+    other: it holds a buffer entry and earns a credit. ``rst_dec_n`` does not
+    touch the FTL link, the partitions or ``dec_clk``.
 
 Both together
-    ``rst_n`` wins: the block behaves as for ``rst_n`` alone.
+    The block behaves as for ``rst_n`` alone, and the credit counter is 8
+    from the release of ``rst_dec_n`` on, in whichever order the two come.
 
 No port accepts a transfer while the logic behind it is in reset.
 

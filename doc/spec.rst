@@ -142,10 +142,14 @@ clock         source                                 period       where
 The SDC gives ``clk_core`` a period of 833.3 ps, the locked 0.8333 ns read to
 five significant figures.
 
-Each divider is a small register of kit cells, cleared synchronously by the
-core reset synchronizer of its level. A divided clock therefore starts and
-stops on a ``clk_core`` edge, high and low for whole core periods, and never
-gives a short pulse. Its generated clock is declared on the gate after the
+Each divider is a small register of kit cells, cleared synchronously while
+its run input is low. The run input is the core reset synchronizer of its
+level, which clears at once when ``rst_n`` falls, so the divider first takes
+it into a run register of its own and its state register sees it change only
+just after a ``clk_core`` edge. A divided clock therefore starts and stops on a
+``clk_core`` edge, high and low for whole core periods, and never gives a
+short pulse: it runs as usual up to the first ``clk_core`` edge after
+``rst_n`` falls and is low from the second. Its generated clock is declared on the gate after the
 state register. In mode ``shift`` (``test_mode`` and ``scan_en`` at 1) the
 top's clock mux puts ``scan_clk`` on the core root, and each divider's bypass
 leg puts the core root on its divided root through two clock buffers, so
@@ -153,7 +157,7 @@ every register shifts on ``scan_clk``.
 
 Every path between ``clk_core`` and a divided clock is a register-to-register
 crossing with no logic between, inside one level. The core side keeps its own
-copy of the divider state, cleared by the same reset, so it knows in which
+copy of the divider state, held by a copy of the divider's run register, so it knows in which
 core cycle a divided edge falls. It launches toward a divided domain only in
 the core cycle after a divided rising edge and holds the value for the whole
 divided period, and it samples a divided register only in that cycle. Each
@@ -446,8 +450,9 @@ stage of each channel's event link (``u_ftl_response.g_channel[N].near_*``)
 stands in the channel beside its partition's ``event_`` pins, so that the
 long way to the response logic in the east column is register to register.
 The core reset synchronizer stands beside the ``clk_dec`` divider below the
-``clk_core`` pin, because its output releases the divider, which is clocked
-at the root of the tree about 580 ps before the synchronizer.
+``clk_core`` pin, because its output releases the divider through the
+divider's run register, whose output meets the state registers at the root of
+the tree about 580 ps before the leaves.
 
 Two placement rules keep macro pins on their routing tracks. The queue
 SRAMs' M4 pins are on the 48 nm tracks only when an SRAM's origin is 4 plus a

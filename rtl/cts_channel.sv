@@ -93,18 +93,24 @@ module cts_channel #(
 
   // Divider phase, a copy of the divider state: 1 in the core cycle that
   // follows a rising edge of clk_ch
+  // The divider takes the reset through its own run register, and phase_run
+  // is a copy of it. The two can differ only for a reset that falls inside
+  // their setup window, when the core logic is in reset anyway.
+  reg phase_run;
   reg phase;
 
   always @(posedge clk_core) begin
-    phase <= core_rst_n & ~phase;
+    phase_run <= core_rst_n;
+    phase <= phase_run & ~phase;
   end
 
   // Checks start at the first reset, because a random start state is not
-  // judged
+  // judged. The divider and phase take the reset a cycle after the core, from
+  // their run registers, so the checks wait for phase_run.
   logic checks_armed = 1'b0;
 
   always @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!phase_run) begin
       checks_armed <= 1'b1;
     end
   end

@@ -1,8 +1,11 @@
 // Clock divider by 2 or 4 with a test bypass. The state register is cleared
 // synchronously while run is low, so the output stops low on a clk edge and
-// never gives a short pulse. The bypass leg carries two buffers that stand in
-// for the state register's clock-to-output, so the offset against clk is
-// about the same in shift mode as in functional mode.
+// never gives a short pulse. run comes from a reset synchronizer that clears
+// asynchronously, so a register of its own retimes it first: the state
+// register then never sees run change inside its setup and hold window. The
+// bypass leg carries two buffers that stand in for the state register's
+// clock-to-output, so the offset against clk is about the same in shift mode
+// as in functional mode.
 module cts_clock_divider #(
   parameter RATIO = 2
 ) (
@@ -17,6 +20,14 @@ module cts_clock_divider #(
   wire bypass_mid;
   wire bypass;
   wire test_mode_n;
+  wire run_n;
+
+  // Run register
+  DFFHQNx1_ASAP7_75t_L u_run (
+    .CLK(clk),
+    .D  (run),
+    .QN (run_n)
+  );
 
   generate
     if (RATIO == 4) begin : g_ratio4
@@ -25,7 +36,6 @@ module cts_clock_divider #(
       wire state1_q;
       wire state0_next;
       wire state1_next;
-      wire run_n;
 
       // Johnson pair: 00, 01, 11, 10
       NOR2x1_ASAP7_75t_L u_next0 (
@@ -43,11 +53,6 @@ module cts_clock_divider #(
         .A(state1_qn),
         .Y(state1_q)
       );
-      INVx1_ASAP7_75t_L u_run_n (
-        .A(run),
-        .Y(run_n)
-      );
-
       DFFHQNx1_ASAP7_75t_L u_state0 (
         .CLK(clk),
         .D  (state0_next),
@@ -63,10 +68,15 @@ module cts_clock_divider #(
     end else begin : g_ratio2
       wire state_qn;
       wire state_next;
+      wire run_q;
 
+      INVx1_ASAP7_75t_L u_run_q (
+        .A(run_n),
+        .Y(run_q)
+      );
       AND2x2_ASAP7_75t_L u_next (
         .A(state_qn),
-        .B(run),
+        .B(run_q),
         .Y(state_next)
       );
 

@@ -2,8 +2,8 @@
 module cts_decoder_port (
   input  wire         clk_dec,
   input  wire         rst_n,
+  input  wire         rst_dec_n,
   input  wire         launch_valid,
-  input  wire         launch_hold,
   input  wire [511:0] launch_data,
   input  wire [35:0]  launch_tag,
   output wire [3:0]   credit_count,
@@ -15,12 +15,13 @@ module cts_decoder_port (
 );
 
   wire rst_sync_n;
+  wire decoder_sync_n;
 
   logic         valid_q;
-  logic         hold_q;
   logic [511:0] data_q;
   logic [35:0]  tag_q;
   logic [3:0]   credit_q;
+  logic         decoder_ready_q;
 
   cts_reset_sync u_reset_sync (
     .clk       (clk_dec),
@@ -28,29 +29,46 @@ module cts_decoder_port (
     .rst_sync_n(rst_sync_n)
   );
 
+  // The decoder's own reset. It clears at once, so no unit is on the bus
+  // from the moment rst_dec_n falls, and it releases two dec_clk edges after
+  // rst_dec_n rises, so the decoder is out of reset before the next unit.
+  cts_reset_sync u_decoder_sync (
+    .clk       (clk_dec),
+    .rst_n     (rst_dec_n),
+    .rst_sync_n(decoder_sync_n)
+  );
+
   // Capture from the core launch registers
   // These flops take no reset, so nothing sits between them and the core
-  // registers. The core launches valid = 0 and hold = 1 from its own reset,
-  // and dec_valid is masked until the synchronizer releases.
+  // registers. The core launches valid = 0 from its own reset, and dec_valid
+  // is masked until both synchronizers release.
   always_ff @(posedge clk_dec) begin
     valid_q <= launch_valid;
-    hold_q <= launch_hold;
     data_q <= launch_data;
     tag_q <= launch_tag;
   end
 
+  assign dec_valid = valid_q & rst_sync_n & decoder_sync_n;
+
   // Credit counter
+  // Only the decoder's reset sets it to 8. Across rst_n alone the decoder
+  // keeps the units it holds, and their credits come back afterwards.
   always_ff @(posedge clk_dec) begin
-    if (!rst_sync_n || hold_q) begin
+    if (!decoder_sync_n) begin
       credit_q <= 4'd8;
     end else begin
-      credit_q <= credit_q - {3'b000, valid_q} + {3'b000, dec_credit};
+      credit_q <= credit_q - {3'b000, dec_valid} + {3'b000, dec_credit};
     end
   end
 
+  // The core samples readiness a clk_core cycle after a dec_clk edge, so it
+  // changes only on that edge.
+  always_ff @(posedge clk_dec) begin
+    decoder_ready_q <= decoder_sync_n;
+  end
+
   assign credit_count = credit_q;
-  assign port_ready = rst_sync_n;
-  assign dec_valid = valid_q & rst_sync_n;
+  assign port_ready = rst_sync_n & decoder_ready_q;
   assign dec_data = data_q;
   assign dec_tag = tag_q;
 
@@ -59,15 +77,19 @@ module cts_decoder_port (
   logic checks_armed = 1'b0;
 
   always @(posedge clk_dec) begin
-    if (!rst_sync_n) begin
+    if (!decoder_sync_n) begin
       checks_armed <= 1'b1;
     end
   end
 
-  // The core side launches a unit only against a credit that it has seen
+  // The core side launches a unit only against a credit that it has seen,
+  // and the decoder never holds more units than its depth
   always @(posedge clk_dec) begin
-    if (checks_armed && rst_sync_n && !hold_q && valid_q) begin
+    if (checks_armed && dec_valid) begin
       assert (credit_q != 4'd0);
+    end
+    if (checks_armed) begin
+      assert (credit_q <= 4'd8);
     end
   end
 

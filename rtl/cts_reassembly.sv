@@ -1,5 +1,5 @@
 // Unit words from the partitions go into two SRAMs per channel, and each
-// channel's line ring and page ring keep their two oldest complete, unsent
+// channel's line ring and page ring keep their three oldest complete, unsent
 // units as heads loaded from the request table. Once per clk_dec cycle the
 // earliest head is read out and launched through a staging register to the
 // decoder port. A unit keeps its slot and table entry until its retry window
@@ -42,10 +42,18 @@ module cts_reassembly (
   localparam int ENTRY_BITS = 57;
 
   // clk_dec phase copy, (s1, s0) as in the divider
+  // The divider takes the reset through its own run register, and run_q is a
+  // copy of it. The two can differ only for a reset that falls inside their
+  // setup window, when the core logic is in reset anyway.
+  logic       run_q;
   logic [1:0] phase_q;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    run_q <= rst_core_n;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!run_q) begin
       phase_q <= 2'b00;
     end else begin
       phase_q <= {phase_q[0], ~phase_q[1]};
@@ -200,6 +208,7 @@ module cts_reassembly (
   logic [11:0]      window_info_q [5];
 
   wire [7:0]        want;
+  wire [1:0]        ring_queued [8];
   wire [15:0]       ring_meta [8];
   wire [7:0]        head_valid;
   wire [ENTRY_BITS-1:0] head_entry [8];
@@ -309,17 +318,26 @@ module cts_reassembly (
       end
     end
 
-    // Two-entry head queue, entry 0 is the ring's candidate
+    // Three-entry head queue, entry 0 is the ring's candidate
+    // A ring that sends in every clk_dec cycle pops at each commit, and the
+    // pick samples the heads three cycles before the next one. With two
+    // entries the refill read had no slack at the table port, and a ring
+    // whose read waited a cycle was left out of a pick. The third entry
+    // gives its refill two commits.
     logic                  valid0_q;
     logic                  valid1_q;
+    logic                  valid2_q;
     logic [1:0]            queued_q;
     logic [ENTRY_BITS-1:0] entry0_q;
     logic [ENTRY_BITS-1:0] entry1_q;
+    logic [ENTRY_BITS-1:0] entry2_q;
 
     wire entry0_clk;
     wire entry1_clk;
+    wire entry2_clk;
     wire load0 = pops ? (valid1_q | pushes) : (pushes & ~valid0_q);
-    wire load1 = pushes & (pops ? valid1_q : valid0_q);
+    wire load1 = pops ? (valid2_q | (pushes & valid1_q)) : (pushes & valid0_q & ~valid1_q);
+    wire load2 = pushes & (pops ? valid2_q : valid1_q);
 
     cts_clock_gate u_entry0_gate (
       .clk        (clk_core),
@@ -335,28 +353,42 @@ module cts_reassembly (
       .gated_clk  (entry1_clk)
     );
 
+    cts_clock_gate u_entry2_gate (
+      .clk        (clk_core),
+      .enable     (load2),
+      .test_enable(scan_en),
+      .gated_clk  (entry2_clk)
+    );
+
     always_ff @(posedge entry0_clk) begin
       entry0_q <= (pops & valid1_q) ? entry1_q : push_entry;
     end
 
     always_ff @(posedge entry1_clk) begin
-      entry1_q <= push_entry;
+      entry1_q <= (pops & valid2_q) ? entry2_q : push_entry;
+    end
+
+    always_ff @(posedge entry2_clk) begin
+      entry2_q <= push_entry;
     end
 
     always_ff @(posedge clk_core) begin
       if (!rst_core_n || flush_q) begin
         valid0_q <= 1'b0;
         valid1_q <= 1'b0;
+        valid2_q <= 1'b0;
         queued_q <= 2'd0;
       end else begin
         valid0_q <= pops ? (valid1_q | pushes) : (valid0_q | pushes);
-        valid1_q <= pops ? (valid1_q & pushes) : (valid1_q | (valid0_q & pushes));
+        valid1_q <= pops ? (valid2_q | (valid1_q & pushes)) : (valid1_q | (valid0_q & pushes));
+        valid2_q <= pops ? (valid2_q & pushes) : (valid2_q | (valid1_q & pushes));
         queued_q <= queued_q + {1'b0, issues} - {1'b0, pops};
       end
     end
 
-    assign want[ring] = ~flush_q & meta_fresh_q & ~queued_q[1] & (complete_q != load_q);
+    assign want[ring] = ~flush_q & meta_fresh_q & (queued_q != 2'd3) & (complete_q != load_q);
     assign ring_meta[ring] = meta_q;
+    assign ring_queued[ring] = queued_q;
     assign head_valid[ring] = valid0_q;
     assign head_entry[ring] = entry0_q;
     assign sent_slot[ring] = FIRST + 7'(sent_q[WIDTH-1:0]);
@@ -369,15 +401,41 @@ module cts_reassembly (
     end
   end
 
-  // Table read requests, lowest ring first
+  // Table read requests
+  // The ring of the last commit asks first, because its next candidate is due
+  // at the pick of the commit after next. The other rings ask by the number of
+  // entries they hold or have asked for, fewest first, then lowest ring, so
+  // that after a rewind every ring asks for a candidate before any ring asks
+  // for a second entry.
+  logic       refill_valid_q;
+  logic [2:0] refill_ring_q;
   logic [2:0] choice;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n || flush_q) begin
+      refill_valid_q <= 1'b0;
+    end else if (commit) begin
+      refill_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (commit) begin
+      refill_ring_q <= pick_ring_q;
+    end
+  end
 
   always_comb begin
     choice = 3'd0;
-    for (int ring = 7; ring >= 0; ring--) begin
-      if (want[ring]) begin
-        choice = ring[2:0];
+    for (int level = 2; level >= 0; level--) begin
+      for (int ring = 7; ring >= 0; ring--) begin
+        if (want[ring] && ring_queued[ring] == 2'(level)) begin
+          choice = ring[2:0];
+        end
       end
+    end
+    if (refill_valid_q && want[refill_ring_q]) begin
+      choice = refill_ring_q;
     end
   end
 
@@ -507,7 +565,6 @@ module cts_reassembly (
   // A commit reaches the bus three clk_dec edges after the last credit
   // sample, so the sample must cover the units launched or pending launch in
   // between as well as this one.
-  logic       hold_q;
   logic       alive_q;
   logic [3:0] credit_sample_q;
   logic       launched_before_q;
@@ -755,13 +812,11 @@ module cts_reassembly (
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       stage_valid_q <= 1'b0;
-      hold_q <= 1'b1;
       alive_q <= 1'b0;
       credit_sample_q <= 4'd0;
       launched_before_q <= 1'b0;
     end else if (launch_cycle) begin
       stage_valid_q <= assembly_valid_q & ~flush_q;
-      hold_q <= flush_q | ~alive_q;
       alive_q <= port_ready;
       credit_sample_q <= credit_count;
       launched_before_q <= stage_valid_q;
@@ -771,8 +826,8 @@ module cts_reassembly (
   cts_decoder_port u_decoder_port (
     .clk_dec     (clk_dec),
     .rst_n       (rst_n),
+    .rst_dec_n   (rst_dec_n),
     .launch_valid(stage_valid_q),
-    .launch_hold (hold_q),
     .launch_data (stage_data_q),
     .launch_tag  (stage_tag_q),
     .credit_count(credit_count),
@@ -842,7 +897,7 @@ module cts_reassembly (
   // core cycle that follows a clk_dec rising edge
   always @(posedge clk_core) begin
     if (checks_armed && rst_core_n && $past(rst_core_n) && !$past(launch_cycle)) begin
-      assert ({stage_valid_q, hold_q, stage_tag_q, stage_data_q} === $past({stage_valid_q, hold_q, stage_tag_q, stage_data_q}));
+      assert ({stage_valid_q, stage_tag_q, stage_data_q} === $past({stage_valid_q, stage_tag_q, stage_data_q}));
     end
   end
 

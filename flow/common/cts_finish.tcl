@@ -143,52 +143,6 @@ foreach entry $::sram_clock_pins {
   puts "SRAM clock $inst_name behind a buffer on [$parent getName]"
 }
 
-# Divider run input straight from the synchronizer
-# The clk_dec divider is clocked at the root, about 500 ps before the core
-# reset synchronizer that releases it, and its run input came through the
-# buffer tree of the whole core reset, 290 ps of it, which missed setup by
-# 55 ps (run cts_group-route-25). The run inverter now takes the
-# synchronizer's output of the same sense, ahead of that tree, behind a
-# buffer of its own.
-if {$::env(DIVIDER_RUN_DIRECT)} {
-  set run_pin [$block findITerm u_clk_dec_divider.g_ratio4.u_run_n/A]
-  set net [$run_pin getNet]
-  set inverted 0
-  set best $net
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set master [[[$driver getInst] getMaster] getName]
-    if {[regexp {^(BUF|HB)} $master]} {
-      set flip 0
-    } elseif {[string match INV* $master]} {
-      set flip 1
-    } else {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    set inverted [expr {$inverted ^ $flip}]
-    if {!$inverted} {
-      set best $net
-    }
-  }
-  puts "divider run input: [[$run_pin getNet] getName] -> [$best getName]"
-  $run_pin disconnect
-  $run_pin connect $best
-  set run_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins u_clk_dec_divider.g_ratio4.u_run_n/A] \
-    -buffer_name divider_run -net_name divider_run]
-  # The repairs would hang the branch back on the tree, so the net, the
-  # buffer and its output stay as built.
-  set_dont_touch [list [get_nets [$best getName]] $run_buffer [get_nets -of_objects [get_pins u_clk_dec_divider.g_ratio4.u_run_n/A]]]
-}
-
 # Partition trunk
 # The partitions' pins hang on a root buffer beside the mux and, for each
 # pair, a strong buffer between its two pins on the north edge. Their long

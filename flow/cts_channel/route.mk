@@ -13,7 +13,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the core registers arrive together (cts_finish.tcl).
 export BALANCE_DIVIDED = clk_ch
 export BYPASS_IN_PLACE = 0
-export DIVIDER_RUN_DIRECT = 0
 export CLOCK_ROOT_SPLIT = 0
 export PARTITION_LATENCY = 
 # Branch buffers of the tree no slower than its leaves, as at the top

@@ -111,11 +111,13 @@ foreach n {0 1 2 3} box {{53.6 110 63.0 150} {113.2 110 118.4 150} {229.2 110 23
 }
 
 # Core reset synchronizer
-# Its output releases the clk_dec divider, which is clocked at the root of
-# the tree, about 580 ps before the synchronizer's own registers. Standing in
-# the middle of the die it reached the divider through six buffers and missed
-# setup by 14 ps (run cts_group-route-11), so it is kept beside the divider,
-# below the clk_core pin.
+# Its output releases the clk_dec divider through the divider's run register,
+# whose output meets the divider's state registers at the root of the tree,
+# about 580 ps before the leaves. The synchronizer stays beside the divider,
+# below the clk_core pin, so that the run register placed between them is
+# near the state registers. Standing in the middle of the die, it reached the
+# divider through six buffers and missed setup by 14 ps before the divider
+# had its run register (run cts_group-route-11).
 set region [odb::dbRegion_create $block core_reset]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round(205.0 * $dbu)}] [expr {round(190.0 * $dbu)}] \

@@ -15,7 +15,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_ROOT_SPLIT = 1
 export PARTITION_LATENCY = $(CHANNEL_ABSTRACT_DIR)/cts_channel_latency_slow.txt
 export BYPASS_IN_PLACE = 1
-export DIVIDER_RUN_DIRECT = 1
 # The pad chain is set by the two trees' mean arrivals, as in the partition:
 # measured against the divider alone, the core registers stood about 90 ps
 # after the clk_dec registers, and 556 crossing pairs in func at the slow
