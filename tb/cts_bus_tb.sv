@@ -241,6 +241,20 @@ module cts_bus_tb;
   longint reset_edges [$];
   longint release_edges [$];
 
+  // rising dec_clk edges and rst_dec_n changes at the ports, edge n at index n
+  realtime edge_times [$] = '{0.0};
+  realtime fall_times [$];
+  realtime rise_times [$];
+  bit bus_quiet;
+  int edges_released;
+
+  // bus cycles of each unit at the ports, by host tag and segment, and the unit of each edge
+  longint bus_edges [bit [23:0]][$];
+  bit [23:0] bus_units [longint];
+  bit check_resend;
+  int resends_due;
+  int resends_not_due;
+
   bit trace;
 
   int processed;
@@ -369,6 +383,121 @@ module cts_bus_tb;
     if (rst_n) model.decoder_release(decoder.edge_number);
   end
 
+  // dec_valid is 0 from the fall of rst_dec_n to the second dec_clk edge after its rise
+  always @(negedge rst_dec_n) begin
+    fall_times.push_back($realtime);
+    bus_quiet = 1;
+    edges_released = 0;
+    if (trace) trace_reset();
+    #0.001;
+    if (dec_valid !== 1'b0)
+      model.fail($sformatf("rst_dec_n: dec_valid is %b 1 ps after rst_dec_n fell at %t", dec_valid, fall_times[$]));
+  end
+
+  always @(posedge rst_dec_n) begin
+    if (rise_times.size() < fall_times.size()) rise_times.push_back($realtime);
+  end
+
+  always @(posedge dec_clk) begin
+    longint edge_number;
+    edge_times.push_back($realtime);
+    edge_number = edge_times.size() - 1;
+    if (bus_quiet) begin
+      if (dec_valid !== 1'b0)
+        model.fail($sformatf("rst_dec_n: dec_valid is %b at dec_clk edge %0d (%t), rst_dec_n fell at %t%s",
+                             dec_valid, edge_number, $realtime, fall_times[$],
+                             rise_times.size() == fall_times.size() ? $sformatf(" and rose at %t", rise_times[$]) : ""));
+      if (rst_dec_n === 1'b1) begin
+        edges_released++;
+        if (edges_released == 2) bus_quiet = 0;
+      end
+    end
+
+    // the unit of the cycle that starts at this edge
+    #0.001;
+    if (decoder.edge_number != edge_number)
+      model.fail($sformatf("bench: dec_clk edge %0d at %t is edge %0d of the decoder", edge_number, $realtime,
+                           decoder.edge_number));
+    if (dec_valid === 1'b1) bus_cycle(edge_number, dec_tag);
+  end
+
+  function automatic void bus_cycle(longint edge_number, logic [35:0] header);
+    bit [23:0] key;
+    key = {header[35:20], header[11:4]};
+    if (check_resend && bus_edges.exists(key)) judge_resend(key, edge_number);
+    bus_edges[key].push_back(edge_number);
+    bus_units[edge_number] = key;
+  endfunction
+
+  // time of an edge, far in the future for one still to come
+  function automatic realtime edge_time(longint edge_number);
+    return edge_number < edge_times.size() ? edge_times[edge_number] : 1.0e15;
+  endfunction
+
+  // first fall of rst_dec_n after the edge, or -1
+  function automatic int fall_after(longint edge_number);
+    foreach (fall_times[i]) if (fall_times[i] > edge_times[edge_number]) return i;
+    return -1;
+  endfunction
+
+  // A unit on the bus from edge E is sent again exactly when rst_dec_n falls before edge E + 4.
+  function automatic bit resend_due(longint edge_number, int reset);
+    return reset >= 0 && fall_times[reset] < edge_time(edge_number + 4);
+  endfunction
+
+  function automatic string unit_key_name(bit [23:0] key);
+    return $sformatf("tag %0d segment %0d", key[23:8], key[7:0]);
+  endfunction
+
+  function automatic void judge_resend(bit [23:0] key, longint edge_number);
+    longint previous;
+    int reset;
+    previous = bus_edges[key][$];
+    reset = fall_after(previous);
+    if (reset < 0 || fall_times[reset] > edge_times[edge_number])
+      model.fail($sformatf("resend: %s on the bus again from dec_clk edge %0d (%t), before from edge %0d (%t), with no rst_dec_n fall between",
+                           unit_key_name(key), edge_number, edge_times[edge_number], previous, edge_times[previous]));
+    else if (!resend_due(previous, reset))
+      model.fail($sformatf("resend: %s on the bus again from dec_clk edge %0d (%t), before from edge %0d (%t), rst_dec_n fell at %t, not before edge %0d (%t)",
+                           unit_key_name(key), edge_number, edge_times[edge_number], previous, edge_times[previous],
+                           fall_times[reset], previous + 4, edge_times[previous + 4]));
+  endfunction
+
+  // every bus cycle that a reset caught is followed by a resend, the others by none
+  function automatic void resend_final();
+    foreach (bus_edges[key]) begin
+      for (int i = 0; i < bus_edges[key].size(); i++) begin
+        longint edge_number;
+        int reset;
+        edge_number = bus_edges[key][i];
+        reset = fall_after(edge_number);
+        if (resend_due(edge_number, reset)) begin
+          resends_due++;
+          if (i == bus_edges[key].size() - 1)
+            model.fail($sformatf("resend: %s on the bus from dec_clk edge %0d (%t), rst_dec_n fell at %t before edge %0d, and it never came again",
+                                 unit_key_name(key), edge_number, edge_times[edge_number], fall_times[reset],
+                                 edge_number + 4));
+        end else if (reset >= 0 && fall_times[reset] < edge_time(edge_number + 8)) begin
+          resends_not_due++;
+        end
+      end
+    end
+  endfunction
+
+  // the last edges before a fall and the units they carried
+  function automatic void trace_reset();
+    longint last_edge;
+    last_edge = edge_times.size() - 1;
+    $display("%t rst_dec_n falls, last dec_clk edge %0d at %t", $realtime, last_edge, edge_times[last_edge]);
+    for (longint e = last_edge - 5; e <= last_edge; e++) begin
+      if (e < 1) continue;
+      $display("  edge %0d at %t: %s, edge %0d %s, %s", e, edge_times[e],
+               bus_units.exists(e) ? unit_key_name(bus_units[e]) : "no unit", e + 4,
+               e + 4 <= last_edge ? $sformatf("at %t", edge_times[e + 4]) : "to come",
+               $realtime < edge_time(e + 4) ? "resend due" : "no resend");
+    end
+  endfunction
+
   // A unit may come twice when its first bus cycle lay close to a decoder reset.
   function automatic bit repeat_allowed(longint first_edge, longint edge_number);
     foreach (reset_edges[i]) begin
@@ -411,6 +540,9 @@ module cts_bus_tb;
     r = requests[tag];
     if (trace) $display("%t bus: edge %0d tag %0d segment %0d channel %0d page %0d", time_taken, edge_taken, tag, segment,
                         channel, page);
+    if (!bus_units.exists(edge_taken - 1) || bus_units[edge_taken - 1] != {16'(tag), 8'(segment)})
+      model.fail($sformatf("bench: decoder took tag %0d segment %0d at dec_clk edge %0d, not the unit on the bus from edge %0d",
+                           tag, segment, edge_taken, edge_taken - 1));
     if (r.lost && time_taken > r.lost_time) begin
       model.fail($sformatf("decoder took %s segment %0d, sent before the last rst_n", r.name(), segment));
       return;
@@ -424,7 +556,7 @@ module cts_bus_tb;
 
     // a unit seen before
     if (r.taken.exists(segment)) begin
-      if (!repeat_allowed(r.last_edge[segment], edge_taken))
+      if (!check_resend && !repeat_allowed(r.last_edge[segment], edge_taken))
         model.fail($sformatf("decoder took %s segment %0d again at dec_clk edge %0d, first at edge %0d, with no decoder reset near it",
                              r.name(), segment, edge_taken, r.first_edge[segment]));
       r.taken[segment]++;
@@ -500,9 +632,11 @@ module cts_bus_tb;
         if (!judged) picks_judged++;
         judged = 1;
         if (strictly_earlier(head.request, unit.request)) begin
-          model.fail($sformatf("pick: decoder took %s (budget %0d) at dec_clk edge %0d while %s (budget %0d, accepted %0d cycles later) had been complete for %0d cycles",
+          int apart;
+          apart = int'((head.request.accept_time - unit.request.accept_time) / period_ns);
+          model.fail($sformatf("pick: decoder took %s (budget %0d) at dec_clk edge %0d while %s (budget %0d, accepted %0d cycles %s it) had been complete for %0d cycles",
                                unit.name(), unit.request.budget, edge_taken, head.name(), head.request.budget,
-                               int'((head.request.accept_time - unit.request.accept_time) / period_ns),
+                               apart < 0 ? -apart : apart, apart < 0 ? "before" : "after",
                                int'((time_taken - head.complete_time) / period_ns)));
           return;
         end
@@ -805,6 +939,7 @@ module cts_bus_tb;
     order.shuffle();
     load_planes(4, 2);
     check_stop = 1;
+    check_resend = 1;
     decoder.mode = CREDIT_PROMPT;
     traffic_stop = 0;
     fork
@@ -845,8 +980,9 @@ module cts_bus_tb;
       end
     join
     wait_delivered();
-    $display("dec_reset_short: %0d decoder resets, %0d units, %0d repeats, most held %0d",
-             order.size(), units_taken, repeats_taken, decoder.most_held);
+    resend_final();
+    $display("dec_reset_short: %0d decoder resets, %0d units, %0d repeats, %0d resends due, %0d not due with the fall within 8 edges, most held %0d",
+             order.size(), units_taken, repeats_taken, resends_due, resends_not_due, decoder.most_held);
   endtask
 
   // rst_n alone while the decoder holds eight units of requests sent before it
