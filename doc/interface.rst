@@ -8,7 +8,8 @@ written so that a testbench and a reference model can be built from it alone.
 The clock plan, floorplan and sizes are in the specification (``spec.rst``).
 
 Throughout, a *transfer* on a valid/ready pair happens at a rising edge of the
-pair's clock where both are 1. A *unit* is 64 bytes: one line (a LINE request)
+pair's clock where both are 1. An offer on any valid/ready pair is held
+unchanged until it is taken. A *unit* is 64 bytes: one line (a LINE request)
 or one segment of a page run (a PAGE request). A *tick* is the unit of deadline
 time.
 
@@ -51,7 +52,8 @@ block, in both directions.
 ======================== ===== ==========================================================
 port                     dir   use
 ======================== ===== ==========================================================
-``phyN_clk``             out   forwarded channel clock, 600 MHz, ``clk_core`` divided by 2
+``phyN_clk``             out   forwarded channel clock, 600 MHz, ``clk_core`` divided by 2,
+                               high and low for one ``clk_core`` period each
 ``phyN_rst_n``           out   PHY reset, active low
 ``phyN_cmd_valid``       out   a read command is offered
 ``phyN_cmd_die[3:0]``    out   die of the command
@@ -68,7 +70,8 @@ Decoder bus
 ==================== ===== ============================================================
 port                 dir   use
 ==================== ===== ============================================================
-``dec_clk``          out   forwarded decoder clock, 300 MHz, ``clk_core`` divided by 4
+``dec_clk``          out   forwarded decoder clock, 300 MHz, ``clk_core`` divided by 4,
+                           high and low for two ``clk_core`` periods each
 ``dec_valid``        out   a unit is on the bus in this ``dec_clk`` cycle
 ``dec_data[511:0]``  out   the unit's 64 bytes
 ``dec_tag[35:0]``    out   the unit's header
@@ -99,8 +102,7 @@ port                      dir   use
 ========================= ===== =========================================
 
 The FTL link is on ``clk_core`` with 415 ps of the cycle outside the block.
-Both directions are valid/ready: a packet offered with valid = 1 must be held
-unchanged until it is taken.
+Both directions are valid/ready.
 
 Request packets
 ---------------
@@ -151,13 +153,15 @@ code BAD_CONFIG and changes nothing.
 =========== ================== ========= =======================================================
 address     name               reset     meaning
 =========== ================== ========= =======================================================
-0           ``TICK_DIV``       15        bits [7:0]: a tick is TICK_DIV + 1 ``clk_core`` cycles
+0           ``TICK_DIV``       15        bits [7:0]: a tick is TICK_DIV + 1 ``clk_core`` cycles. A write
+                                         applies to the tick in progress, which ends once it has lasted
+                                         the new TICK_DIV + 1 cycles, or at the next edge if it already has
 1           ``CHANNEL_ENABLE`` 4'b1111   bits [3:0]: a channel with its bit at 0 issues no new command
 2           ``PAGE_SHARE``     192       bits [8:0]: most request-table entries that PAGE requests may hold
 =========== ================== ========= =======================================================
 
 A CONFIG packet takes effect in the order of the link: every packet after it
-sees the new value.
+sees the new value. Data bits above a register's field are ignored.
 
 Responses
 ---------
@@ -185,7 +189,8 @@ ERROR        1      BAD_KIND: unknown packet kind (channel, die and plane copied
 ERROR        2      NO_DIE: LOAD or UNLOAD for a die at or above ``DIES``
 ERROR        3      LOADED: LOAD for a plane that is loaded or not yet released
 ERROR        4      NOT_LOADED: UNLOAD for a plane that is not loaded, or UNLOAD seen twice
-ERROR        5      BAD_CONFIG: CONFIG to an unknown register address
+ERROR        5      BAD_CONFIG: CONFIG to an unknown register address (channel, die and plane
+                    copied from the packet)
 ============ ====== ======================================================================
 
 RELEASE (channel, die, plane) is sent once every unit of every request
@@ -314,7 +319,9 @@ A grant is committed to the PHY and is never taken back. Since at most 3 units
 per channel are committed, a line whose key becomes the channel's earliest is
 issued to the PHY with at most 3 other commands of its channel before it,
 counted from the first grant made at least 4 ``clk_core`` cycles after it
-entered the window (the arbiter's pipeline is 4 cycles deep). Grants are at
+entered the window (the arbiter's pipeline is 4 cycles deep). A request taken
+by the partition at a ``clk_core`` edge is in its die's window or page head
+from the next edge, if there is room. Grants are at
 least 8 ``clk_core`` cycles apart. A request that arrives in the cycle in which
 its die's window is updated after a grant goes behind the line that moves in
 from the queue.
@@ -329,7 +336,11 @@ Reassembly and output order
 
 Each channel has 128 unit slots at the top: 32 for lines and 96 for page
 segments. A channel's lines and its page segments each complete in grant
-order. A unit is complete when all 64 bytes are in its slot. In every
+order. A unit is complete when all 64 bytes are in its slot, which is at most
+5 ``clk_core`` cycles after the ``phyN_clk`` edge that samples its eighth beat
+at the PHY pins. The pick sees it once its ring has read its table entry, at
+least 4 cycles later (more while the table's port is busy, and after a decoder
+reset), and the decoder samples a picked unit 17 cycles after the pick. In every
 ``dec_clk`` cycle with a credit, the block sends one complete unit, picked
 among the oldest complete line and the oldest complete page segment of each
 channel (eight candidates) by:
@@ -366,7 +377,9 @@ the response link                 order between channels free; in order within a
 ================================= =========================================================================
 
 The ingress forwards packets to the partitions in link order over one path,
-so a LOAD is always seen by its partition before every request after it. A
+so a LOAD is always seen by its partition before every request after it. Each
+channel's packets then wait in a two-packet buffer while its partition is
+busy, so packets for other channels can pass them. A
 partition that is busy for a few cycles holds the link for those cycles. A
 partition never holds the link because one die's queue is full, because that
 request is rejected with FULL. The link waits only while the request table has
@@ -464,10 +477,13 @@ port                             dir   use
 ``unit_word[1:0]``               out   word of the unit, 0 to 3
 ``unit_index[7:0]``              out   request-table entry
 ``unit_segment[7:0]``            out   segment of the request
-``slot_line_free``               in    returns one line slot, a single-cycle pulse
-``slot_page_free``               in    returns one page slot, a single-cycle pulse
+``slot_line_free``               in    returns one line slot in each ``clk_core`` cycle in which it is 1
+``slot_page_free``               in    returns one page slot in each ``clk_core`` cycle in which it is 1
 ``cfg_enable``                   in    ``CHANNEL_ENABLE`` bit of this channel
 ================================ ===== ====================================================
+
+While ``rst_n`` is low, ``req_ready``, ``event_valid`` and ``unit_valid`` are 0,
+from the moment it falls.
 
 A partition allocates slots in ring order within each kind (line slots 0 to
 31, page slots 32 to 127), starting at 0 and 32 after reset, and sends a

@@ -1,18 +1,17 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 8169b7b..d8bd3a3 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -152,7 +152,8 @@ code BAD_CONFIG and changes nothing.
- address     name               reset     meaning
- =========== ================== ========= =======================================================
- 0           ``TICK_DIV``       15        bits [7:0]: a tick is TICK_DIV + 1 ``clk_core`` cycles
+@@ -156,7 +156,8 @@
+ 0           ``TICK_DIV``       15        bits [7:0]: a tick is TICK_DIV + 1 ``clk_core`` cycles. A write
+                                          applies to the tick in progress, which ends once it has lasted
+                                          the new TICK_DIV + 1 cycles, or at the next edge if it already has
 -1           ``CHANNEL_ENABLE`` 4'b1111   bits [3:0]: a channel with its bit at 0 issues no new command
 +1           ``CHANNEL_ENABLE`` 4'b1111   bits [3:0]: a channel with its bit at 0 makes no new grant
 +                                         and takes no new LINE or PAGE
  2           ``PAGE_SHARE``     192       bits [8:0]: most request-table entries that PAGE requests may hold
  =========== ================== ========= =======================================================
  
-@@ -181,6 +182,9 @@ REJECT       2      NO_DIE: die is at or above the partition's ``DIES``
+@@ -185,6 +186,9 @@
  REJECT       3      FULL: the die's queue for that kind of request is full, or a PAGE
                      would take more than ``PAGE_SHARE`` table entries
  REJECT       4      RANGE: a PAGE with ``line + last`` above 255, or a LINE with ``last`` not 0
@@ -22,7 +21,7 @@ index 8169b7b..d8bd3a3 100644
  ERROR        1      BAD_KIND: unknown packet kind (channel, die and plane copied from the packet)
  ERROR        2      NO_DIE: LOAD or UNLOAD for a die at or above ``DIES``
  ERROR        3      LOADED: LOAD for a plane that is loaded or not yet released
-@@ -199,17 +203,22 @@ the RELEASE tells the FTL that its early LOAD was refused, and the FTL must
+@@ -204,17 +208,22 @@
  wait for RELEASE before it senses a new page into the register.
  
  When a request has several faults, the first of these answers it: RANGE,
@@ -50,7 +49,7 @@ index 8169b7b..d8bd3a3 100644
  
  Decoder header
  --------------
-@@ -344,13 +353,16 @@ one plane, LOAD and a request     the request is judged on the plane state after
+@@ -367,13 +376,16 @@
  one plane, UNLOAD and queued      queued and committed units are all served; RELEASE follows the last beat
  requests
  one plane, LOAD before RELEASE    ERROR LOADED; the plane state is unchanged
@@ -68,7 +67,7 @@ index 8169b7b..d8bd3a3 100644
  ================================= =========================================================================
  
  The ingress forwards packets to the partitions in link order over one path,
-@@ -358,15 +370,57 @@ so a LOAD is always seen by its partition before every request after it. A
+@@ -383,15 +395,59 @@
  partition that is busy for a few cycles holds the link for those cycles. A
  partition never holds the link because one die's queue is full, because that
  request is rejected with FULL. The link waits only while the request table has
@@ -117,7 +116,9 @@ index 8169b7b..d8bd3a3 100644
 +request was taken from the link until 24 ``clk_core`` cycles after its REJECT
 +is offered or after the end of its last unit's retry window. TABLE_FULL is
 +correct only if all 256 entries may have been held at some edge in that
-+span, and acceptance only if one may have been free.
++span, and acceptance only if one may have been free. The same span applies to
++FULL for ``PAGE_SHARE``, counting the entries held by PAGE requests. A
++request's own entry never counts for it.
 +
 +``rst_n`` sets every ``CHANNEL_ENABLE`` bit to 1, so after a reset no request
 +is rejected with DISABLED or TABLE_FULL until a CONFIG clears a bit. A
@@ -135,12 +136,12 @@ index 8169b7b..d8bd3a3 100644
  
  Resets
  ------
-@@ -451,7 +505,7 @@ port                             dir   use
+@@ -479,7 +535,7 @@
  ``unit_segment[7:0]``            out   segment of the request
- ``slot_line_free``               in    returns one line slot, a single-cycle pulse
- ``slot_page_free``               in    returns one page slot, a single-cycle pulse
+ ``slot_line_free``               in    returns one line slot in each ``clk_core`` cycle in which it is 1
+ ``slot_page_free``               in    returns one page slot in each ``clk_core`` cycle in which it is 1
 -``cfg_enable``                   in    ``CHANNEL_ENABLE`` bit of this channel
 +``cfg_enable``                   in    ``CHANNEL_ENABLE`` bit of this channel; stops new grants only
  ================================ ===== ====================================================
  
- A partition allocates slots in ring order within each kind (line slots 0 to
+ While ``rst_n`` is low, ``req_ready``, ``event_valid`` and ``unit_valid`` are 0,
