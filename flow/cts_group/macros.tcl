@@ -110,14 +110,17 @@ foreach n {0 1 2 3} box {{53.6 110 63.0 150} {113.2 110 118.4 150} {229.2 110 23
   puts "macros: near stage of channel $n, $members registers in ($box)"
 }
 
-# Core reset synchronizer
-# Its output releases the clk_dec divider through the divider's run register,
-# whose output meets the divider's state registers at the root of the tree,
-# about 580 ps before the leaves. The synchronizer stays beside the divider,
-# below the clk_core pin, so that the run register placed between them is
-# near the state registers. Standing in the middle of the die, it reached the
-# divider through six buffers and missed setup by 14 ps before the divider
-# had its run register (run cts_group-route-11).
+# Core reset synchronizer and clk_dec divider
+# The divider is the first sink of the core root, and the root buffer and pad
+# chain are placed beside it (cts_prepare.tcl), so it stands below the
+# clk_core pin by the clock mux. Left to placement, with its run register, it
+# stood 34 and 91 um east of the mux in two builds, and in the second the
+# top's registers came 68 ps later (674.0 against 605.6 ps at the slow corner). The synchronizer releases the divider through
+# the divider's run register, whose output meets the state registers at the
+# root of the tree, about 580 ps before the leaves, so it stands beside it.
+# Standing in the middle of the die, it reached the divider through six
+# buffers and missed setup by 14 ps before the divider had its run register
+# (run cts_group-route-11).
 set region [odb::dbRegion_create $block core_reset]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round(205.0 * $dbu)}] [expr {round(190.0 * $dbu)}] \
@@ -125,9 +128,10 @@ odb::dbBox_create $region [expr {round(205.0 * $dbu)}] [expr {round(190.0 * $dbu
 set group [odb::dbGroup_create $region core_reset]
 set members 0
 foreach inst [$block getInsts] {
-  if {[string match "u_core_reset_sync.*" [string map {\\ ""} [$inst getName]]]} {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[string match "u_core_reset_sync.*" $name] || [string match "u_clk_dec_divider.*" $name]} {
     $group addInst $inst
     incr members
   }
 }
-puts "macros: core reset synchronizer, $members cells by the clk_dec divider"
+puts "macros: core reset synchronizer and clk_dec divider, $members cells below the clk_core pin"
