@@ -292,7 +292,9 @@ top chain k runs through the top's own flops and then through chain k of
 ``u_channel0`` to ``u_channel3`` in turn, from ``scan_in[k]`` to
 ``scan_out[k]``. A lockup latch (``DLLx1``, open while its clock is low)
 stands wherever a chain changes clock tree and where it leaves a level, so
-``scan_out`` changes after the falling edge of ``scan_clk``. The flops chain
+``scan_out`` changes after the falling edge of ``scan_clk``. It is clocked
+from the ungated root of the tree that it leaves, since every clock gate is
+open in shift. The flops chain
 through their ``QN`` output, so a chain with an odd number of flops delivers
 its pattern inverted.
 

@@ -75,13 +75,21 @@ proc scan_sync_first_stage {name} {
   return [regexp {sync.*(stage1|meta|first)} $name]
 }
 
-# Lockup latch after a flop, clocked by that flop's own clock net
+# Lockup latch after a flop, clocked by the ungated root of that flop's tree
+# Behind the flop's own clock gate the latch came up to 66 ps after the
+# capturing flop of the next tree in shift, over the 60 ps crossing limit
+# (runs/decoder-bus-1.rst). Every gate is open in shift, so the root gives the
+# latch the same edges without the gate's delay.
 proc scan_lockup {name source data_net} {
   set latch [odb::dbInst_create $::scan_block $::scan_lockup_master $name]
   set location [$source getLocation]
   $latch setLocation [lindex $location 0] [lindex $location 1]
   $latch setPlacementStatus PLACED
-  [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
+  set root [$::scan_block findNet [scan_clock_root [[$source findITerm CLK] getNet]]]
+  if {$root eq "NULL"} {
+    error "scan_stitch: no clock root net for [$source getName]"
+  }
+  [$latch findITerm CLK] connect $root
   [$latch findITerm D] connect $data_net
   set out [odb::dbNet_create $::scan_block "${name}_q"]
   [$latch findITerm Q] connect $out
