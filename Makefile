@@ -78,13 +78,16 @@ own-checks: $(addprefix own-,$(OWN_CHECKS))
 # side by side each of them ran the same sessions into the same folder.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RUNS := cts_channel cts_group cts_group-eco1
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures,
+# after a change that moves them; its record check is then not compared
+SIGNOFF_FLAGS ?=
 signoff_config = signoff/$(subst -,_,$(1)).toml
 $(BUILD)/signoff/cts_channel.exit: $(BUILD)/cts_channel/final/done $(BUILD)/cts_channel/views/done
 $(BUILD)/signoff/cts_group.exit: $(BUILD)/cts_group/final/done $(BUILD)/signoff/cts_channel.exit
 $(BUILD)/signoff/cts_group-eco1.exit: $(ECO_DIR)/final/done $(ECO_DIR)/synth/synth.v $(BUILD)/signoff/cts_group.exit
 $(addprefix $(BUILD)/signoff/,$(addsuffix .exit,$(SIGNOFF_RUNS))): $(BUILD)/signoff/%.exit:
 	@mkdir -p $(@D)
-	signoff run $(call signoff_config,$*) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; echo $$? > $@
+	signoff run $(call signoff_config,$*) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; echo $$? > $@
 	@grep -E '^(SIGNOFF|FAIL|OPEN)' $(BUILD)/signoff/$*.log || true
 
 .PHONY: signoff-runs
