@@ -143,6 +143,51 @@ foreach entry $::sram_clock_pins {
   puts "SRAM clock $inst_name behind a buffer on [$parent getName]"
 }
 
+# Lockup latches ahead of their leaf
+# A lockup latch launches on the falling edge, which leaves the tree about
+# 60 ps after the rising one at SS. At its leaf the partition's chain 7 latch
+# came 61.5 ps after the rising edge of the clk_ch register that captures
+# from it in shift (limit 60 ps, runs/decoder-bus-1.rst), so each latch
+# takes the first net of the same sense ahead of its leaf buffer.
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set inverted 0
+  set target ""
+  while {$target eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set flip 0
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      set flip 1
+    } else {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set inverted [expr {$inverted ^ $flip}]
+    if {!$inverted} {
+      set target $net
+    }
+  }
+  if {$target ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect $target
+    puts "lockup latch [$inst getName]: clock from [$target getName]"
+  }
+}
+
 # Partition trunk
 # The partitions' pins hang on a root buffer beside the mux and, for each
 # pair, a strong buffer between its two pins on the north edge. Their long
