@@ -24,42 +24,34 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The cells that the patch removes: the released gates left without loads
 # once the changed registers and the moved pins are fed from the new cones
 # (eco/1-change.txt lists them; make eco-search-commit writes this list)
-except = ["_35809_", "_35811_", "_35817_", "_35821_", "_35822_", "_35826_", "_35845_", "_36589_",
-          "_36590_", "_36591_", "_36592_", "_36600_", "_36601_", "_36605_", "_36606_", "_36608_",
-          "_36609_", "_36610_", "_36611_", "_36612_", "_36613_", "_36614_", "_36615_", "_36616_",
-          "_36617_", "_36620_", "_44951_", "_44955_", "_44956_", "_47439_", "_47441_", "_47442_",
-          "_47443_", "_47445_", "_47446_", "_47447_", "_47448_", "_47449_", "_47450_", "_47451_",
-          "_47452_", "_47453_", "_47454_", "_47455_", "_47456_", "_47457_", "_47458_", "_47459_",
-          "_47460_", "_47461_", "_47462_", "_47463_", "_47464_", "_47465_", "_47466_", "_47467_",
-          "_47855_", "_47856_", "_47858_", "_47859_", "_47860_", "_47861_", "_47862_", "_47992_",
-          "_47995_", "_47996_", "_47997_", "_48000_", "_48001_", "_48002_", "_48005_", "_48006_",
-          "_48007_", "_48010_", "_48011_", "_48031_", "_48032_", "_48964_", "_48965_", "_49012_",
-          "_49094_", "_49098_", "_49103_", "_49106_", "_49111_", "_49115_", "_49133_", "_49137_",
-          "_49138_", "_49139_", "_49140_", "_49141_", "_49142_", "_49230_", "_49231_", "_49234_",
-          "_49235_", "_49236_", "_49237_", "_49250_", "_49251_", "_49263_", "_49264_", "_49275_",
-          "_49276_", "_49289_", "_49358_", "_49359_", "_49370_", "_49371_", "_49445_", "_49446_",
-          "_49473_", "_49474_", "_49496_", "_49497_", "_49502_", "_49503_", "_49554_", "_49555_",
-          "_49562_", "_49563_", "_49570_", "_49571_", "_49574_", "_49576_", "_49581_", "_49582_",
-          "_49585_", "_49586_", "_49884_", "_49892_", "_49894_", "_49896_", "_49898_", "_49900_",
-          "_49902_", "_49904_", "_49906_", "_49908_", "_49910_", "_49912_", "_49914_", "_49916_",
-          "_49927_", "_49929_", "_49931_", "_49935_", "_49937_", "_49939_", "_49941_", "_49943_",
-          "_49945_", "_49947_", "_49949_", "_49951_", "_49953_", "_49957_", "_49959_", "_49963_",
-          "_49965_", "_49967_", "_49969_", "_49977_", "_49981_", "_49991_", "_49993_", "_49997_",
-          "_49999_", "_50001_", "_50003_", "_50005_", "hold43045", "rebuffer12615", "rebuffer15384",
-          "rebuffer15386", "rebuffer15387", "rebuffer15398", "rebuffer16296", "rebuffer20925",
-          "rebuffer21087", "rebuffer21119", "rebuffer21121", "rebuffer21138", "rebuffer28725",
-          "rebuffer28726", "rebuffer28727", "rebuffer38550", "remap24655", "remap24849",
-          "remap38596"]
+except = ["_37010_", "_37848_", "_37849_", "_37850_", "_37851_", "_37862_", "_37863_", "_37869_",
+          "_37872_", "_37874_", "_37876_", "_37878_", "_37880_", "_37881_", "_46344_", "_46345_",
+          "_46349_", "_46350_", "_46352_", "_48841_", "_48842_", "_48843_", "_48844_", "_48845_",
+          "_48846_", "_48847_", "_48848_", "_48849_", "_48850_", "_48852_", "_48853_", "_48854_",
+          "_48855_", "_48856_", "_48857_", "_48858_", "_48859_", "_48860_", "_48861_", "_48862_",
+          "_48863_", "_48864_", "_48865_", "_48866_", "_48867_", "_48868_", "_48869_", "_48870_",
+          "_48871_", "_48872_", "_48873_", "_48874_", "_49506_", "_51802_", "_51803_", "_51804_",
+          "_51806_", "_51808_", "_51810_", "_51812_", "_51814_", "_51818_", "_51834_", "_51836_",
+          "_51844_", "_51848_", "_51854_", "_51856_", "_51860_", "_51861_", "_51862_", "_51864_",
+          "_51866_", "_51868_", "_51872_", "_51874_", "_51876_", "_51878_", "_51888_", "_51890_",
+          "_51891_", "_51892_", "_51893_", "_51894_", "_51898_", "_51900_", "_51912_", "_51914_",
+          "clkbuf_leaf_148_clock_core27573", "clkbuf_leaf_179_clock_core27573",
+          "clkbuf_leaf_183_clock_core27573", "clkbuf_leaf_184_clock_core27573",
+          "clkbuf_leaf_214_clock_core27573", "clkbuf_leaf_218_clock_core27573",
+          "clkbuf_leaf_236_clock_core27573", "clkbuf_leaf_240_clock_core27573",
+          "clkbuf_leaf_31_net1333", "hold50284", "hold52190", "rebuffer13097", "rebuffer13428",
+          "rebuffer15942", "rebuffer15943", "rebuffer16005", "rebuffer16009", "rebuffer16029",
+          "rebuffer16114", "rebuffer22197"]
 reason = "the patch removes the released gates that its rewiring leaves without loads"
 
-# Bounds of the patch, set from its size before the whole run: the search
-# moves 53 loads, feeds 195 sinks from copied cones and removes 191 cells
-# (eco/1-change.txt), and the build of that patch, with its repair, added
-# 638 cells (462 from the patch, 176 repair buffers) and rerouted 1,477 nets
-# (make eco, then --only frozen on the same layouts). Most of it is the
-# table's two-word write queue, 144 registers that the released top holds
-# behind a clock gate and the patched synthesis by a multiplexer at D, fed
-# one cone a bit (runs/eco1-2.rst). No released cell may move.
+# Bounds of the patch, kept from release 1.4.1's patch: on this top the
+# search moves 21 loads, feeds 159 sinks from copied cones, adds 289 cells and
+# removes 108 (eco/1-change.txt), against 53, 195, 462 and 191 there. The
+# build adds the repair's buffers to that, and 638 cells in all were added
+# and 1,477 nets rerouted on release 1.4.1's top. Most of the patch is the
+# table's two-word write queue, 144 registers that the routed top holds
+# behind a clock gate and the patched synthesis by a multiplexer at D, fed one
+# cone a bit (runs/eco1-2.rst). No released cell may move.
 [[goal]]
 figure = "cells_added"
 max = 650
