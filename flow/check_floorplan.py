@@ -403,7 +403,7 @@ def check(level, design, settings, lefs):
 # Chains
 CHAIN_COUNT = 8
 CHAIN_SPREAD = 0.10
-PASS_THROUGH = {"BUF": ("A", "Y", 0), "HB": ("A", "Y", 0), "INV": ("A", "Y", 1)}
+PASS_THROUGH = {"BUF": ("A", "Y", 0), "HB": ("A", "Y", 0), "INV": ("A", "Y", 1), "CKINV": ("A", "Y", 1)}
 
 
 def sync_first_stage(name):
