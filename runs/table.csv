@@ -119,3 +119,12 @@ release-1.4-signoff,2026-12-25,cts_group-eco1,signoff,-14.2,-28.3,9.3,,0,10084.6
 release-1.4.1-signoff,2026-12-25,cts_channel,signoff,22.0,0,12.2,9,0,5213.2,31667,027d104
 release-1.4.1-signoff,2026-12-25,cts_group,signoff,4.6,0,9.3,26,0,10024.3,31798,027d104
 release-1.4.1-signoff,2026-12-25,cts_group-eco1,signoff,4.6,0,9.3,,0,10065.5,31807,027d104
+base,2026-12-25,cts_group,route,7.6,0,,26,0,,,67c6318
+m15-run-register,2026-12-25,cts_group,grt,-34.4,-1231.4,,81,,,,e5b1a43-dirty
+m15-phase-copies,2026-12-25,cts_group,route,9.8,0,,17,0,,,e5b1a43-dirty
+m15-fewest-first,2026-12-25,cts_group,grt,10.0,0,,16,,,,e5b1a43
+m15-divider-region,2026-12-25,cts_group,route,7.7,0,9.4,17,0,,,fbbd09e
+m15-lockup-root,2026-12-25,cts_group,route,7.1,0,10.7,63,0,,,cd67d72
+m15-lockup-leaf,2026-12-25,cts_channel,route,19.6,0,10.0,5,0,5286.5,31781,b64b935
+m15-lockup-leaf,2026-12-25,cts_group,route,9.3,0,10.7,60,0,,,b64b935
+release-1.5-signoff,2026-12-25,cts_channel,signoff,19.6,0,10.0,5,0,5286.5,31781,a761ae5
