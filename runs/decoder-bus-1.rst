@@ -1,5 +1,5 @@
 Decoder bus and dividers: four faults at the ports, mended in the RTL
-====================================================================
+=====================================================================
 
 Four faults were found at the ports of release 1.4.1 (commit ``67c6318``),
 three at the top and one at both levels (design review rows D1 to D4). Each
@@ -123,7 +123,7 @@ build                                        divider at   top registers overflow
                                              (um)         (ps, SS)      (tracks)     global route
 ============================================ ============ ============= ============ ===========
 ``base`` (release 1.4.1's sources)           250.0, 207.9 620.0         26           +7.6 ps
-run register, ``running`` to the phase copies 346.5, 131.8 811.5         81           -34.4 ps
+run register feeding the phase copies        346.5, 131.8 811.5         81           -34.4 ps
 run register, phase copies of their own      231.9, 186.6 605.6         17           +9.8 ps
 fewest-first order                           288.7, 209.3 674.0         16           +10.0 ps
 divider in the synchronizer's region         230.1, 203.0 601.0         17           +10.0 ps

@@ -1,34 +1,34 @@
 name,figure,value
 cts_channel,bench_line_rate,1
-cts_channel,cell_area_um2,5213.22
-cts_channel,cell_power_mw,3.28394
+cts_channel,cell_area_um2,5286.53
+cts_channel,cell_power_mw,3.28427
 cts_channel,core_area_um2,9153.91
 cts_channel,die_area_um2,9680.19
 cts_channel,excepted_endpoints,24
 cts_channel,exceptions,10
-cts_channel,hold_slack_ns,0.01215
+cts_channel,hold_slack_ns,0.01004
 cts_channel,max_delays_ns,0.4
 cts_channel,period_ns,0.8333
-cts_channel,power_mw,6.57028
-cts_channel,setup_slack_ns,0.022025
-cts_channel,synth_cells,31667
-cts_channel,timed_endpoints,24350
-cts_channel,wire_length_um,207906
+cts_channel,power_mw,6.56937
+cts_channel,setup_slack_ns,0.019632
+cts_channel,synth_cells,31781
+cts_channel,timed_endpoints,24356
+cts_channel,wire_length_um,211115
 cts_group,bench_line_rate,1
-cts_group,cell_area_um2,10024.3
-cts_group,cell_power_mw,9.55725
+cts_group,cell_area_um2,10875.7
+cts_group,cell_power_mw,11.0157
 cts_group,core_area_um2,82551.9
 cts_group,die_area_um2,83890.9
-cts_group,excepted_endpoints,216
+cts_group,excepted_endpoints,224
 cts_group,exceptions,14
-cts_group,hold_slack_ns,0.00925
+cts_group,hold_slack_ns,0.010717
 cts_group,max_delays_ns,1.18
 cts_group,period_ns,0.8333
-cts_group,power_mw,69.5444
-cts_group,setup_slack_ns,0.004585
-cts_group,synth_cells,31798
-cts_group,timed_endpoints,62708
-cts_group,wire_length_um,668668
+cts_group,power_mw,71.0169
+cts_group,setup_slack_ns,0.009284
+cts_group,synth_cells,32998
+cts_group,timed_endpoints,64604
+cts_group,wire_length_um,736794
 cts_group-eco1,bench_line_rate,1
 cts_group-eco1,cell_area_um2,10084.6
 cts_group-eco1,core_area_um2,82551.9

@@ -128,3 +128,5 @@ m15-lockup-root,2026-12-25,cts_group,route,7.1,0,10.7,63,0,,,cd67d72
 m15-lockup-leaf,2026-12-25,cts_channel,route,19.6,0,10.0,5,0,5286.5,31781,b64b935
 m15-lockup-leaf,2026-12-25,cts_group,route,9.3,0,10.7,60,0,,,b64b935
 release-1.5-signoff,2026-12-25,cts_channel,signoff,19.6,0,10.0,5,0,5286.5,31781,a761ae5
+release-1.5-signoff,2026-12-25,cts_group,signoff,9.3,0,10.7,60,0,10875.7,32998,a761ae5
+release-1.5-signoff,2026-12-25,cts_group-eco1,signoff,-856.2,,,,0,,,a761ae5

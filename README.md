@@ -11,66 +11,67 @@ top level `cts_group` holds four copies of the hardened channel partition
 
 ![routed top](doc/images/cts_group_routed.png)
 
-(The routed top of run `release-1.4.1-signoff`, drawn by `make picture-routed-cts_group`.)
+(The routed top of release 1.5, drawn by `make picture-routed-cts_group` on build `m15`, whose final DEFs are byte-identical to those of run `release-1.5-signoff`.)
 
-![ECO's top](doc/images/cts_group_eco1_routed.png)
-
-(Functional ECO 1 on that top, with the patch's 462 cells marked in green at the ingress and the request table, drawn by `make picture-eco` from the same run.)
-
-**Status: release 1.4.1; the partition, the top and Functional ECO 1 are signed off.** Release 1.4.1 is commit `027d104`. One
-`make signoff` in a clean clone of it, with `build/` empty and no other build
-on the machine (run `release-1.4.1-signoff`, 06:24 to 08:05 UTC, 1 h 41 min on this machine, exit 0,
-`runs/release-1.4.1.rst`), rebuilt both levels and Functional ECO 1 to GDS.
-Sign-off gave SIGNOFF PASS at `cts_channel` (29 checks), `cts_group`
-(30 checks) and `cts_group-eco1` (31 checks, with `frozen` and its goals), and every own check and
-hand-off check passed.
-The layouts of both levels are release 1.4's: every stage hash equals run
-`release-1.4-signoff`'s. Release 1.4.1 makes ECO 1 correct by construction
-(every match and move of its patch search is proved by a SAT solver, and
-every register's next state of the patched netlist is proved before the
-script is written), cuts the patch from 1,202 to 638 cells, meets the ECO's
-setup with +4.6 ps, and brings the hand-off views of mode shift to within
-0.1 ps of sign-off. Release 1.4's power stands: 6.57 mW in the partition
-(14.92 mW in release 1.3) and 69.54 mW in the group (131.37 mW), at the
-workload, TT. What it leaves open is listed at the end of this file and in
-`signoff/pending`.
+**Status: release 1.5; the partition and the top are signed off; Functional
+ECO 1 on the new top is not.** Release 1.5 is commit `a761ae5`; later
+commits change a check script (`10934c3`, the floorplan check's scan trace),
+the pending list, documents and records. One `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of `a761ae5`, with `build/` empty
+(run `release-1.5-signoff`, started 22:46 UTC, `runs/release-1.5.rst`),
+rebuilt both levels and Functional ECO 1 to GDS. Sign-off gave SIGNOFF PASS
+at `cts_channel` (28 checks) and `cts_group` (29 checks), with the power
+goals, and SIGNOFF FAIL at `cts_group-eco1`: its patch hangs 81 cells on a
+routed inverter's net, which misses setup by 856.2 ps and the slew limit
+(pending rows `cts_group-eco1:*`). The run was still in its own checks when
+this file was written, and its exit cannot be 0.
+Release 1.5 mends four faults at the decoder bus and the dividers in the RTL
+(design review D1 to D4, `runs/decoder-bus-1.rst`): the output pick no
+longer passes over a ring whose refill read waited a cycle, the credit
+counter follows the decoder across `rst_dec_n` and `rst_n` in either order,
+and each divider retimes its run input, so no divided clock gives a runt
+pulse. Both levels are laid out again with the mended RTL, and ECO 1 is
+searched again on the new top. What it leaves open is listed at the end of
+this file and in `signoff/pending`.
 
 ## Targets and results
 
-Every figure below comes from run `release-1.4.1-signoff` (one `make signoff`
-in a clean clone of `027d104`) unless the run column names another. Timing
+Every figure below comes from run `release-1.5-signoff` (one `make signoff`
+in a clean clone of `a761ae5`) unless the run column names another. Timing
 is extracted after routing. Bold figures miss a target or a margin that
 release 1.4 was to keep; the open items are listed at the end of this file
 and in `signoff/pending`.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks (power goals met) | `release-1.4.1-signoff` |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (power goals met) | `release-1.4.1-signoff` |
-| whole sign-off, Functional ECO 1 (`cts_group-eco1`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `frozen` and goals among them; 638 cells added (462 from the patch), 191 removed, 0 moved, 1,477 nets rerouted | `release-1.4.1-signoff` |
-| setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +22.0 ps, hold +12.15 ps (release 1.3: +18.4, +11.64) | `release-1.4.1-signoff` |
-| setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | setup +4.6 ps (func SS, output `phy2_rst_n`); hold +9.25 ps (func FF, PHY command outputs) (release 1.3: +2.5, +9.1) | `release-1.4.1-signoff` |
-| setup and hold, ECO's top | slack at least 0; release 1.3's ECO margins +2.5 / +7.7 ps | setup +4.6 ps (func SS, the top's own worst, output `phy2_rst_n`); hold +9.25 ps (release 1.4: -14.2, +9.25) | `release-1.4.1-signoff` |
-| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func: setup **+1.1 ps** (SS; +5.9 ps in release 1.3), +173.6 ps (FF); hold +31.0 ps (SS), +12.4 ps (FF); shift: setup +198.1 / +298.1 ps, hold +31.0 / +12.4 ps; ECO's top: func setup at SS **+0.1 ps** | `make flat-timing` in `release-1.4.1-signoff` |
-| static IR drop | 1.0% partition, 2.0% top, 3% both | sign-off: 0.208% partition, 0.811% (VDD) and 0.857% (VSS) top; `make ir-spread`: PASS, 0.262% and 0.238% from the M9 straps to a partition's cells | `release-1.4.1-signoff` |
-| insertion delay from `clk_core` | 650 ps core, 765 ps divided | 598.4 ps core (612.5 ps in release 1.3), 567.8 ps `clk_ch`, 557.7 ps `clk_dec` (SS); 337.1 ps core at FF; func mode | `make clock-targets` in `release-1.4.1-signoff` |
-| skew | 60 ps in a partition, 120 ps across | 33.7 ps in a partition, 71.7 ps at the top's own registers, 97.8 ps across (func SS); in shift at SS 37.3, 71.7 and **101.4 ps** | `make clock-targets` in `release-1.4.1-signoff` |
-| crossing skew, `clk_core` to divided | 60 ps in a level, 120 ps across | func: worst 30.3 ps (SS), 13.1 ps (FF); shift: **40.3 ps** (top, SS), 36.9 ps across | `make crossing-skew` in `release-1.4.1-signoff` |
-| power at the workload, TT (the project's goals) | 11.9 mW partition, 105.0 mW group; cells 4.19 and 12.4 mW | 6.57 mW and 69.54 mW; cells 3.28 and 9.56 mW (below) | sign-off's goals, `release-1.4.1-signoff` |
-| line rate on the decoder bus | at least 0.995 units per `clk_dec` cycle | 1.000 | sign-off's goals, `release-1.4.1-signoff` |
-| coverage | 90% of lines and branches | 100% lines at both levels; branches 99.8% (top), 99.6% (partition) | `release-1.4.1-signoff` |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (partition), 30 of 30 and 19 of 20 (top) | `release-1.4.1-signoff` |
-| equivalence of the final netlists to the RTL | proved | sign-off's equiv and rtl pass at both levels and on the ECO's top; the ECO's patch search proves every register's next state; `make equivalence` proves both levels (the top on build `m14`, both in CI); **`make equivalence-eco1`: exit 2** | `release-1.4.1-signoff`; build `m14`; CI |
-| gate-level runs from random starts | pass | 24 of 24 at both levels and on the ECO's top | `release-1.4.1-signoff` |
-| scan shift through every chain | pattern out after the chain's length | passes at both levels and on the ECO's top, 8 chains each | `make scan-shift` in `release-1.4.1-signoff` |
-| control outputs and clock gate enables known after reset (four-state) | never X or Z | known in every sample, RTL and netlists, and on the ECO's netlist with the patched bench | `make xsim` in `release-1.4.1-signoff` |
-| DRC, LVS, routing | clean | clean at all three configurations; router DRC 0 | `release-1.4.1-signoff` |
-| hand-off views against sign-off | within 5 ps | within 0.1 ps in both modes at SS, TT and FF, at both levels and on the ECO's top (release 1.4: mode shift differed by 5.4 to 11.1 ps) | `make handoff-check`, `make handoff-check-eco1` in `release-1.4.1-signoff` |
-| global-route overflow | 0 | **partition 9 tracks, top 26 tracks** (41 in release 1.3), all on edges with free tracks, cleared by the detailed router | build `m14`, the release layouts |
-| partition utilization | 64% | 64.42% after routing | `make metrics-utilization` in `release-1.4.1-signoff` |
-| channels between partitions | at most 12 um | 10.368 um widest | `make metrics-channels` in `release-1.4.1-signoff` |
-| SLVT share | at most 32% of cells | 2.1% partition, 5.8% top, 3.2% whole | `make metrics-slvt` in `release-1.4.1-signoff` |
-| hold cells (release 1.3's count to keep) | 1,900 partition, 10,420 top | **2,189 partition, 11,870 top** | build `m14`, the release layouts |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks (power goals met; record renewed, not compared) | `release-1.5-signoff` |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (power goals met; record renewed, not compared) | `release-1.5-signoff` |
+| whole sign-off, Functional ECO 1 (`cts_group-eco1`) | SIGNOFF PASS | **SIGNOFF FAIL**: electrical and slack at the net that the patch loads with 81 cells; frozen, equiv, rtl, gatesim and power pass; 289 cells from the patch, 108 removed | `release-1.5-signoff` |
+| setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +19.6 ps, hold +10.04 ps (release 1.4.1: +22.0, +12.15) | `release-1.5-signoff` |
+| setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | setup +9.3 ps, hold +10.7 ps (func FF) (release 1.4.1: +4.6, +9.25) | `release-1.5-signoff` |
+| setup and hold, ECO's top | slack at least 0 | **setup -856.2 ps (func SS), -261.0 ps (TT)**; FF, mode shift and hold pass (release 1.4.1: +4.6, +9.25) | `release-1.5-signoff` |
+| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func: setup **+1.9 ps** (SS; +5.9 ps in release 1.3), +183.4 ps (FF); hold +29.7 ps (SS), +10.1 ps (FF); shift: setup +264.0 / +341.2 ps, hold +29.7 / +10.1 ps | `make flat-timing` on build `m15` |
+| static IR drop | 1.0% partition, 2.0% top, 3% both | sign-off: 0.193% partition, 0.857% top | `release-1.5-signoff` |
+| insertion delay from `clk_core` | 650 ps core, 765 ps divided | 527.3 ps core (598.4 ps in release 1.4.1), 514.7 ps `clk_ch`, 486.8 ps `clk_dec` (SS); 305.6 ps core at FF; func mode | `make clock-targets` on build `m15` |
+| skew | 60 ps in a partition, 120 ps across | 29.8 ps in a partition, 73.4 ps at the top's own registers, 84.3 ps across (func SS); in shift at SS 27.4, 69.7 and 80.6 ps | `make clock-targets` on build `m15` |
+| crossing skew, `clk_core` to divided | 60 ps in a level, 120 ps across | func: worst 40.7 ps (top, SS), 25.4 ps (FF); shift: **41.3 ps** (partition, SS; the chain 7 lockup latch), 38.8 ps at the top, 29.6 ps across | `make crossing-skew` on build `m15` |
+| power at the workload, TT (the project's goals) | 11.9 mW partition, 105.0 mW group; cells 4.19 and 12.4 mW | 6.57 mW and 71.02 mW; cells 3.28 and 11.02 mW (below) | sign-off's goals, `release-1.5-signoff` |
+| line rate on the decoder bus | at least 0.995 units per `clk_dec` cycle | 1.000 | sign-off's goals, `release-1.5-signoff` |
+| output pick, credits across both resets, short `rst_dec_n` (D1 to D3) | every run passes | the decoder-bus bench's five runs pass (each fails on release 1.4.1's RTL) | sign-off's coverage check, `release-1.5-signoff` |
+| divided clocks' run input retimed (D4) | a register on the divider's clock | every divider, synthesized and final netlists, both levels | `make divider-run` on build `m15` |
+| coverage | 90% of lines and branches | 100% lines at both levels; branches 99.8% (top), 99.6% (partition) | `release-1.5-signoff` |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (partition), 29 of 30 and 19 of 20 (top; 28 of 30 by the locked bench alone) | `release-1.5-signoff` |
+| equivalence of the final netlists to the RTL | proved | sign-off's equiv and rtl pass at both levels and on the ECO's top; `make equivalence` and `make equivalence-eco1` run in CI | `release-1.5-signoff`; CI |
+| gate-level runs from random starts | pass | 24 of 24 at both levels | `release-1.5-signoff` |
+| scan shift through every chain | pattern out after the chain's length | passes at both levels, 8 chains each (`make scan-shift` in CI) | CI trial |
+| control outputs and clock gate enables known after reset (four-state) | never X or Z | known in every sample, RTL and netlists (`make xsim` in CI) | CI trial |
+| DRC, LVS, routing | clean | clean at both levels; router DRC 0 | `release-1.5-signoff` |
+| hand-off views against sign-off | within 5 ps | not run on release 1.5 (the release run had not reached it when this file was written); release 1.4.1: within 0.1 ps | not run |
+| global-route overflow | 0 | **partition 5 tracks, top 60 tracks** (release 1.4.1: 9 and 26), all on edges with free tracks, cleared by the detailed router | build `m15`, the release layouts |
+| partition utilization | 64% | 65.32% after routing (64 +/- 2%) | `make metrics-utilization` on build `m15` |
+| channels between partitions | at most 12 um | 10.368 um widest | `make metrics-channels` on build `m15` |
+| SLVT share | at most 32% of cells | 3.1% partition, 5.7% top, 3.9% whole | `make metrics-slvt` on build `m15` |
+| hold cells (release 1.3's count to keep) | 1,900 partition, 10,420 top | **2,700 partition, 17,604 top** (release 1.4.1: 2,189 and 11,870) | build `m15`, the release layouts |
 | outline | 83,891 um2 at most, about 2:1 | 395.712 x 212 um (83,891 um2, 1.87:1); partition 49.248 x 196.56 um (9,680 um2) | sign-off's goals |
 
 ### Power at the workload
@@ -79,24 +80,73 @@ Sign-off's `power` at TT, with the activity of `+test=workload` at the
 signed-off period. The SRAMs' part rests on their abstract model, which
 charges clock energy at every edge of the macro's clock pin, so it is an
 estimate; the specification's fixed figures per SRAM (3.0 mW in the
-partition, 26.0 mW among the top's nine) are in both releases' totals.
+partition, 26.0 mW among the top's nine) are in every total.
 
-| figure (mW) | `cts_channel` 1.3 | `cts_channel` 1.4 | `cts_group` 1.3 | `cts_group` 1.4 | goal 1.4 |
+| figure (mW) | `cts_channel` 1.4 | `cts_channel` 1.5 | `cts_group` 1.4 | `cts_group` 1.5 | goal |
 |---|---|---|---|---|---|
-| total (the group's with four partitions) | 14.92 | 6.57 | 131.37 | 69.54 | 11.9 / 105.0 |
-| cells (total less macros; the top's own) | 5.24 | 3.28 | 15.48 | 9.56 | 4.19 / 12.4 |
-| clock tree and gates | 1.91 | 1.75 | 6.64 | 3.16 | |
-| registers | 2.90 | 1.12 | 5.41 | 3.13 | |
-| other logic | 0.43 | 0.41 | 3.43 | 3.26 | |
-| SRAMs, abstract model (estimate) | 6.68 | 0.29 | 30.22 | 7.71 | |
-| leakage at TT | 0.29 | 0.28 | 1.24 | 1.24 | |
-| run | `release-1.3-signoff-2` | `release-1.4-signoff` | `release-1.3-signoff-2` | `release-1.4-signoff` | |
+| total (the group's with four partitions) | 6.57 | 6.57 | 69.54 | 71.02 | 11.9 / 105.0 |
+| cells (total less macros; the top's own) | 3.28 | 3.28 | 9.56 | 11.02 | 4.19 / 12.4 |
+| clock tree and gates | 1.75 | 1.69 | 3.16 | 4.30 | |
+| registers | 1.12 | 1.18 | 3.13 | 3.14 | |
+| other logic | 0.41 | 0.42 | 3.26 | 3.57 | |
+| SRAMs, abstract model (estimate) | 0.29 | 0.29 | 7.71 | 7.72 | |
+| leakage at TT | 0.28 | 0.29 | 1.24 | 1.25 | |
+| run | `release-1.4-signoff` | `release-1.5-signoff` | `release-1.4-signoff` | `release-1.5-signoff` | |
 
-Leakage at SS, from `flow/common/leakage_report.tcl` on the same netlists:
+The top's cells take 1.46 mW more than in release 1.4. The mended top has
+the reassembly's third head entries (456 registers and their gates) and
+5,734 more hold cells; how the 1.46 mW splits between them was not measured.
+
+Leakage at SS, from `flow/common/leakage_report.tcl` on release 1.4's netlists:
 0.41 mW in the partition (0.16 mW in its cells) and 1.73 mW at the top
-(0.57 mW in its own cells), 3.39 mW for the group with its partitions.
+(0.57 mW in its own cells), 3.39 mW for the group with its partitions. The report was not run on release 1.5.
 
-## Release notes, 1.4.1
+## Release notes, 1.5
+
+Release 1.5 is commit `COMMIT`, run `release-1.5-signoff`
+(`runs/release-1.5.rst`). It mends four faults at the ports in the RTL, lays
+both levels out again and searches Functional ECO 1 again on the new top
+(`runs/decoder-bus-1.rst`, design review D1 to D4).
+
+- Output pick: each ring's head queue holds three entries and the ring of
+  the last commit reads the table first, so a ring that sends in every
+  `clk_dec` cycle is never left out of a pick by one busy cycle of the
+  table's port; the other rings read fewest entries first, so every ring has
+  a candidate soon after a decoder reset.
+- Credits: `rst_dec_n` has a synchronizer on `dec_clk` of its own, which
+  clears `dec_valid` at the fall and alone sets the counter to 8; `rst_n`
+  leaves the counter alone. The decoder never holds more than 8 units, in
+  whichever order the resets come.
+- Dividers: each divider takes the core reset through a run register of its
+  own, so a divided clock never gives a runt pulse when `rst_n` falls.
+- Tests: the decoder-bus bench (`tb/cts_bus_tb.sv`, five runs in sign-off's
+  coverage and mutant checks) fails on release 1.4.1's RTL and passes here;
+  `make divider-run` checks the run pins in every netlist.
+- Layout: the top's `clk_dec` divider stands in the core reset
+  synchronizer's placement region, next to the clock mux; each scan lockup
+  latch is clocked from the ungated root of its tree and, once the tree
+  stands, from the net ahead of its leaf buffer, since it launches on the
+  falling edge (in a trial build the partition's chain 7 latch came 65.7 ps
+  late in shift, over the 60 ps crossing limit). Core insertion at SS is
+  527.3 ps (598.4 ps in release 1.4.1) and the skew across the hierarchy
+  84.3 ps (97.8 ps).
+- ECO 1: the search leaves the scan lockup latches out when it pairs clock
+  gates; its change script for this top is `eco/1-change.tcl` (289 cells
+  added, 108 removed). It fails sign-off: the search took a routed
+  inverter's net for the write queue's load condition and hung 81 cells on
+  it, which the ECO's repair could not buffer (setup -856.2 ps at SS). The script
+  for release 1.4.1's top stays in `eco/release-1.4.1/`, outside the build
+  and CI; it runs at `027d104`.
+- Interface: the points a testbench writer had to guess are written down
+  (completion latency, partition outputs in reset, duty cycles, the exact
+  repeat rule after `rst_dec_n`, and others).
+- Records: the release run renewed `runs/signoff.csv` from its own figures
+  (`SIGNOFF_FLAGS=--record`), since the new layouts move them; its record
+  check therefore compared nothing.
+- The testbench is the locked one, unchanged (`signoff lock`); the
+  decoder-bus bench is an extra bench beside it.
+
+## Release notes, 1.4.1 (superseded)
 
 Release 1.4.1 is commit `027d104`, run `release-1.4.1-signoff`
 (`runs/release-1.4.1.rst`). It keeps release 1.4's layouts of both levels
@@ -312,7 +362,9 @@ the clk_ch reset, after the top's gate-level runs from a random start failed
 it before that reset had cleared the counter it reads. Release 1.4 changes
 the RTL for power, each change named by the line of release 1.3's power
 report that called for it (`doc/spec.rst`, Power; `runs/power-1.rst`); the
-outline, pins and ports stay.
+outline, pins and ports stay. Release 1.5 changes the RTL for the four
+faults of design review D1 to D4, each with a test that fails on release
+1.4.1's RTL (`runs/decoder-bus-1.rst`); the outline, pins and ports stay.
 
 ## Using the repository
 
@@ -321,13 +373,14 @@ outline, pins and ports stay.
 | `make test` | what CI runs: lock, design, testbench and coverage checks and mutants at both levels; synthesis, placement, clock tree, routing, ECO and GDS of both levels; early sign-off of each placed level; sign-off's placement, macro, grid, routing and slack checks of each routed level; router DRC; equivalence of the final netlists; the scan shift, four-state and layout-metric checks with their bad-input cases |
 | `make final-<level>` | the layout of one level through GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | rebuilds both levels and the ECO, runs the whole sign-off of each level and of the ECO, every check of the project's own on the released layouts and on the ECO's top, the hand-off checks and the stage hashes (not in CI; 1 h 41 min in run `release-1.4.1-signoff`) |
+| `make signoff` | rebuilds both levels and the ECO, runs the whole sign-off of each level and of the ECO, every check of the project's own on the released layouts and on the ECO's top, the hand-off checks and the stage hashes (not in CI; 1 h 41 min in run `release-1.4.1-signoff`, more than 2 h in run `release-1.5-signoff`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run |
 | `make eco` | Functional ECO 1: the patches of `eco/` on a copy of the sources, its synthesis, the patch script on the released routed top, placement, routing, repair and GDS in `build/eco1/` |
 | `make eco-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the ECO's top in `build/eco1/view_build/handoff/cts_group/` |
 | `make own-checks-eco1` | the project's own checks on the ECO's top with the released partition: flat timing, crossing skew, clock targets, scan shift, the four-state runs with the patched bench, the layout metrics and the IR spread (`flow/eco_checks.mk`) |
 | `make handoff-check-eco1` | the integrator's check of the ECO's hand-off against the ECO's sign-off |
 | `make handoff-check` | the integrator's check: the hand-off views of each level timed in a plain timer against sign-off's figures (5 ps), and the hand-off GDS against the final layout |
-| `make eco-search` | searches ECO 1's change script again on the built top and compares it with the committed `eco/1-change.tcl` (not in CI); `make eco-search-commit` writes it there |
+| `make eco-search` | searches ECO 1's change script again on the built top and compares it with the committed `eco/1-change.tcl` (not in CI, 40 minutes on this machine); `make eco-search-commit` writes it there |
+| `make divider-run` | traces the run input of every clock divider in the synthesized and final netlists of both levels (in CI, with its bad case) |
 | `make stage-hashes` | SHA-256 of each stage's result at both levels and of the ECO, in `build/stage_hashes.txt` |
 | `make flat-timing crossing-skew clock-targets` | flat timing across the hierarchy, the crossing-skew report per mode and corner, insertion delay and skew (20 to 40 minutes a session on a shared machine) |
 | `make model` | the Murphi models of the protocol and the scheduling pipeline (not in CI) |
@@ -335,13 +388,14 @@ outline, pins and ports stay.
 The test command is `make test`. Results go to `build/`, which should be a
 link to a folder outside the checkout.
 
-Releases 1.3 and 1.4 stay buildable from their commits: clone the
-repository, check out `efd5a7f` (1.3) or `780dfe9` (1.4), link `build/` to
-an empty folder and run `make signoff` (1 h 44 min in run
-`release-1.3-signoff-2`, 2 h 14 min in run `release-1.4-signoff`). Both use
-the locked testbench that release 1.4.1 keeps unchanged, and neither needs
-anything of a later release. Release 1.4.1 rebuilds release 1.4's layouts
-byte for byte (equal stage hashes, `runs/release-1.4.1.rst`).
+Releases 1.3, 1.4 and 1.4.1 stay buildable from their commits: clone the
+repository, check out `efd5a7f` (1.3), `780dfe9` (1.4) or `027d104` (1.4.1),
+link `build/` to an empty folder and run `make signoff` (1 h 44 min in run
+`release-1.3-signoff-2`, 2 h 14 min in run `release-1.4-signoff`, 1 h 41 min
+in run `release-1.4.1-signoff`). Each uses the locked testbench, and none
+needs anything of a later release. ECO 1's change script for release 1.4.1's
+top is kept in `eco/release-1.4.1/`, outside the build and CI; it runs at
+`027d104`, where it is `eco/1-change.tcl`.
 
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, place-and-route, simulation and equivalence tools described in
@@ -355,7 +409,7 @@ KLayout. The ECO search imports the Python package python-sat
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `cts_channel.f` and `cts_group.f` list each level's files |
-| `tb/` | the testbench, the SRAM simulation models, the control-signal X check and models of the kit cells in the clock wrappers |
+| `tb/` | the testbench (locked), the decoder-bus bench and its decoder model, the SRAM simulation models, the control-signal X check and models of the kit cells in the clock wrappers |
 | `model/` | the reference model used by the testbench, and the Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing ECO and report scripts on OpenROAD-flow-scripts, and the project's own layout and timing checks |
@@ -365,59 +419,56 @@ KLayout. The ECO search imports the Python package python-sat
 | `doc/` | specification, interface, constraints, verification plan, model checking, design review, timing reports, layout metrics, X check |
 | `runs/` | the table of runs, a record of each run that decided something, sign-off excerpts and `signoff.csv` |
 | `tests/` | inputs that the project's own checks must fail on, and the scan and X-check benches |
-| `eco/` | Functional ECO 1 as patches to the RTL, the bench and the interface, applied by `make eco` to a copy |
+| `eco/` | Functional ECO 1 as patches to the RTL, the bench and the interface, applied by `make eco` to a copy, and its change script for the built top (the one for release 1.4.1's top in `eco/release-1.4.1/`) |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review, with the power plan
-and its review (P1 to P11); model checking of the protocol and the
-scheduling pipeline; the RTL at `DIES` = 16; the testbench (locked, thirteen
-runs with the run across the 24-bit deadline wrap, line rate 1.000, coverage
-and mutant bars met); constraints of both modes; synthesis with clock
-gating, scan, floorplan, power grid, placement, clock trees, routing, the
-timing ECO on extracted wires and GDS of both levels; the whole sign-off of
-the partition and the top (SIGNOFF PASS each, with `ir` and the power goals);
-the power goals at both levels; Functional ECO 1 on the gated top (SIGNOFF
-PASS, with `frozen` and its goals, its patch proved by the search); the
-hand-off views in both modes; one-go `make signoff` from a clean checkout
-exit 0 in run `release-1.4.1-signoff`.
+and its review (P1 to P11) and the decoder-bus rows (D1 to D4); model
+checking of the protocol and the scheduling pipeline; the RTL at `DIES` =
+16 with the decoder-bus and divider mends; the testbench (locked, thirteen
+runs with the run across the 24-bit deadline wrap, line rate 1.000,
+coverage and mutant bars met) and the decoder-bus bench beside it;
+constraints of both modes; synthesis with clock gating, scan, floorplan,
+power grid, placement, clock trees, routing, the timing ECO on extracted
+wires and GDS of both levels; the whole sign-off of the partition and the top (SIGNOFF PASS each, with `ir` and the power goals, run `release-1.5-signoff`); the hand-off views in both modes (release 1.4.1).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- `equivalence-eco1`: the equivalence checker does not prove the ECO's
-  netlist (exit 2, no relation between the registers found) in five jobs
-  (the patched synthesis's stages as hints, with the clock gates renamed
-  after them, the released top's stages, no hints, the resets named). The
-  same netlist passes sign-off's equiv, rtl and gate-level runs, and the
-  patch search proves it. CI runs the job as a listed miss.
-- `eco-patch-size`: the patch adds 462 cells (638 with the repair's
-  buffers), removes 191 and reroutes 1,477 nets, against release 1.3's 118,
-  74 and 333. 146 of its 379 changed sinks are the table's write queue,
-  which the released top holds behind two synthesis clock gates and the
+- `equivalence-eco1`: the equivalence checker did not prove release 1.4.1's ECO netlist (exit 2, no relation between the registers found) in five jobs; on release 1.5's it runs in CI as a listed miss. Sign-off's equiv, rtl and gate-level runs pass on the ECO's top, and the patch search proves it.
+- `eco-patch-size`: the patch adds 289 cells before the repair's buffers
+  (289 with no repair buffer kept in all), removes 108 and reroutes the patch's nets, against
+  release 1.3's 118, 74 and 333. 144 of its 379 changed sinks are the table's
+  write queue, which the routed top holds behind synthesis clock gates and the
   patched synthesis by multiplexers, so each bit takes a copied cone.
-- `hold-cells`: 2,189 hold cells in the partition and 11,870 at the top,
-  against release 1.3's 1,900 and 10,420; one attempt (chains stitched gate
-  by gate) cut them to 1,262 and 4,764 but cost margins, not taken.
-- `flat-timing-margin`: flat timing in func at SS passes by +1.1 ps, against
-  release 1.3's +5.9 ps (+0.1 ps on the ECO's top). The cause and the fix
-  planned for the next base release are in `runs/margins-1.4.rst`.
+- `hold-cells`: 2,700 hold cells in the partition and 17,604 at the top,
+  against release 1.3's 1,900 and 10,420 (release 1.4.1: 2,189 and 11,870),
+  most of them at scan inputs; why the mended layouts need more was not
+  analysed.
+- `flat-timing-margin`: flat timing in func at SS passes by +1.9 ps, against
+  release 1.3's +5.9 ps; the cause and the planned fix are in
+  `runs/margins-1.4.rst` and are not part of release 1.5.
 - `partition-tree-placement`: a moved placement moved the partition's mean
   register latency by 10.4 ps, against the 10 ps asked.
-- `global-route-overflow`: 26 tracks at the top (41 in release 1.3) and 9 in
-  the partition (3); the detailed router leaves no violation.
-- `clock-margins`: crossing skew 40.3 ps and skew across 101.4 ps in shift at
-  SS, 0.3 and 1.4 ps short of the 20 ps to spare; cause and planned fix in
-  `runs/margins-1.4.rst`.
+- `global-route-overflow`: 60 tracks at the top (26 in release 1.4.1) and 5
+  in the partition (9); the detailed router leaves no violation.
+- `clock-margins`: crossing skew 41.3 ps in the partition in shift at SS,
+  1.3 ps short of the 20 ps to spare (the chain 7 lockup latch, which
+  launches on the falling edge); the skew across the hierarchy is now
+  80.6 ps, inside the margin.
 
 Also open, outside `signoff/pending`:
 
-- CI: a trial from a clean clone of `027d104`, timed alone after the
-  release run, passed in 1,417 s (23 min 37 s); the ECO's equivalence in it is
-  the listed miss above (`runs/release-1.4.1.rst`).
+- Functional ECO 1 on the new top: SIGNOFF FAIL (setup and slew at one
+  routed net that its patch loads with 81 cells; rows `cts_group-eco1:*` in
+  `signoff/pending`).
+- Run `release-1.5-signoff` had not ended when this file was written: its
+  flat sessions, own checks and hand-off checks are recorded from build
+  `m15`, whose final DEFs and netlists of both levels are byte-identical to
+  the run's (`runs/release-1.5.rst`).
 
-- Not run: a rebuild of release 1.4.1 on a second machine (run `review-1.3`
-  on a second machine repeated every stage hash of release 1.3).
-- The partition synthesizes to 31,667 cells at the largest `DIES`, 47%
+- Not run: a rebuild of release 1.5 on a second machine.
+- The partition synthesizes to 31,781 cells at the largest `DIES`, 47%
   below the plan's 60,000, and the outline was derived again from it
   (`doc/spec.rst`, Sizing). Nothing was added to reach a size.
 
