@@ -103,7 +103,7 @@ Leakage at SS, from `flow/common/leakage_report.tcl` on release 1.4's netlists:
 
 ## Release notes, 1.5
 
-Release 1.5 is commit `COMMIT`, run `release-1.5-signoff`
+Release 1.5 is commit `a761ae5`, run `release-1.5-signoff`
 (`runs/release-1.5.rst`). It mends four faults at the ports in the RTL, lays
 both levels out again and searches Functional ECO 1 again on the new top
 (`runs/decoder-bus-1.rst`, design review D1 to D4).
