@@ -17,7 +17,7 @@ layout of ``cts_channel``       22:54    GDS
 layouts of ``cts_group``, ECO   23:14    GDS of ``cts_group`` and ``eco1``
 sign-off ``cts_channel``        23:31    SIGNOFF PASS, 28 checks
 sign-off ``cts_group``          00:14    SIGNOFF PASS, 29 checks
-sign-off ``cts_group-eco1``     running  electrical and slack FAIL (below)
+sign-off ``cts_group-eco1``     01:21    SIGNOFF FAIL, 28 passed; electrical, slack
 flat sessions, own checks,      not yet  see build ``m15`` below
 hand-off checks, stage hashes
 =============================== ======== ==================================================
@@ -25,7 +25,7 @@ hand-off checks, stage hashes
 The sign-off of each level took about 40 minutes, against 3 to 17 minutes in
 release 1.4.1. Most of it was sign-off's exceptions audit, 20 to 25 minutes a
 mode at SS; its cause was not looked into. This file was written while the
-ECO's sign-off was still running.
+run was in its flat sessions and own checks.
 
 Sign-off figures (excerpts ``runs/cts_channel-signoff-release-1.5.txt``,
 ``runs/cts_group-signoff-release-1.5.txt``,
@@ -36,7 +36,7 @@ configuration      checks    setup     hold      IR       util.     power at the
 ================== ========= ========= ========= ======== ========= ==========================
 ``cts_channel``    28 PASS   +19.6 ps  +10.04 ps 0.193%   66.2%     6.569 mW, cells 3.284 mW
 ``cts_group``      29 PASS   +9.3 ps   +10.72 ps 0.857%   75.0%     71.017 mW, top's cells 11.016
-``cts_group-eco1`` FAIL      -856.2 ps pass      --       --        --
+``cts_group-eco1`` FAIL      -856.2 ps +10.72 ps 0.858%   75.1%     71.016 mW
 ================== ========= ========= ========= ======== ========= ==========================
 
 Both levels' final DEFs and netlists are byte-identical to those of build
@@ -46,8 +46,9 @@ so the figures of those checks on build ``m15`` are the release layouts'.
 Functional ECO 1
 ----------------
 
-The ECO's sign-off fails electrical and slack. Its patch (289 cells added,
-108 removed, frozen passes) takes the routed inverter ``_49503_`` (INVxp67),
+The ECO's sign-off fails electrical and slack; its 28 other checks pass,
+goals among them (289 cells added, 108 removed, none moved, 837 nets
+rerouted). Its patch takes the routed inverter ``_49503_`` (INVxp67),
 whose net ``_31843_`` the search proved equal to the write queue's load
 condition, and hangs 81 cells on it: 57.4 fF against 23.04 fF, slews up to
 1.324 ns, and setup -856.2 ps at SS (301 endpoints) and -261.0 ps at TT. The

@@ -30,16 +30,16 @@ cts_group,synth_cells,32998
 cts_group,timed_endpoints,64604
 cts_group,wire_length_um,736794
 cts_group-eco1,bench_line_rate,1
-cts_group-eco1,cell_area_um2,10084.6
+cts_group-eco1,cell_area_um2,10896.7
 cts_group-eco1,core_area_um2,82551.9
 cts_group-eco1,die_area_um2,83890.9
-cts_group-eco1,excepted_endpoints,216
+cts_group-eco1,excepted_endpoints,224
 cts_group-eco1,exceptions,14
-cts_group-eco1,hold_slack_ns,0.00925
+cts_group-eco1,hold_slack_ns,0.010717
 cts_group-eco1,max_delays_ns,1.18
 cts_group-eco1,period_ns,0.8333
-cts_group-eco1,power_mw,69.5648
-cts_group-eco1,setup_slack_ns,0.004585
-cts_group-eco1,synth_cells,31807
-cts_group-eco1,timed_endpoints,62708
-cts_group-eco1,wire_length_um,679293
+cts_group-eco1,power_mw,71.0161
+cts_group-eco1,setup_slack_ns,-0.856244
+cts_group-eco1,synth_cells,32513
+cts_group-eco1,timed_endpoints,64604
+cts_group-eco1,wire_length_um,745170

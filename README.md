@@ -46,7 +46,7 @@ and in `signoff/pending`.
 |---|---|---|---|
 | whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks (power goals met; record renewed, not compared) | `release-1.5-signoff` |
 | whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (power goals met; record renewed, not compared) | `release-1.5-signoff` |
-| whole sign-off, Functional ECO 1 (`cts_group-eco1`) | SIGNOFF PASS | **SIGNOFF FAIL**: electrical and slack at the net that the patch loads with 81 cells; frozen, equiv, rtl, gatesim and power pass; 289 cells from the patch, 108 removed | `release-1.5-signoff` |
+| whole sign-off, Functional ECO 1 (`cts_group-eco1`) | SIGNOFF PASS | **SIGNOFF FAIL**: electrical and slack at the net that the patch loads with 81 cells; 28 checks pass, frozen, goals, equiv, rtl, gatesim and power among them; 289 cells added, 108 removed, none moved, 837 nets rerouted | `release-1.5-signoff` |
 | setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +19.6 ps, hold +10.04 ps (release 1.4.1: +22.0, +12.15) | `release-1.5-signoff` |
 | setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | setup +9.3 ps, hold +10.7 ps (func FF) (release 1.4.1: +4.6, +9.25) | `release-1.5-signoff` |
 | setup and hold, ECO's top | slack at least 0 | **setup -856.2 ps (func SS), -261.0 ps (TT)**; FF, mode shift and hold pass (release 1.4.1: +4.6, +9.25) | `release-1.5-signoff` |
@@ -437,7 +437,7 @@ Open, each in `signoff/pending` with its figure and cause:
 
 - `equivalence-eco1`: the equivalence checker did not prove release 1.4.1's ECO netlist (exit 2, no relation between the registers found) in five jobs; on release 1.5's it runs in CI as a listed miss. Sign-off's equiv, rtl and gate-level runs pass on the ECO's top, and the patch search proves it.
 - `eco-patch-size`: the patch adds 289 cells before the repair's buffers
-  (289 with no repair buffer kept in all), removes 108 and reroutes the patch's nets, against
+  (289 in all, no repair buffer kept), removes 108 and reroutes 837 nets, against
   release 1.3's 118, 74 and 333. 144 of its 379 changed sinks are the table's
   write queue, which the routed top holds behind synthesis clock gates and the
   patched synthesis by multiplexers, so each bit takes a copied cone.
