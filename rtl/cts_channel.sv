@@ -80,7 +80,10 @@ module cts_channel #(
     .clk      (clk_core),
     .run      (core_rst_n),
     .test_mode(test_mode),
-    .clk_div  (clk_ch)
+    .clk_div  (clk_ch),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .running  ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   cts_reset_sync u_ch_reset_sync (

@@ -12,7 +12,8 @@ module cts_clock_divider #(
   input  wire clk,
   input  wire run,
   input  wire test_mode,
-  output wire clk_div
+  output wire clk_div,
+  output wire running
 );
 
   wire state_q;
@@ -27,6 +28,11 @@ module cts_clock_divider #(
     .CLK(clk),
     .D  (run),
     .QN (run_n)
+  );
+
+  INVx1_ASAP7_75t_L u_running (
+    .A(run_n),
+    .Y(running)
   );
 
   generate

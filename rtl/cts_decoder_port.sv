@@ -3,6 +3,7 @@ module cts_decoder_port (
   input  wire         clk_dec,
   input  wire         rst_n,
   input  wire         rst_dec_n,
+  input  wire         bus_hold,
   input  wire         launch_valid,
   input  wire [511:0] launch_data,
   input  wire [35:0]  launch_tag,
@@ -43,12 +44,17 @@ module cts_decoder_port (
   // registers. The core launches valid = 0 from its own reset, and dec_valid
   // is masked until both synchronizers release.
   always_ff @(posedge clk_dec) begin
-    valid_q <= launch_valid;
+    valid_q <= launch_valid & rst_sync_n;
     data_q <= launch_data;
     tag_q <= launch_tag;
   end
 
-  assign dec_valid = valid_q & rst_sync_n & decoder_sync_n;
+  // rst_n clears dec_valid at once, except in the clk_core cycle before a
+  // rising dec_clk edge (bus_hold). That edge comes all the same, and the
+  // decoder may capture up to its budget ahead of it, so the unit stays on
+  // the bus up to the edge and the credit counter counts it there. From the
+  // edge on, valid_q is 0.
+  assign dec_valid = valid_q & decoder_sync_n & (rst_sync_n | bus_hold);
 
   // Credit counter
   // Only the decoder's reset sets it to 8. Across rst_n alone the decoder

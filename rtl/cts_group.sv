@@ -77,6 +77,7 @@ module cts_group (
   wire clk_root;
   wire rst_core_n;
   wire clk_dec_root;
+  wire dec_running;
 
   cts_clock_mux u_core_clock_mux (
     .clk_a  (clk_core),
@@ -97,7 +98,8 @@ module cts_group (
     .clk      (clk_root),
     .run      (rst_core_n),
     .test_mode(test_mode),
-    .clk_div  (clk_dec_root)
+    .clk_div  (clk_dec_root),
+    .running  (dec_running)
   );
 
   assign dec_clk = clk_dec_root;
@@ -240,6 +242,7 @@ module cts_group (
     .clk_dec         (clk_dec_root),
     .rst_n           (rst_n),
     .rst_dec_n       (rst_dec_n),
+    .dec_running     (dec_running),
     .scan_en         (scan_en),
     .unit_valid      (unit_valid),
     .unit_data       (unit_data),

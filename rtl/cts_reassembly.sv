@@ -10,6 +10,7 @@ module cts_reassembly (
   input  wire         clk_dec,
   input  wire         rst_n,
   input  wire         rst_dec_n,
+  input  wire         dec_running,
   input  wire         scan_en,
   input  wire [3:0]   unit_valid,
   input  wire [511:0] unit_data,
@@ -62,6 +63,24 @@ module cts_reassembly (
 
   wire launch_cycle = (phase_q == 2'b01);
   wire commit_cycle = (phase_q == 2'b10);
+
+  // Bus hold before a rising dec_clk edge
+  // In the cycle before the edge, rst_n leaves the unit on the bus
+  // (cts_decoder_port). dec_running is the divider's own run register, so the
+  // hold covers exactly the edges that come, and hold_window_q needs the
+  // divider running before the cycle, so the first edge after a reset finds
+  // no old unit held. hold_late_q carries the hold across the edge itself
+  // when the reset has stopped the divider, so the clk_dec registers sampling
+  // there see no change; it ends with the edge when the divider runs on.
+  logic hold_window_q;
+  logic hold_late_q;
+
+  always_ff @(posedge clk_core) begin
+    hold_window_q <= dec_running & (phase_q == 2'b10);
+    hold_late_q <= dec_running & hold_window_q;
+  end
+
+  wire bus_hold = (dec_running & hold_window_q) | (hold_late_q & ~dec_running);
 
   // Decoder reset seen in clk_core
   wire dec_reset_raw_n = rst_dec_n & rst_n;
@@ -827,6 +846,7 @@ module cts_reassembly (
     .clk_dec     (clk_dec),
     .rst_n       (rst_n),
     .rst_dec_n   (rst_dec_n),
+    .bus_hold    (bus_hold),
     .launch_valid(stage_valid_q),
     .launch_data (stage_data_q),
     .launch_tag  (stage_tag_q),

@@ -67,13 +67,15 @@ timescale = "1ns/1ps"
 
 # The decoder-bus runs (doc/verification.rst, Decoder-bus bench): the output
 # pick against a ring that sends in every clk_dec cycle, short rst_dec_n at
-# every phase and length, and rst_n alone while the decoder holds units
+# every phase and length, and rst_n alone while the decoder holds units and
+# inside a unit's bus cycle
 [[extra_bench]]
 top = "cts_bus_tb"
 files = ["model/cts_model.sv", "tb/cts_ftl_driver.sv", "tb/cts_phy_model.sv",
          "tb/cts_scoreboard.sv", "tb/cts_bus_decoder.sv", "tb/cts_bus_tb.sv"]
 plusargs = ["+test=pick_page +seed=4", "+test=pick_page +seed=5", "+test=pick_random +seed=1",
-            "+test=dec_reset_short +seed=1", "+test=core_reset_held +seed=1"]
+            "+test=dec_reset_short +seed=1", "+test=core_reset_held +seed=1",
+            "+test=core_reset_cut +seed=1"]
 timescale = "1ns/1ps"
 
 # Coverage: branches that no input sequence within the interface reaches (doc/verification.rst, Coverage)

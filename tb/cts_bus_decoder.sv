@@ -49,6 +49,26 @@ module cts_bus_decoder (
   int most_held;
   bit overflowing;
 
+  // Capture point: the decoder sees what the pins showed this long before each
+  // dec_clk edge, anywhere within its budget of the bus (0 samples at the edge)
+  realtime lead = 0.0;
+  logic         valid_seen = 1'b0;
+  logic [511:0] data_seen;
+  logic [35:0]  tag_seen;
+
+  always @(dec_valid) valid_seen <= #(lead) dec_valid;
+  always @(dec_data) data_seen <= #(lead) dec_data;
+  always @(dec_tag) tag_seen <= #(lead) dec_tag;
+
+  wire         valid_in = lead > 0.0 ? valid_seen : dec_valid;
+  wire [511:0] data_in = lead > 0.0 ? data_seen : dec_data;
+  wire [35:0]  tag_in = lead > 0.0 ? tag_seen : dec_tag;
+
+  // Set by the bench when rst_n falls: a unit taken at the next edge was on
+  // the bus at the fall, and the reference model has dropped its request.
+  bit cut_pending;
+  longint cut_edges [$];
+
   // Reset drops every unit held and withdraws the credit at once.
   assign dec_credit = rst_dec_n && credit_next && credit_resets == resets;
 
@@ -66,22 +86,23 @@ module cts_bus_decoder (
       unit_t unit;
 
       // The credit sampled now came too late for the unit sampled at the same edge.
-      if (dec_valid) begin
+      if (valid_in) begin
         if (buffer.size() >= DEPTH && !overflowing) begin
           overflowing = 1;
           model.fail($sformatf("decoder: unit tag %0d segment %0d channel %0d %s arrived at dec_clk edge %0d while it held %0d units",
-                               int'(dec_tag[35:20]), int'(dec_tag[11:4]), int'(dec_tag[3:2]),
-                               dec_tag[1] ? "page" : "line", edge_number, buffer.size()));
+                               int'(tag_in[35:20]), int'(tag_in[11:4]), int'(tag_in[3:2]),
+                               tag_in[1] ? "page" : "line", edge_number, buffer.size()));
         end
-        unit.tag = int'(dec_tag[35:20]);
-        unit.segment = int'(dec_tag[11:4]);
-        unit.channel = int'(dec_tag[3:2]);
-        unit.page = dec_tag[1];
-        unit.last = dec_tag[0];
+        unit.tag = int'(tag_in[35:20]);
+        unit.segment = int'(tag_in[11:4]);
+        unit.channel = int'(tag_in[3:2]);
+        unit.page = tag_in[1];
+        unit.last = tag_in[0];
         unit.edge_taken = edge_number;
         unit.time_taken = $realtime;
         taken.push_back(unit);
-        model.unit_taken(dec_tag, dec_data, edge_number);
+        if (cut_pending) cut_edges.push_back(edge_number);
+        else model.unit_taken(tag_in, data_in, edge_number);
       end
 
       if (dec_credit && buffer.size() > 0) begin
@@ -90,7 +111,7 @@ module cts_bus_decoder (
         credits_returned++;
       end
 
-      if (dec_valid) begin
+      if (valid_in) begin
         buffer.push_back(unit);
         case (mode)
           PROMPT: due.push_back(edge_number + 1);
@@ -108,6 +129,7 @@ module cts_bus_decoder (
     end else begin
       credit_next <= 1'b0;
     end
+    cut_pending = 0;
   end
 
   // every held credit due from now on, new units credited by next_mode

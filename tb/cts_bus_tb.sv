@@ -147,7 +147,8 @@ module cts_bus_tb;
     .ftl_rsp_valid (ftl_rsp_valid),
     .ftl_rsp_data  (ftl_rsp_data),
     .ftl_rsp_ready (ftl_rsp_ready),
-    .dec_valid     (dec_valid),
+    // The bench judges dec_valid across rst_n itself (the unit may stay to the next edge).
+    .dec_valid     (1'b0),
     .phy_clk       (phy_clk),
     .phy_rst_n     (phy_rst_n),
     .phy_cmd_valid (phy_cmd_valid),
@@ -254,6 +255,24 @@ module cts_bus_tb;
   bit check_resend;
   int resends_due;
   int resends_not_due;
+
+  // rst_n at the bus: the unit on it at the fall, and what the bus does next
+  bit cut_checks;
+  bit cut_quiet;
+  longint cut_quiet_from;
+  int cut_released_edges;
+  bit cut_changed;
+  bit cut_window;
+  bit bus_valid_now;
+  logic [35:0] bus_tag_now;
+  bit cut_valid;
+  logic [35:0] cut_tag;
+  realtime cut_time;
+  bit [23:0] cut_units [longint];
+  int cuts_held;
+  int cuts_cleared;
+  realtime dec_edge_time = -1.0;
+  realtime reset_fall_time = -1.0;
 
   bit trace;
 
@@ -402,6 +421,14 @@ module cts_bus_tb;
     longint edge_number;
     edge_times.push_back($realtime);
     edge_number = edge_times.size() - 1;
+    dec_edge_time = $realtime;
+    if (cut_quiet && edge_number >= cut_quiet_from) begin
+      if (dec_valid !== 1'b0)
+        model.fail($sformatf("rst_n: dec_valid is %b at dec_clk edge %0d (%t), rst_n fell at %t and the bus must be empty up to the second edge after the release",
+                             dec_valid, edge_number, $realtime, cut_time));
+      if (rst_n === 1'b1) cut_released_edges++;
+      if (cut_released_edges == 2) cut_quiet = 0;
+    end
     if (bus_quiet) begin
       if (dec_valid !== 1'b0)
         model.fail($sformatf("rst_dec_n: dec_valid is %b at dec_clk edge %0d (%t), rst_dec_n fell at %t%s",
@@ -419,7 +446,83 @@ module cts_bus_tb;
       model.fail($sformatf("bench: dec_clk edge %0d at %t is edge %0d of the decoder", edge_number, $realtime,
                            decoder.edge_number));
     if (dec_valid === 1'b1) bus_cycle(edge_number, dec_tag);
+    bus_valid_now = dec_valid === 1'b1;
+    bus_tag_now = dec_tag;
   end
+
+  // rst_n clears dec_valid at once, unless a rising dec_clk edge comes at the
+  // first clk_core edge after the fall: then the unit stays on the bus, with
+  // its header, up to that edge. Either way the bus is empty from there up to
+  // the second dec_clk edge after the release.
+  always @(negedge rst_n) begin
+    if (cut_checks) begin
+      longint next_edge;
+      bit held_now;
+      bit cleared_now;
+
+      cut_valid = bus_valid_now;
+      cut_tag = bus_tag_now;
+      cut_time = $realtime;
+      cut_quiet = 0;
+      next_edge = edge_times.size();
+      decoder.cut_pending = 1;
+      if (cut_valid) cut_units[next_edge] = {cut_tag[35:20], cut_tag[11:4]};
+      #0.001;
+      held_now = dec_valid === cut_valid && (!cut_valid || dec_tag === cut_tag);
+      cleared_now = dec_valid === 1'b0;
+      cut_changed = 0;
+      cut_window = 1;
+      @(posedge clk_core);
+      #0.001;
+      if (edge_times.size() > next_edge) begin
+        if (!held_now || cut_changed)
+          model.fail($sformatf("rst_n fell at %t in the clk_core cycle before dec_clk edge %0d, and dec_valid %b tag %h did not stay to the edge",
+                               cut_time, next_edge, cut_valid, cut_tag));
+        if (cut_valid) cuts_held++;
+        cut_quiet_from = next_edge + 1;
+      end else begin
+        if (!cleared_now)
+          model.fail($sformatf("rst_n fell at %t with no dec_clk edge at the next clk_core edge, and dec_valid was %b 1 ps later",
+                               cut_time, dec_valid));
+        if (cut_valid) cuts_cleared++;
+        cut_quiet_from = next_edge;
+      end
+      if (rst_dec_n === 1'b1) begin
+        cut_released_edges = 0;
+        cut_quiet = 1;
+      end
+    end
+  end
+
+  always @(dec_valid or dec_tag) begin
+    if (cut_window) cut_changed = 1;
+  end
+
+  always @(posedge clk_core) cut_window = 0;
+
+  // dec_valid changes only at a rising dec_clk edge or when a reset falls
+  always @(negedge rst_n or negedge rst_dec_n) reset_fall_time = $realtime;
+
+  // judged half a picosecond later, once every event of the time step is in
+  always @(dec_valid) begin
+    if (cut_checks) begin
+      fork
+        begin
+          realtime changed;
+          logic value;
+          changed = $realtime;
+          value = dec_valid;
+          #0.0005;
+          if (changed != dec_edge_time && changed != reset_fall_time)
+            model.fail($sformatf("dec_valid changed to %b at %t, neither at a rising dec_clk edge (last at %t) nor when a reset fell",
+                                 value, changed, dec_edge_time));
+        end
+      join_none
+    end
+  end
+
+  // the decoder reset takes the bus over
+  always @(negedge rst_dec_n) cut_quiet = 0;
 
   function automatic void bus_cycle(longint edge_number, logic [35:0] header);
     bit [23:0] key;
@@ -543,8 +646,10 @@ module cts_bus_tb;
     if (!bus_units.exists(edge_taken - 1) || bus_units[edge_taken - 1] != {16'(tag), 8'(segment)})
       model.fail($sformatf("bench: decoder took tag %0d segment %0d at dec_clk edge %0d, not the unit on the bus from edge %0d",
                            tag, segment, edge_taken, edge_taken - 1));
-    if (r.lost && time_taken > r.lost_time) begin
-      model.fail($sformatf("decoder took %s segment %0d, sent before the last rst_n", r.name(), segment));
+    if (r.lost && time_taken > r.lost_time &&
+        !(cut_units.exists(edge_taken) && cut_units[edge_taken] == {16'(tag), 8'(segment)})) begin
+      model.fail($sformatf("decoder took %s segment %0d at dec_clk edge %0d, sent before the last rst_n and not on the bus when it fell",
+                           r.name(), segment, edge_taken));
       return;
     end
     if (channel != r.channel || page != r.is_page() || segment > r.last ||
@@ -1034,6 +1139,89 @@ module cts_bus_tb;
     model.final_check();
   endtask
 
+  // rst_n alone inside the bus cycle of the first unit after a reset. The
+  // cycle starts at clk_core edge C, rst_n falls before_ns ahead of edge
+  // C + offset and is held 5 cycles, and the decoder captures lead_ns ahead
+  // of each dec_clk edge. Afterwards the decoder holds its credits while 16
+  // units wait, and it must get exactly 8 of them.
+  task automatic reset_cut_case(int offset, real before_ns, real lead_ns);
+    int waited;
+    realtime start;
+    string name;
+
+    name = $sformatf("fall %.2f ns before edge C+%0d, capture %.1f ns ahead", before_ns, offset, lead_ns);
+    reset_both();
+    decoder.lead = lead_ns;
+    decoder.mode = CREDIT_PROMPT;
+    load_planes(2, 1);
+    for (int i = 0; i < 16; i++) void'(send_line(i % 4, (i / 4) % 2, 0, 10 + i, 1000));
+
+    // first unit on the bus
+    waited = 0;
+    do begin
+      @(posedge dec_clk);
+      start = $realtime;
+      #0.001;
+      waited++;
+    end while (dec_valid !== 1'b1 && waited < 2000);
+    if (dec_valid !== 1'b1) model.fail($sformatf("case %s: no unit on the bus", name));
+
+    check_stop = 0;
+    #(start + offset * period_ns - before_ns - $realtime);
+    rst_n = 1'b0;
+    traffic_stop = 1;
+    #(5 * period_ns);
+    ftl.flush_request = 1'b1;
+    rst_n = 1'b1;
+
+    // the credit of a unit taken across the reset comes back
+    cycles(60);
+    if (decoder.held() != 0)
+      model.fail($sformatf("case %s: the decoder still holds %0d units with prompt credits", name, decoder.held()));
+
+    decoder.mode = CREDIT_HOLD;
+    load_planes(2, 1);
+    for (int i = 0; i < 16; i++) void'(send_line(i % 4, (i / 4) % 2, 0, 40 + i, 1000));
+    wait_link();
+    waited = 0;
+    while (decoder.held() < 8 && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    cycles(400);
+    if (decoder.held() != 8)
+      model.fail($sformatf("case %s: the decoder holds %0d units after 16 were sent with its credits held, not 8",
+                           name, decoder.held()));
+    $display("case %s: %0d unit taken at the edge after the fall, the decoder holds %0d", name,
+             decoder.cut_edges.size(), decoder.held());
+    decoder.cut_edges.delete();
+    decoder.release_all();
+    wait_delivered(3000);
+    model.final_check();
+    decoder.lead = 0.0;
+  endtask
+
+  task automatic run_core_reset_cut();
+    real leads [3] = '{0.0, 0.3, 1.4};
+    int offset;
+    real before_ns;
+    real lead_ns;
+
+    // one case alone
+    if ($value$plusargs("cut_offset=%d", offset)) begin
+      if (!$value$plusargs("cut_before_ns=%f", before_ns)) before_ns = 0.1;
+      if (!$value$plusargs("cut_lead_ns=%f", lead_ns)) lead_ns = 0.3;
+      reset_cut_case(offset, before_ns, lead_ns);
+      return;
+    end
+
+    for (offset = 1; offset <= 4; offset++)
+      foreach (leads[i]) begin
+        reset_cut_case(offset, 0.1, leads[i]);
+        reset_cut_case(offset, period_ns - 0.1, leads[i]);
+      end
+  endtask
+
   task automatic run_core_reset_held();
     for (int phase = 0; phase < 4; phase++) begin
       reset_held_case("a", phase);
@@ -1089,12 +1277,14 @@ module cts_bus_tb;
     #(0.1);
     rst_n = 1'b1;
     cycles(20);
+    cut_checks = 1;
 
     case (test)
       "pick_page": run_pick_page();
       "pick_random": run_pick_random();
       "dec_reset_short": run_dec_reset_short();
       "core_reset_held": run_core_reset_held();
+      "core_reset_cut": run_core_reset_cut();
       default: model.fail($sformatf("unknown test %s", test));
     endcase
 

@@ -129,6 +129,18 @@ set_input_delay {*}$dec_early -min 0 $dec_inputs
 set_output_delay {*}$dec_late -max $dec_budget $dec_outputs
 set_output_delay {*}$dec_early -min 0 $dec_outputs
 
+# The bus hold (rtl/cts_reassembly.sv) reaches dec_valid from clk_core
+# registers, so every clk_core edge looks like a launch one cycle before a
+# dec_clk edge. It moves dec_valid only when rst_n has fallen in the cycle
+# before a rising edge: it rises at the start of that cycle, while the
+# synchronizer still holds dec_valid up, and ends just after the edge, when
+# the next rising edge is a reset release away. No setup at the decoder
+# follows from it. The hold check at the edge stays, and the decoder-bus
+# testbench fails any change of dec_valid away from a rising dec_clk edge or a
+# reset's fall.
+set bus_hold_cells [get_cells {*u_clk_dec_divider?u_run *u_reassembly?hold_window_q* *u_reassembly?hold_late_q*}]
+set_false_path -setup -from $bus_hold_cells -to [get_ports dec_valid]
+
 # PHY slices against their forwarded clocks at the top's pins
 set phy_budget 670
 foreach channel $channels {
