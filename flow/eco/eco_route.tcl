@@ -23,6 +23,26 @@ foreach inst $eco_new_insts {
 }
 puts "eco: patch adds [llength $eco_new_insts] cells and removes [llength $eco_removed]"
 
+# Most new loads on one released net
+set most_loads 0
+set most_net ""
+foreach net [lsort -unique $eco_touched_nets] {
+  if {[string match "$::env(ECO_PREFIX)*" [$net getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_names [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $most_loads} {
+    set most_loads $loads
+    set most_net [$net getName]
+  }
+}
+puts "eco: most new loads on a released net: $most_loads ($most_net)"
+
 # Nets left without any pin by the removed cells
 set touched {}
 foreach net [lsort -unique $eco_touched_nets] {
