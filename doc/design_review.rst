@@ -426,7 +426,8 @@ that never reach a grant and delays none, gating costs no throughput, the
 free and page map enables, the SRAM gate by ``ce`` with read data held
 between accesses, and shift through the gated banks.
 
-Rows D1 to D4 were found at the ports of release 1.4.1 and mended in the RTL.
+Rows D1 to D4 were found at the ports of release 1.4.1, and D5 at those of
+release 1.5. All five are mended in the RTL.
 Runs named ``bus:test=...`` are runs of the decoder-bus bench
 (``tb/cts_bus_tb.sv``, ``verification.rst``).
 
@@ -459,3 +460,8 @@ Runs named ``bus:test=...`` are runs of the decoder-bus bench
      - medium
      - Each divider takes ``run`` into a register of its own, so its state register sees ``run`` change only just after a ``clk_core`` edge. The tree finishing step that wired the top's run inverter to the synchronizer is gone.
      - ``make divider-run``: each divider's run input traced in the synthesized and final netlists of both levels (``runs/decoder-bus-1.rst``), with a bad case
+   * - D5
+     - ``rst_n`` alone falls in the last ``clk_core`` cycle of a unit's bus cycle, after the decoder's capture point (the decoder may capture up to 1,500 ps ahead of the ``dec_clk`` edge). ``rst_n`` cleared ``dec_valid`` at once and the rising edge still came, so the decoder took the unit while the credit counter, which samples at the edge, did not count it, and the unit's credit lifted the counter to 9.
+     - high
+     - In the ``clk_core`` cycle before a rising ``dec_clk`` edge that comes (the divider's own run register), ``rst_n`` leaves the unit on the bus up to the edge, so every decoder within its budget takes it and the counter counts it. Elsewhere ``dec_valid`` still goes to 0 at once and no edge follows before the release.
+     - ``bus:test=core_reset_cut`` (``runs/decoder-bus-2.rst``)

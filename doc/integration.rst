@@ -274,7 +274,10 @@ synchronizer's output through a run register of its own, so that its state
 register sees it change only just after a ``clk_core`` edge. ``rst_dec_n`` is
 combined with ``rst_n`` before its synchronizer into ``clk_core``, and has a
 synchronizer of its own on ``dec_clk`` that clears ``dec_valid`` and sets the
-credit counter.
+credit counter. The ``dec_clk`` synchronizer of ``rst_n`` clears ``dec_valid``
+as well, except in the ``clk_core`` cycle before a rising ``dec_clk`` edge.
+There the divider's run register keeps the unit on the bus up to the edge, so
+the decoder and the credit counter see the same unit.
 
 The decoder must be reset by the same ``rst_dec_n`` that the block sees, and
 it must accept a repeated unit after its reset, because the block sends again
@@ -282,7 +285,7 @@ each unit that the reset may have caught (``interface.rst``, *Resets*).
 ``rst_dec_n`` must be asserted at power-up with ``rst_n``, because only
 ``rst_dec_n`` sets the credit counter. Across ``rst_n`` alone the decoder
 keeps its units and returns their credits when it likes, and the block counts
-them.
+them, a unit that it takes at the edge just after ``rst_n`` falls included.
 
 Scan
 ----

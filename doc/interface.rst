@@ -243,7 +243,7 @@ unit is sent only with a credit, which it spends. Each ``dec_clk`` cycle with
 ``dec_credit`` at 1 returns one credit. The decoder must never return more
 credits than units it has taken since its own reset, so the counter never
 exceeds 8 and the decoder never holds more than 8 units. One unit leaves in
-every ``dec_clk`` cycle in which one is complete as long as the decoder
+every ``dec_clk`` cycle in which the pick sees one as long as the decoder
 returns each credit within 3 ``dec_clk`` cycles of taking the unit, because
 the block sees its credit counter about 3 ``dec_clk`` cycles late. A slower
 decoder lowers the rate but loses nothing.
@@ -255,7 +255,9 @@ reset                  credit counter
 ====================== ==============================================================
 ``rst_dec_n`` alone    8 from the release on; the decoder has dropped its units
 ``rst_n`` alone        unchanged: the units that the decoder holds stay counted, and
-                       their credits count when they come back after the release
+                       their credits count when they come back after the release.
+                       The unit on the bus at the fall is counted exactly when the
+                       decoder takes it (*Resets*, ``rst_n``)
 both, in either order  8 from the release of ``rst_dec_n`` on
 ====================== ==============================================================
 
@@ -338,9 +340,15 @@ Each channel has 128 unit slots at the top: 32 for lines and 96 for page
 segments. A channel's lines and its page segments each complete in grant
 order. A unit is complete when all 64 bytes are in its slot, which is at most
 5 ``clk_core`` cycles after the ``phyN_clk`` edge that samples its eighth beat
-at the PHY pins. The pick sees it once its ring has read its table entry, at
-least 4 cycles later (more while the table's port is busy, and after a decoder
-reset), and the decoder samples a picked unit 17 cycles after the pick. In every
+at the PHY pins. The pick sees it once its ring has read its table entry and
+every older unit of the ring has left. The ring reads the entry between 4 and
+275 cycles after the unit is complete with room for it in the ring's head
+queue (three entries), and after a decoder reset the pick sees the oldest
+complete unit of each ring at most 272 cycles after ``rst_dec_n`` rises. Both
+bounds follow from the table port's arbitration: a ring's read waits at most
+2 cycles for the port, and the other rings can pass a ring that wants to read
+only until their head queues are full. The decoder samples a picked unit 17
+cycles after the pick. In every
 ``dec_clk`` cycle with a credit, the block sends one complete unit, picked
 among the oldest complete line and the oldest complete page segment of each
 channel (eight candidates) by:
@@ -407,13 +415,20 @@ reset           what it clears                                                  
 =============== ================================================================ ==================
 
 ``rst_n``
-    Assertion is asynchronous: every output that could offer or accept a
-    transfer (``ftl_req_ready``, ``ftl_rsp_valid``, ``dec_valid``,
-    ``phyN_cmd_valid``) goes to 0 at once, and ``phyN_rst_n`` goes to 0.
-    Each divider takes the reset through a register of its own, so
-    ``phyN_clk`` and ``dec_clk`` run as usual up to the first rising
-    ``clk_core`` edge after ``rst_n`` falls and are low from the second.
-    Neither ever gives a pulse shorter than one ``clk_core`` period. Release goes
+    Assertion is asynchronous: ``ftl_req_ready``, ``ftl_rsp_valid``, every
+    ``phyN_cmd_valid`` and every ``phyN_rst_n`` go to 0 at once. Each divider
+    takes the reset through a register of its own, so ``phyN_clk`` and
+    ``dec_clk`` run as usual up to the first rising ``clk_core`` edge after
+    ``rst_n`` falls and are low from the second. Neither ever gives a pulse
+    shorter than one ``clk_core`` period. ``dec_valid`` goes to 0 at once
+    too, unless ``rst_n`` falls in the ``clk_core`` cycle before a rising
+    ``dec_clk`` edge. That edge still comes, so the unit on the bus stays
+    there with its header up to the edge, and the decoder takes it and the
+    credit counter counts it there, wherever the decoder captures within its
+    budget. After a fall anywhere else no rising ``dec_clk`` edge comes before
+    the release, and the unit is neither taken nor counted. No unit is on the
+    bus from there up to the second rising ``dec_clk`` edge after ``rst_n``
+    rises. Release goes
     through a synchronizer in every clock domain. ``ftl_req_ready`` rises no
     earlier than 3 ``clk_core`` cycles after ``rst_n`` rises. Each
     ``phyN_rst_n`` stays 0 until ``phyN_clk`` has run 8 cycles after the

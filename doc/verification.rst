@@ -182,7 +182,8 @@ not written.
 
 A second extra bench, ``tb/cts_bus_tb.sv`` with its own decoder model
 (``tb/cts_bus_decoder.sv``), judges the decoder bus from the ports. Its
-decoder follows the interface exactly: it samples at rising ``dec_clk`` edges,
+decoder follows the interface exactly: it samples at rising ``dec_clk`` edges
+(in ``core_reset_cut`` also 0.3 or 1.4 ns ahead of them, within its budget),
 takes a unit only while its own ``rst_dec_n`` is 1, holds at most 8 units,
 returns one credit per unit taken since its own reset (at once, after a
 delay, at random or when the run says), and keeps its units across ``rst_n``
@@ -191,7 +192,10 @@ the checks allow it 80 ``clk_core`` cycles from there to the bus, which covers
 the completion latency, the pick and the output register. Every run fails when
 the decoder would hold a ninth unit, when a unit is lost, repeated outside a
 decoder reset or out of ring order, or on any REJECT, since the bench sends
-nothing to be rejected.
+nothing to be rejected. Every run also fails when ``dec_valid`` changes away
+from a rising ``dec_clk`` edge or a reset's fall, or breaks the ``rst_n`` rule
+of ``interface.rst`` (*Resets*). This bench judges ``dec_valid`` across
+``rst_n`` itself, so its scoreboard's ``dec_valid`` input is tied low.
 
 ================================= ========================================================== ======== ========
 plusargs                          what it drives and checks                                  review   time
@@ -216,11 +220,24 @@ plusargs                          what it drives and checks                     
                                   after the release, or credits 50 to 200 cycles later;
                                   16 new LINEs must all arrive, and no 200 cycles may pass
                                   without a unit while units wait and the decoder has room
+``+test=core_reset_cut +seed=1``  ``rst_n`` alone for 5 cycles, falling 100 ps before and    D5       2.1 s
+                                  100 ps after each ``clk_core`` edge of the first unit's
+                                  bus cycle, with the decoder capturing 0, 0.3 and 1.4 ns
+                                  ahead of each edge (24 cases); then credits held while
+                                  16 LINEs wait, and exactly 8 units must arrive
 ================================= ========================================================== ======== ========
 
 Times are Verilator's, one run after another, on the mended RTL. On the RTL
-of release 1.4.1 (commit ``67c6318``) each of these runs fails
-(``runs/decoder-bus-1.rst``). ``pick_page`` fails there only for some seeds,
+of release 1.4.1 (commit ``67c6318``) each of the first five runs fails
+(``runs/decoder-bus-1.rst``), and ``core_reset_cut`` fails on that of release
+1.5 (commit ``fcaeb0d``, ``runs/decoder-bus-2.rst``).
+
+The main testbench's scoreboard requires ``dec_valid`` at 0 1 ps after
+``rst_n`` falls. Where ``rst_n`` falls in the ``clk_core`` cycle before a
+rising ``dec_clk`` edge with a unit on the bus, the design keeps the unit to
+the edge (``interface.rst``, *Resets*), so that check fails. Run
+``+test=reset_min +seed=3`` has such a fall and fails there; it stays listed
+in ``signoff/pending``. ``pick_page`` fails there only for some seeds,
 because the missed pick needs a table write or another ring's read in one
 exact cycle; seeds 4 and 5 fail in both simulators.
 
