@@ -59,8 +59,68 @@ proc scan_enable_level {net size level} {
   return $buffers
 }
 
+# Partition pins
+# A partition's scan_en pin is a large load (35 fF, with a 167 ps slew limit
+# in its slow view) at the partition's edge, far from its centre. Synthesis
+# feeds the four pins from one buffer, which the placement repair later
+# removes, and they ended on leaves of the tree beside 19 flops (221 ps at
+# SS). Each pin is moved to the port's net and gets a buffer of its own at
+# the pin, and the tree takes that buffer as a load.
+set ::scan_enable_pin_cell BUFx8_ASAP7_75t_R
+
+# A net left with a driver and no load goes, with its driver
+proc scan_enable_drop_driver {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+}
+
+proc scan_enable_pins {net} {
+  set dbu [[$::scan_block getDb] getDbuPerMicron]
+  set buffers {}
+  set index 0
+  set partitions {}
+  foreach inst [$::scan_block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm scan_en] ne "NULL"} {
+      lappend partitions $inst
+    }
+  }
+  foreach inst $partitions {
+    set iterm [$inst findITerm scan_en]
+    set old [$iterm getNet]
+    if {$old ne "NULL" && [$old getId] != [$net getId]} {
+      $iterm disconnect
+      $iterm connect $net
+      scan_enable_drop_driver $old
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "scan enable tree: no shape for [$inst getName]/scan_en"
+    }
+    set pin [get_pins [string map {\\ ""} [$inst getName]]/scan_en]
+    lappend buffers [insert_buffer -buffer_cell $::scan_enable_pin_cell -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_enable_pin_$index -net_name scan_enable_pin_$index]
+    incr index
+  }
+  puts "scan enable tree: $index partition pins with a buffer of their own"
+  return $buffers
+}
+
 set scan_enable_net [[$::scan_block findBTerm scan_en] getNet]
-set scan_enable_buffers [scan_enable_level $scan_enable_net $scan_enable_leaf_loads 0]
+set scan_enable_buffers [scan_enable_pins $scan_enable_net]
+lappend scan_enable_buffers {*}[scan_enable_level $scan_enable_net $scan_enable_leaf_loads 0]
 set scan_enable_depth 1
 while {[llength [$scan_enable_net getITerms]] > $scan_enable_branch_loads} {
   lappend scan_enable_buffers {*}[scan_enable_level $scan_enable_net $scan_enable_branch_loads $scan_enable_depth]
