@@ -161,7 +161,7 @@ eco-cases: $(ECO_DIR)/synth/synth.v $(BUILD)/cts_group/final/done $(BUILD)/cts_g
 ECO_RESULTS = $(BUILD)/cts_group/orfs/results/asap7/cts_group/$(ECO_NAME)
 ECO_ORFS = $(call route_orfs,cts_group) FLOW_VARIANT=$(ECO_NAME) ECO_PATCH_TCL=$(ECO_DIR)/patch/patch.tcl \
   ECO_REPORT=$(ECO_DIR)/route/eco_report.txt ECO_PREFIX=$(ECO_NAME)_
-$(ECO_DIR)/route/done: $(ECO_DIR)/patch/patch.tcl $(PROJECT_FLOW)/eco/eco_route.tcl $(call route_scripts,cts_group)
+$(ECO_DIR)/route/done: $(ECO_DIR)/patch/patch.tcl $(PROJECT_FLOW)/eco/eco_route.tcl $(PROJECT_FLOW)/eco/released_swap.tcl $(call route_scripts,cts_group)
 	mkdir -p $(@D) $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/*
 	cp $(call level_results,cts_group)/5_route.odb $(ECO_RESULTS)/eco_start.odb

@@ -112,6 +112,16 @@ while {[llength $unplaced] > 0} {
   set unplaced $left
 }
 
+# A cell whose loads are new cells, a split buffer above all, starts at its
+# driver, since its loads have no place yet. Each new cell then goes again to
+# the centre of its drivers and loads, now that all stand, so that a buffer
+# carries its wire to its loads from near them rather than from its driver.
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $eco_new_insts {
+    $inst setLocation {*}[eco_centre $inst]
+  }
+}
+
 # Legal places for the new cells alone: every released cell stays locked
 # until the repairs are done
 set locked {}
@@ -139,14 +149,28 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
+
+# Faster masters in place, timed on the global routes
+source $::env(PROJECT_FLOW)/common/read_mode.tcl
+::flow_read_mode func $::env(LEVEL_SDC)
+estimate_parasitics -global_routing
+source $::env(PROJECT_FLOW)/eco/released_swap.tcl
+global_route -start_incremental
+eco_swap_cells $block $new_names $::env(ECO_PREFIX)
+global_route -end_incremental
+foreach net $eco_swap_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
 set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0]
 detailed_route {*}$route_args
 
 # Timing repair on the new and touched nets
 # Every other cell and net is dont_touch, so the repair can only size the new
 # cells and buffer the nets that the patch made or rewired.
-source $::env(PROJECT_FLOW)/common/read_mode.tcl
-::flow_read_mode func $::env(LEVEL_SDC)
 set extract_args [list -ext_model_file $::env(RCX_RULES)]
 set free_nets [dict create]
 foreach net $touched {
