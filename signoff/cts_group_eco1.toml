@@ -24,24 +24,32 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The cells that the patch removes: the released gates left without loads
 # once the changed registers and the moved pins are fed from the new cones
 # (eco/1-change.txt lists them; make eco-search-commit writes this list)
-except = ["_37010_", "_37848_", "_37849_", "_37850_", "_37851_", "_37862_", "_37863_", "_37869_",
-          "_37872_", "_37874_", "_37876_", "_37878_", "_37880_", "_37881_", "_46344_", "_46345_",
-          "_46349_", "_46350_", "_46352_", "_48841_", "_48842_", "_48843_", "_48844_", "_48845_",
-          "_48846_", "_48847_", "_48848_", "_48849_", "_48850_", "_48852_", "_48853_", "_48854_",
-          "_48855_", "_48856_", "_48857_", "_48858_", "_48859_", "_48860_", "_48861_", "_48862_",
-          "_48863_", "_48864_", "_48865_", "_48866_", "_48867_", "_48868_", "_48869_", "_48870_",
-          "_48871_", "_48872_", "_48873_", "_48874_", "_49506_", "_51802_", "_51803_", "_51804_",
-          "_51806_", "_51808_", "_51810_", "_51812_", "_51814_", "_51818_", "_51834_", "_51836_",
-          "_51844_", "_51848_", "_51854_", "_51856_", "_51860_", "_51861_", "_51862_", "_51864_",
-          "_51866_", "_51868_", "_51872_", "_51874_", "_51876_", "_51878_", "_51888_", "_51890_",
-          "_51891_", "_51892_", "_51893_", "_51894_", "_51898_", "_51900_", "_51912_", "_51914_",
-          "clkbuf_leaf_148_clock_core27573", "clkbuf_leaf_179_clock_core27573",
-          "clkbuf_leaf_183_clock_core27573", "clkbuf_leaf_184_clock_core27573",
-          "clkbuf_leaf_214_clock_core27573", "clkbuf_leaf_218_clock_core27573",
-          "clkbuf_leaf_236_clock_core27573", "clkbuf_leaf_240_clock_core27573",
-          "clkbuf_leaf_31_net1333", "hold50284", "hold52190", "rebuffer13097", "rebuffer13428",
-          "rebuffer15942", "rebuffer15943", "rebuffer16005", "rebuffer16009", "rebuffer16029",
-          "rebuffer16114", "rebuffer22197"]
+except = ["_37401_", "_37444_", "_37511_", "_37571_", "_38248_", "_38250_", "_38258_", "_38263_",
+          "_38266_", "_38268_", "_38270_", "_38272_", "_38274_", "_38298_", "_38299_", "_47392_",
+          "_47395_", "_47398_", "_47401_", "_47404_", "_47407_", "_47410_", "_47413_", "_47416_",
+          "_47419_", "_47422_", "_47425_", "_47428_", "_47431_", "_47434_", "_47437_", "_47442_",
+          "_47446_", "_47448_", "_47467_", "_47468_", "_50067_", "_50068_", "_50071_", "_50072_",
+          "_50074_", "_50075_", "_50077_", "_50078_", "_50079_", "_50080_", "_50081_", "_50082_",
+          "_50083_", "_50084_", "_50085_", "_50086_", "_50087_", "_50088_", "_50089_", "_50090_",
+          "_50091_", "_50092_", "_50447_", "_50448_", "_52647_", "_52649_", "_52651_", "_52659_",
+          "_52661_", "_52663_", "_52665_", "_52667_", "_52669_", "_52671_", "_52673_", "_52676_",
+          "_52678_", "_52682_", "_52689_", "_52691_", "_52693_", "_52695_", "_52697_", "_52699_",
+          "_52701_", "_52705_", "_52709_", "_52711_", "_52713_", "_52715_", "_52717_", "_52719_",
+          "_52721_", "_52722_", "_52723_", "_52725_", "_52727_", "_52728_", "_52729_", "_52735_",
+          "_52737_", "_52739_", "_52741_", "_52743_", "_52745_", "_52747_", "_52749_", "_52751_",
+          "_52770_", "_52772_", "_52773_", "clkbuf_leaf_192_clock_core25735",
+          "clkbuf_leaf_193_clock_core25735", "clkbuf_leaf_194_clock_core25735",
+          "clkbuf_leaf_195_clock_core25735", "clkbuf_leaf_215_clock_core25735",
+          "clkbuf_leaf_252_clock_core25735", "clkbuf_leaf_288_clock_core25735",
+          "clkbuf_leaf_2_net1313", "clkbuf_leaf_303_clock_core25735", "rebuffer12517",
+          "rebuffer12518", "rebuffer12519", "rebuffer12520", "rebuffer12521", "rebuffer12522",
+          "rebuffer12523", "rebuffer12524", "rebuffer12838", "rebuffer13595", "rebuffer13596",
+          "rebuffer13597", "rebuffer13598", "rebuffer13599", "rebuffer13600", "rebuffer13601",
+          "rebuffer13602", "rebuffer13603", "rebuffer13605", "rebuffer13607", "rebuffer13608",
+          "rebuffer13612", "rebuffer13613", "rebuffer13614", "rebuffer13615", "rebuffer13616",
+          "rebuffer13617", "rebuffer13618", "rebuffer14684", "rebuffer15116", "rebuffer15130",
+          "rebuffer15159", "rebuffer15194", "rebuffer15196", "rebuffer15222", "rebuffer15542",
+          "rebuffer15544", "rebuffer15595", "rebuffer8062", "rebuffer8101", "remap25812"]
 reason = "the patch removes the released gates that its rewiring leaves without loads"
 
 # Bounds of the patch, kept from release 1.4.1's patch: on this top the
