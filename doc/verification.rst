@@ -188,8 +188,12 @@ takes a unit only while its own ``rst_dec_n`` is 1, holds at most 8 units,
 returns one credit per unit taken since its own reset (at once, after a
 delay, at random or when the run says), and keeps its units across ``rst_n``
 alone. A unit counts as complete from its eighth beat at the PHY pins, and
-the checks allow it 80 ``clk_core`` cycles from there to the bus, which covers
-the completion latency, the pick and the output register. Every run fails when
+the checks allow it 80 ``clk_core`` cycles from there to the bus. That is less
+than the bound of ``interface.rst`` (up to 275 cycles to the pick while the
+table's port takes every write and tag read it can), so a run could fail a
+legal delay under a loaded port. The bench's own traffic stays far below it
+(at most 24 cycles from completion to the pick in a private probe), and no
+run has failed there. Every run fails when
 the decoder would hold a ninth unit, when a unit is lost, repeated outside a
 decoder reset or out of ring order, or on any REJECT, since the bench sends
 nothing to be rejected. Every run also fails when ``dec_valid`` changes away
