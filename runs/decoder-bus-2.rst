@@ -102,9 +102,18 @@ Verilator) run ``reset_min +seed=3`` fails there, and in the simulator
 
    fail run/test=reset_min,seed=3: BENCH FAIL at 1188.6 ns: 1 ps after rst_n fell: ftl_req_ready 0 ftl_rsp_valid 0 dec_valid 1 phy_cmd_valid 0000 phy_rst_n 0000
 
-Sign-off's coverage and mutant checks need every run to pass, so neither
-measures this release. The three items are listed in ``signoff/pending``; the
-locked check, not the design, needs the change.
+The partition is tested through the top's testbench, so the same run fails
+its bench check too, and the gate-level runs of ``reset_min`` (seeds 3 and
+7, synthesized and final netlists) fail at the same check (``signoff --only
+gatesim`` on build ``m17``: 20 of 24 items pass). Sign-off's coverage and
+mutant checks need every run to pass, so neither measures this release at
+either level. All these items are listed in ``signoff/pending``; the locked
+check, not the design, needs the change.
+
+A private sign-off run on a copy of the sources whose design file leaves
+``+test=reset_min +seed=3`` out (not committed) measured what those checks
+would give otherwise: lines 100%, branches 99.81% (536 of 537), mutants 29 of
+30 and 19 of 20 in control logic, at the top.
 
 Not checked
 -----------
