@@ -113,14 +113,16 @@ signoff:
 # Everything CI runs
 # The parts run side by side, TEST_JOBS at a time: the mutants and bench
 # checks beside the flow, and the two levels' checks beside each other. The
-# own checks run make again, so they wait for both final layouts, which the
-# inner make would otherwise build a second time beside the outer one.
+# own checks run make again, so they wait for both final layouts (the ECO's
+# equivalence for the ECO's), which the inner make would otherwise build a
+# second time beside the outer one.
 TEST_JOBS ?= 3
 TEST_PARTS = bench mutants place early check-layout check-floorplan routed equivalence own-checks-ci \
   metrics-cases xsim-cases divider-run-cases eco-bench eco-routed eco-cases eco-change-cases own-equivalence-eco1
 test:
 	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target $(TEST_PARTS)
 $(addprefix own-,$(OWN_CHECKS)): final-cts_channel views-cts_channel final-cts_group
+own-equivalence-eco1: $(ECO_DIR)/final/done
 
 help:
 	@echo "make bench | mutants | synth | place | final-<level> | routed | early | check-layout | check-floorplan"
