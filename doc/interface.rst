@@ -428,9 +428,9 @@ reset           what it clears                                                  
     budget. After a fall anywhere else no rising ``dec_clk`` edge comes before
     the release, and the unit is neither taken nor counted. No unit is on the
     bus from there up to the second rising ``dec_clk`` edge after ``rst_n``
-    rises. Release goes
-    through a synchronizer in every clock domain. ``ftl_req_ready`` rises no
-    earlier than 3 ``clk_core`` cycles after ``rst_n`` rises. Each
+    rises. Release goes through a synchronizer in every clock domain.
+    ``ftl_req_ready`` rises no earlier than 3 ``clk_core`` cycles after
+    ``rst_n`` rises. Each
     ``phyN_rst_n`` stays 0 until ``phyN_clk`` has run 8 cycles after the
     release, and the channel issues no command before it rises. All work in
     progress is lost: the FTL must send LOAD and its requests again.
