@@ -15,31 +15,31 @@ cts_channel,synth_cells,31781
 cts_channel,timed_endpoints,24356
 cts_channel,wire_length_um,211115
 cts_group,bench_line_rate,1
-cts_group,cell_area_um2,10875.7
-cts_group,cell_power_mw,11.0157
+cts_group,cell_area_um2,10654.5
+cts_group,cell_power_mw,10.9135
 cts_group,core_area_um2,82551.9
 cts_group,die_area_um2,83890.9
-cts_group,excepted_endpoints,224
-cts_group,exceptions,14
-cts_group,hold_slack_ns,0.010717
+cts_group,excepted_endpoints,225
+cts_group,exceptions,15
+cts_group,hold_slack_ns,0.009511
 cts_group,max_delays_ns,1.18
 cts_group,period_ns,0.8333
-cts_group,power_mw,71.0169
-cts_group,setup_slack_ns,0.009284
-cts_group,synth_cells,32998
-cts_group,timed_endpoints,64604
-cts_group,wire_length_um,736794
+cts_group,power_mw,70.9072
+cts_group,setup_slack_ns,0.008915
+cts_group,synth_cells,33402
+cts_group,timed_endpoints,64536
+cts_group,wire_length_um,695334
 cts_group-eco1,bench_line_rate,1
-cts_group-eco1,cell_area_um2,10896.7
+cts_group-eco1,cell_area_um2,10683.4
 cts_group-eco1,core_area_um2,82551.9
 cts_group-eco1,die_area_um2,83890.9
-cts_group-eco1,excepted_endpoints,224
-cts_group-eco1,exceptions,14
-cts_group-eco1,hold_slack_ns,0.010717
+cts_group-eco1,excepted_endpoints,225
+cts_group-eco1,exceptions,15
+cts_group-eco1,hold_slack_ns,0.009511
 cts_group-eco1,max_delays_ns,1.18
 cts_group-eco1,period_ns,0.8333
-cts_group-eco1,power_mw,71.0161
-cts_group-eco1,setup_slack_ns,-0.856244
-cts_group-eco1,synth_cells,32513
-cts_group-eco1,timed_endpoints,64604
-cts_group-eco1,wire_length_um,745170
+cts_group-eco1,power_mw,70.9108
+cts_group-eco1,setup_slack_ns,0.008915
+cts_group-eco1,synth_cells,32837
+cts_group-eco1,timed_endpoints,64536
+cts_group-eco1,wire_length_um,702728
