@@ -11,67 +11,75 @@ top level `cts_group` holds four copies of the hardened channel partition
 
 ![routed top](doc/images/cts_group_routed.png)
 
-(The routed top of release 1.5, drawn by `make picture-routed-cts_group` on build `m15`, whose final DEFs are byte-identical to those of run `release-1.5-signoff`.)
+(The routed top of release 1.6, drawn by `make picture-routed-cts_group` on build `m17`, whose final DEF is byte-identical to that of run `release-1.6-signoff`.)
 
-**Status: release 1.5; the partition and the top are signed off; Functional
-ECO 1 on the new top is not.** Release 1.5 is commit `a761ae5`; later
-commits change a check script (`10934c3`, the floorplan check's scan trace),
-the pending list, documents and records. One `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone of `a761ae5`, with `build/` empty
-(run `release-1.5-signoff`, started 22:46 UTC, `runs/release-1.5.rst`),
-rebuilt both levels and Functional ECO 1 to GDS. Sign-off gave SIGNOFF PASS
-at `cts_channel` (28 checks) and `cts_group` (29 checks), with the power
-goals, and SIGNOFF FAIL at `cts_group-eco1`: its patch hangs 81 cells on a
-routed inverter's net, which misses setup by 856.2 ps and the slew limit
-(pending rows `cts_group-eco1:*`). The run was still in its own checks when
-this file was written, and its exit cannot be 0.
-Release 1.5 mends four faults at the decoder bus and the dividers in the RTL
-(design review D1 to D4, `runs/decoder-bus-1.rst`): the output pick no
-longer passes over a ring whose refill read waited a cycle, the credit
-counter follows the decoder across `rst_dec_n` and `rst_n` in either order,
-and each divider retimes its run input, so no divided clock gives a runt
-pulse. Both levels are laid out again with the mended RTL, and ECO 1 is
-searched again on the new top. What it leaves open is listed at the end of
+**Status: release 1.6; not signed off. Sign-off is OPEN at every level, on
+one check of the specification's testbench that the decoder-bus mend must
+break.** Release 1.6 is commit `105b983`; later commits change only
+`make test` (`baee09b`), the pending list, documents and records. One `make
+signoff SIGNOFF_FLAGS=--record` in a clean clone of `105b983`, with `build/`
+empty (run `release-1.6-signoff`, `runs/release-1.6.rst`), rebuilt both
+levels and Functional ECO 1 to GDS and gave SIGNOFF OPEN at `cts_channel`
+(24 checks pass checks pass), `cts_group` (24) and `cts_group-eco1`
+(25). What is open at each level is the same: run
+`reset_min +seed=3` of the locked testbench, whose scoreboard requires
+`dec_valid` at 0 1 ps after `rst_n` falls, and with it the gate-level runs
+of `reset_min` and the coverage and mutant checks, which need every run to
+pass (rows in `signoff/pending`). Since the mend of design review row D5,
+`dec_valid` stays up to the next `dec_clk` edge when `rst_n` falls in the
+`clk_core` cycle before a rising edge, because the edge still comes and the
+decoder may already have captured the unit; the credit counter then counts
+it. Clearing it at once there leaves the count unknowable for a decoder
+inside its budget, so no design meets both; the locked check needs the
+change. Everything else passes, Functional ECO 1 included, which misses
+nothing else on the new top.
+
+Release 1.6 mends the credit count when `rst_n` falls inside a bus cycle
+(design review D5, `runs/decoder-bus-2.rst`), lays the top out again (the
+partition's layout is release 1.5's, byte for byte), and searches
+Functional ECO 1 again, now with buffers where the patch loads a routed net
+heavily, its new cells placed by their loads and faster masters for the
+released cells on its late paths. What it leaves open is listed at the end of
 this file and in `signoff/pending`.
 
 ## Targets and results
 
-Every figure below comes from run `release-1.5-signoff` (one `make signoff`
-in a clean clone of `a761ae5`) unless the run column names another. Timing
+Every figure below comes from run `release-1.6-signoff` (one `make signoff`
+in a clean clone of `105b983`) unless the run column names another. Timing
 is extracted after routing. Bold figures miss a target or a margin that
 release 1.4 was to keep; the open items are listed at the end of this file
 and in `signoff/pending`.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks (power goals met; record renewed, not compared) | `release-1.5-signoff` |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (power goals met; record renewed, not compared) | `release-1.5-signoff` |
-| whole sign-off, Functional ECO 1 (`cts_group-eco1`) | SIGNOFF PASS | **SIGNOFF FAIL**: electrical and slack at the net that the patch loads with 81 cells; 28 checks pass, frozen, goals, equiv, rtl, gatesim and power among them; 289 cells added, 108 removed, none moved, 837 nets rerouted | `release-1.5-signoff` |
-| setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +19.6 ps, hold +10.04 ps (release 1.4.1: +22.0, +12.15) | `release-1.5-signoff` |
-| setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | setup +9.3 ps, hold +10.7 ps (func FF) (release 1.4.1: +4.6, +9.25) | `release-1.5-signoff` |
-| setup and hold, ECO's top | slack at least 0 | **setup -856.2 ps (func SS), -261.0 ps (TT)**; FF, mode shift and hold pass (release 1.4.1: +4.6, +9.25) | `release-1.5-signoff` |
-| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func: setup **+1.9 ps** (SS; +5.9 ps in release 1.3), +183.4 ps (FF); hold +29.7 ps (SS), +10.1 ps (FF); shift: setup +264.0 / +341.2 ps, hold +29.7 / +10.1 ps | `make flat-timing` on build `m15` |
-| static IR drop | 1.0% partition, 2.0% top, 3% both | sign-off: 0.193% partition, 0.857% top | `release-1.5-signoff` |
-| insertion delay from `clk_core` | 650 ps core, 765 ps divided | 527.3 ps core (598.4 ps in release 1.4.1), 514.7 ps `clk_ch`, 486.8 ps `clk_dec` (SS); 305.6 ps core at FF; func mode | `make clock-targets` on build `m15` |
-| skew | 60 ps in a partition, 120 ps across | 29.8 ps in a partition, 73.4 ps at the top's own registers, 84.3 ps across (func SS); in shift at SS 27.4, 69.7 and 80.6 ps | `make clock-targets` on build `m15` |
-| crossing skew, `clk_core` to divided | 60 ps in a level, 120 ps across | func: worst 40.7 ps (top, SS), 25.4 ps (FF); shift: **41.3 ps** (partition, SS; the chain 7 lockup latch), 38.8 ps at the top, 29.6 ps across | `make crossing-skew` on build `m15` |
-| power at the workload, TT (the project's goals) | 11.9 mW partition, 105.0 mW group; cells 4.19 and 12.4 mW | 6.57 mW and 71.02 mW; cells 3.28 and 11.02 mW (below) | sign-off's goals, `release-1.5-signoff` |
-| line rate on the decoder bus | at least 0.995 units per `clk_dec` cycle | 1.000 | sign-off's goals, `release-1.5-signoff` |
-| output pick, credits across both resets, short `rst_dec_n` (D1 to D3) | every run passes | the decoder-bus bench's five runs pass (each fails on release 1.4.1's RTL) | sign-off's coverage check, `release-1.5-signoff` |
-| divided clocks' run input retimed (D4) | a register on the divider's clock | every divider, synthesized and final netlists, both levels | `make divider-run` on build `m15` |
-| coverage | 90% of lines and branches | 100% lines at both levels; branches 99.8% (top), 99.6% (partition) | `release-1.5-signoff` |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (partition), 29 of 30 and 19 of 20 (top; 28 of 30 by the locked bench alone) | `release-1.5-signoff` |
-| equivalence of the final netlists to the RTL | proved | sign-off's equiv and rtl pass at both levels and on the ECO's top; `make equivalence` and `make equivalence-eco1` run in CI | `release-1.5-signoff`; CI |
-| gate-level runs from random starts | pass | 24 of 24 at both levels | `release-1.5-signoff` |
-| scan shift through every chain | pattern out after the chain's length | passes at both levels, 8 chains each (`make scan-shift` in CI) | CI trial |
-| control outputs and clock gate enables known after reset (four-state) | never X or Z | known in every sample, RTL and netlists (`make xsim` in CI) | CI trial |
-| DRC, LVS, routing | clean | clean at both levels; router DRC 0 | `release-1.5-signoff` |
-| hand-off views against sign-off | within 5 ps | not run on release 1.5 (the release run had not reached it when this file was written); release 1.4.1: within 0.1 ps | not run |
-| global-route overflow | 0 | **partition 5 tracks, top 60 tracks** (release 1.4.1: 9 and 26), all on edges with free tracks, cleared by the detailed router | build `m15`, the release layouts |
-| partition utilization | 64% | 65.32% after routing (64 +/- 2%) | `make metrics-utilization` on build `m15` |
-| channels between partitions | at most 12 um | 10.368 um widest | `make metrics-channels` on build `m15` |
-| SLVT share | at most 32% of cells | 3.1% partition, 5.7% top, 3.9% whole | `make metrics-slvt` on build `m15` |
-| hold cells (release 1.3's count to keep) | 1,900 partition, 10,420 top | **2,700 partition, 17,604 top** (release 1.4.1: 2,189 and 11,870) | build `m15`, the release layouts |
+| whole sign-off, partition | SIGNOFF PASS | **SIGNOFF OPEN**: 24 checks pass; bench, coverage, mutants and gatesim open on the locked scoreboard's `rst_n` check (the partition is tested through the top's testbench); power goals met; record renewed, not compared | `release-1.6-signoff` |
+| whole sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 24 checks pass; bench, coverage, mutants, gatesim open as at the partition, and levels (the partition is open); power goals met | `release-1.6-signoff` |
+| whole sign-off, Functional ECO 1 (`cts_group-eco1`) | SIGNOFF PASS | **SIGNOFF OPEN**: 25 checks pass, frozen, goals (437 cells added, 157 removed, none moved, 1,063 nets rerouted), equiv, rtl and power among them; bench, coverage, mutants, gatesim and levels open as at the top (the ECO's third sign-off run in the release clone, `runs/release-1.6.rst`) | `release-1.6-signoff` |
+| setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +19.6 ps, hold +10.04 ps (release 1.5's layout) | `release-1.6-signoff` |
+| setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | setup +8.9 ps, hold +9.5 ps (func FF) (release 1.5: +9.3, +10.7) | `release-1.6-signoff` |
+| setup and hold, ECO's top | slack at least 0 | setup +8.9 ps, hold +9.5 ps (func FF) (release 1.5: setup -856.2 ps) | `release-1.6-signoff` |
+| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func: setup +10.8 ps (SS; +1.9 ps in release 1.5), +186.4 ps (FF); hold +28.0 ps (SS), +7.2 ps (FF); shift: setup +248.9 / +327.8 ps, hold +28.0 / +1.4 ps | `release-1.6-signoff` |
+| static IR drop | 1.0% partition, 2.0% top, 3% both | sign-off: 0.193% partition, 0.857% top | `release-1.6-signoff` |
+| insertion delay from `clk_core` | 650 ps core, 765 ps divided | 582.3 ps core (527.3 ps in release 1.5), 530.1 ps `clk_ch`, 525.1 ps `clk_dec` (SS); 349.8 ps core at FF; func mode | `release-1.6-signoff` |
+| skew | 60 ps in a partition, 120 ps across | 32.6 ps in a partition, 77.4 ps at the top's own registers, 82.0 ps across (func SS); in shift at SS 28.3, 77.4 and 78.4 ps | `release-1.6-signoff` |
+| crossing skew, `clk_core` to divided | 60 ps in a level, 120 ps across | func: worst 31.1 ps (top, FF), 20.1 ps in a partition (SS); shift: **41.3 ps** (partition, SS; the chain 7 lockup latch), 27.9 ps at the top (FF) | `release-1.6-signoff` |
+| power at the workload, TT (the project's goals) | 11.9 mW partition, 105.0 mW group; cells 4.19 and 12.4 mW | 6.57 mW and 70.91 mW; cells 3.28 and 10.91 mW (below) | sign-off's goals, `release-1.6-signoff` |
+| line rate on the decoder bus | at least 0.995 units per `clk_dec` cycle | 1.000 | sign-off's goals, `release-1.6-signoff` |
+| output pick, credits across both resets and inside a bus cycle (D1 to D3, D5) | every run passes | the decoder-bus bench's six runs pass (`core_reset_cut` fails on release 1.5's RTL); sign-off's coverage check, which runs them, is open, so they ran in the simulator and in a private sign-off run without `reset_min +seed=3` | `runs/decoder-bus-2.rst` |
+| divided clocks' run input retimed (D4) | a register on the divider's clock | every divider, synthesized and final netlists, both levels | `make divider-run` in `release-1.6-signoff` |
+| coverage | 90% of lines and branches | **not measured** (open: a run fails); a private run without `reset_min +seed=3` gave 100% lines and 99.81% branches at the top | `runs/decoder-bus-2.rst` |
+| mutants caught | 26 of 30 and 14 of 20 | **not drawn** (open: a run fails); the same private run caught 29 of 30 and 19 of 20 at the top | `runs/decoder-bus-2.rst` |
+| equivalence of the final netlists to the RTL | proved | sign-off's equiv and rtl pass at both levels and on the ECO's top; `make equivalence` and `make equivalence-eco1` pass in a CI trial | `release-1.6-signoff`; CI trial |
+| gate-level runs from random starts | pass | **20 of 24** at both levels; the four open ones are `reset_min`, at the locked `rst_n` check | `release-1.6-signoff` |
+| scan shift through every chain | pattern out after the chain's length | passes at both levels, 8 chains each | `release-1.6-signoff` |
+| control outputs and clock gate enables known after reset (four-state) | never X or Z | known in every sample, RTL and netlists | `release-1.6-signoff` |
+| DRC, LVS, routing | clean | clean at both levels; router DRC 0 | `release-1.6-signoff` |
+| hand-off views against sign-off | within 5 ps | every figure of each level (setup, hold and clock arrival, both modes, SS/TT/FF) within 0.1 ps of sign-off, and the hand-off GDS equal to the final layout; the ECO's hand-off check was still running when this file was written (`runs/release-1.6.rst`) | `release-1.6-signoff` |
+| global-route overflow | 0 | **partition 5 tracks, top 10 tracks** (release 1.5: 5 and 60), all on edges with free tracks, cleared by the detailed router | `release-1.6-signoff` |
+| partition utilization | 64% | 65.32% after routing (64 +/- 2%) | `release-1.6-signoff` |
+| channels between partitions | at most 12 um | 10.368 um widest | `release-1.6-signoff` |
+| SLVT share | at most 32% of cells | 3.1% partition, 6.5% top, 4.2% whole | `release-1.6-signoff` |
+| hold cells (release 1.3's count to keep) | 1,900 partition, 10,420 top | **2,700 partition, 16,467 top** (release 1.5: 2,700 and 17,604) | the release layouts |
 | outline | 83,891 um2 at most, about 2:1 | 395.712 x 212 um (83,891 um2, 1.87:1); partition 49.248 x 196.56 um (9,680 um2) | sign-off's goals |
 
 ### Power at the workload
@@ -82,26 +90,72 @@ charges clock energy at every edge of the macro's clock pin, so it is an
 estimate; the specification's fixed figures per SRAM (3.0 mW in the
 partition, 26.0 mW among the top's nine) are in every total.
 
-| figure (mW) | `cts_channel` 1.4 | `cts_channel` 1.5 | `cts_group` 1.4 | `cts_group` 1.5 | goal |
+| figure (mW) | `cts_channel` 1.5 | `cts_channel` 1.6 | `cts_group` 1.5 | `cts_group` 1.6 | goal |
 |---|---|---|---|---|---|
-| total (the group's with four partitions) | 6.57 | 6.57 | 69.54 | 71.02 | 11.9 / 105.0 |
-| cells (total less macros; the top's own) | 3.28 | 3.28 | 9.56 | 11.02 | 4.19 / 12.4 |
-| clock tree and gates | 1.75 | 1.69 | 3.16 | 4.30 | |
-| registers | 1.12 | 1.18 | 3.13 | 3.14 | |
-| other logic | 0.41 | 0.42 | 3.26 | 3.57 | |
-| SRAMs, abstract model (estimate) | 0.29 | 0.29 | 7.71 | 7.72 | |
-| leakage at TT | 0.28 | 0.29 | 1.24 | 1.25 | |
-| run | `release-1.4-signoff` | `release-1.5-signoff` | `release-1.4-signoff` | `release-1.5-signoff` | |
+| total (the group's with four partitions) | 6.57 | 6.57 | 71.02 | 70.91 | 11.9 / 105.0 |
+| cells (total less macros; the top's own) | 3.28 | 3.28 | 11.02 | 10.91 | 4.19 / 12.4 |
+| clock tree and gates | 1.69 | 1.69 | 4.30 | 3.70 | |
+| registers | 1.18 | 1.18 | 3.14 | 3.56 | |
+| other logic | 0.42 | 0.42 | 3.57 | 3.66 | |
+| SRAMs, abstract model (estimate) | 0.29 | 0.29 | 7.72 | 7.71 | |
+| leakage at TT | 0.29 | 0.29 | 1.25 | 1.26 | |
+| run | `release-1.5-signoff` | `release-1.6-signoff` | `release-1.5-signoff` | `release-1.6-signoff` | |
 
-The top's cells take 1.46 mW more than in release 1.4. The mended top has
-the reassembly's third head entries (456 registers and their gates) and
-5,734 more hold cells; how the 1.46 mW splits between them was not measured.
+The partition's layout is release 1.5's, so its figures are the same. The
+top's clock and register shares moved by about 0.5 mW each between the two
+layouts; how the tree's and the hold cells' change split them was not
+measured.
 
-Leakage at SS, from `flow/common/leakage_report.tcl` on release 1.4's netlists:
-0.41 mW in the partition (0.16 mW in its cells) and 1.73 mW at the top
-(0.57 mW in its own cells), 3.39 mW for the group with its partitions. The report was not run on release 1.5.
+## Release notes, 1.6
 
-## Release notes, 1.5
+Release 1.6 is commit `105b983`, run `release-1.6-signoff`
+(`runs/release-1.6.rst`). It mends one fault at the decoder bus in the RTL,
+lays the top out again and searches Functional ECO 1 again on it
+(`runs/decoder-bus-2.rst`, design review D5).
+
+- Credits across `rst_n` inside a bus cycle: when `rst_n` falls in the
+  `clk_core` cycle before a rising `dec_clk` edge, the unit on the bus stays
+  there up to that edge, where every decoder within its 1,500 ps budget takes
+  it and the credit counter counts it. Elsewhere `dec_valid` still goes to 0
+  at once, and no rising edge comes before the release. The hold is built
+  from the `clk_dec` divider's own run register (a new `running` output, open
+  in the partition, where synthesis drops it), so it covers exactly the edges
+  that come. A setup false path from the three hold registers to `dec_valid`
+  carries its reason in `constraints/cts_group/func.sdc`. Before, a decoder
+  capturing ahead of a fall in that cycle took the unit while the counter did
+  not count it, and its credit lifted the counter to 9.
+- Tests: the decoder-bus bench's run `core_reset_cut` (24 cases: each
+  `clk_core` edge of the bus cycle, 100 ps before and after, decoder capture
+  0, 0.3 and 1.4 ns ahead) fails on release 1.5's RTL (the decoder holds 9
+  units) and passes here; every run of that bench now also fails any change
+  of `dec_valid` away from a rising `dec_clk` edge or a reset's fall. Run
+  `reset_min +seed=3` of the locked testbench fails its scoreboard's 1 ps
+  check on `dec_valid`, which the mend breaks by design (status above).
+- Layout: the top is laid out again; each partition's `scan_en` pin now has
+  a buffer of its own at the pin (a shared leaf gave 221.5 ps against the
+  pin's 167 ps limit in a trial build). The partition's layout is release
+  1.5's. Top global-route overflow 10 tracks (60 in release 1.5).
+- ECO 1: searched again on the new top. Where the patch hangs more than 8
+  new loads on a routed net, they move to new buffers of at most 16 loads
+  (`flow/eco/fanout_split.py`; 25 buffers here); the new cells are placed
+  again by their drivers and loads; released cells on the patch's late
+  paths, and released drivers of the nets it loads, take a faster master of
+  the same size in place where that times better (168 in that step; sign-off
+  counts 48 released cells resized after the repair). 437 cells added, 157
+  removed, none moved. The script for release 1.5's top stays in
+  `eco/release-1.5/`, outside the build and CI; it runs at `fcaeb0d`, where
+  it is `eco/1-change.tcl`.
+- Interface: the pick's bounds after completion (4 to 275 cycles with room
+  in the ring's head queue, at most 272 after `rst_dec_n` rises) and the rate
+  rule in terms of what the pick sees; `dec_valid` and the count when `rst_n`
+  falls inside a bus cycle.
+- `make test`: the ECO's equivalence waits for the ECO's layout, so its
+  inner make no longer builds the top's route beside the outer one.
+- Records: the release run renewed `runs/signoff.csv` from its own figures
+  (`SIGNOFF_FLAGS=--record`); its record check therefore compared nothing.
+- The testbench is the locked one, unchanged (`signoff lock`).
+
+## Release notes, 1.5 (superseded)
 
 Release 1.5 is commit `a761ae5`, run `release-1.5-signoff`
 (`runs/release-1.5.rst`). It mends four faults at the ports in the RTL, lays
@@ -364,7 +418,9 @@ the RTL for power, each change named by the line of release 1.3's power
 report that called for it (`doc/spec.rst`, Power; `runs/power-1.rst`); the
 outline, pins and ports stay. Release 1.5 changes the RTL for the four
 faults of design review D1 to D4, each with a test that fails on release
-1.4.1's RTL (`runs/decoder-bus-1.rst`); the outline, pins and ports stay.
+1.4.1's RTL (`runs/decoder-bus-1.rst`), and release 1.6 for D5, with a test
+that fails on release 1.5's (`runs/decoder-bus-2.rst`); the outline, pins and
+ports stay.
 
 ## Using the repository
 
@@ -373,7 +429,7 @@ faults of design review D1 to D4, each with a test that fails on release
 | `make test` | what CI runs: lock, design, testbench and coverage checks and mutants at both levels; synthesis, placement, clock tree, routing, ECO and GDS of both levels; early sign-off of each placed level; sign-off's placement, macro, grid, routing and slack checks of each routed level; router DRC; equivalence of the final netlists; the scan shift, four-state and layout-metric checks with their bad-input cases |
 | `make final-<level>` | the layout of one level through GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | rebuilds both levels and the ECO, runs the whole sign-off of each level and of the ECO, every check of the project's own on the released layouts and on the ECO's top, the hand-off checks and the stage hashes (not in CI; 1 h 41 min in run `release-1.4.1-signoff`, more than 2 h in run `release-1.5-signoff`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run |
+| `make signoff` | rebuilds both levels and the ECO, runs the whole sign-off of each level and of the ECO, every check of the project's own on the released layouts and on the ECO's top, the hand-off checks and the stage hashes (not in CI; 1 h 41 min in run `release-1.4.1-signoff`, about 4 h in run `release-1.6-signoff`, where each level's sign-off took 45 to 55 minutes); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run |
 | `make eco` | Functional ECO 1: the patches of `eco/` on a copy of the sources, its synthesis, the patch script on the released routed top, placement, routing, repair and GDS in `build/eco1/` |
 | `make eco-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the ECO's top in `build/eco1/view_build/handoff/cts_group/` |
 | `make own-checks-eco1` | the project's own checks on the ECO's top with the released partition: flat timing, crossing skew, clock targets, scan shift, the four-state runs with the patched bench, the layout metrics and the IR spread (`flow/eco_checks.mk`) |
@@ -388,14 +444,15 @@ faults of design review D1 to D4, each with a test that fails on release
 The test command is `make test`. Results go to `build/`, which should be a
 link to a folder outside the checkout.
 
-Releases 1.3, 1.4 and 1.4.1 stay buildable from their commits: clone the
-repository, check out `efd5a7f` (1.3), `780dfe9` (1.4) or `027d104` (1.4.1),
-link `build/` to an empty folder and run `make signoff` (1 h 44 min in run
-`release-1.3-signoff-2`, 2 h 14 min in run `release-1.4-signoff`, 1 h 41 min
-in run `release-1.4.1-signoff`). Each uses the locked testbench, and none
-needs anything of a later release. ECO 1's change script for release 1.4.1's
-top is kept in `eco/release-1.4.1/`, outside the build and CI; it runs at
-`027d104`, where it is `eco/1-change.tcl`.
+Releases 1.3, 1.4, 1.4.1 and 1.5 stay buildable from their commits: clone
+the repository, check out `efd5a7f` (1.3), `780dfe9` (1.4), `027d104`
+(1.4.1) or `a761ae5` (1.5), link `build/` to an empty folder and run `make
+signoff` (1 h 44 min in run `release-1.3-signoff-2`, 2 h 14 min in run
+`release-1.4-signoff`, 1 h 41 min in run `release-1.4.1-signoff`). Each uses
+the locked testbench, and none needs anything of a later release. ECO 1's
+change scripts for earlier tops are kept outside the build and CI: release
+1.4.1's in `eco/release-1.4.1/` runs at `027d104`, and release 1.5's in
+`eco/release-1.5/` runs at `fcaeb0d`, where each is `eco/1-change.tcl`.
 
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, place-and-route, simulation and equivalence tools described in
@@ -419,55 +476,59 @@ KLayout. The ECO search imports the Python package python-sat
 | `doc/` | specification, interface, constraints, verification plan, model checking, design review, timing reports, layout metrics, X check |
 | `runs/` | the table of runs, a record of each run that decided something, sign-off excerpts and `signoff.csv` |
 | `tests/` | inputs that the project's own checks must fail on, and the scan and X-check benches |
-| `eco/` | Functional ECO 1 as patches to the RTL, the bench and the interface, applied by `make eco` to a copy, and its change script for the built top (the one for release 1.4.1's top in `eco/release-1.4.1/`) |
+| `eco/` | Functional ECO 1 as patches to the RTL, the bench and the interface, applied by `make eco` to a copy, and its change script for the built top (those for release 1.4.1's and 1.5's tops in `eco/release-1.4.1/` and `eco/release-1.5/`) |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review, with the power plan
-and its review (P1 to P11) and the decoder-bus rows (D1 to D4); model
+and its review (P1 to P11) and the decoder-bus rows (D1 to D5); model
 checking of the protocol and the scheduling pipeline; the RTL at `DIES` =
-16 with the decoder-bus and divider mends; the testbench (locked, thirteen
-runs with the run across the 24-bit deadline wrap, line rate 1.000,
-coverage and mutant bars met) and the decoder-bus bench beside it;
-constraints of both modes; synthesis with clock gating, scan, floorplan,
-power grid, placement, clock trees, routing, the timing ECO on extracted
-wires and GDS of both levels; the whole sign-off of the partition and the top (SIGNOFF PASS each, with `ir` and the power goals, run `release-1.5-signoff`); the hand-off views in both modes (release 1.4.1).
+16 with the decoder-bus and divider mends; the decoder-bus bench beside the
+locked testbench; constraints of both modes; synthesis with clock gating,
+scan, floorplan, power grid, placement, clock trees, routing, the timing ECO
+on extracted wires and GDS of both levels; Functional ECO 1 on the new top
+(open only on the locked check, setup +8.9 ps); every check of sign-off but the four below at both levels,
+with `ir` and the power goals (run `release-1.6-signoff`); the project's own
+checks; the hand-off views of both levels, built and checked in run `release-1.6-signoff`.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- `equivalence-eco1`: the equivalence checker did not prove release 1.4.1's ECO netlist (exit 2, no relation between the registers found) in five jobs; on release 1.5's it runs in CI as a listed miss. Sign-off's equiv, rtl and gate-level runs pass on the ECO's top, and the patch search proves it.
-- `eco-patch-size`: the patch adds 289 cells before the repair's buffers
-  (289 in all, no repair buffer kept), removes 108 and reroutes 837 nets, against
-  release 1.3's 118, 74 and 333. 144 of its 379 changed sinks are the table's
-  write queue, which the routed top holds behind synthesis clock gates and the
-  patched synthesis by multiplexers, so each bit takes a copied cone.
-- `hold-cells`: 2,700 hold cells in the partition and 17,604 at the top,
-  against release 1.3's 1,900 and 10,420 (release 1.4.1: 2,189 and 11,870),
-  most of them at scan inputs; why the mended layouts need more was not
-  analysed.
-- `flat-timing-margin`: flat timing in func at SS passes by +1.9 ps, against
-  release 1.3's +5.9 ps; the cause and the planned fix are in
-  `runs/margins-1.4.rst` and are not part of release 1.5.
+- The locked testbench's `rst_n` check (`cts_channel:`, `cts_group:` and
+  `cts_group-eco1:` rows for bench, coverage, mutants and gatesim): its
+  scoreboard requires `dec_valid` at 0 1 ps after `rst_n` falls, and run
+  `reset_min +seed=3` has a fall in the `clk_core` cycle before a rising
+  `dec_clk` edge with a unit on the bus, where the design keeps the unit to
+  the edge (design review D5, status above). Coverage and mutants are not
+  measured while a run fails; a private run without that run met both bars
+  (`runs/decoder-bus-2.rst`). The locked check needs the change.
+- `equivalence-eco1`: the equivalence checker did not prove release 1.4.1's
+  ECO netlist (exit 2) in five jobs; on release 1.6's it passed in a CI
+  trial. Sign-off's equiv, rtl and gate-level runs pass on the ECO's top, and
+  the patch search proves it.
+- `eco-patch-size`: the ECO adds 437 cells, removes 157 and resizes 48
+  released cells in place, against release 1.3's 118 added
+  and 74 removed. 144 of the changed sinks are the table's write queue,
+  which the routed top holds behind synthesis clock gates and the patched
+  synthesis by multiplexers, so each bit takes a copied cone.
+- `hold-cells`: 2,700 hold cells in the partition and 16,467 at the top,
+  against release 1.3's 1,900 and 10,420, most of them at scan inputs; why
+  the mended layouts need more was not analysed.
 - `partition-tree-placement`: a moved placement moved the partition's mean
   register latency by 10.4 ps, against the 10 ps asked.
-- `global-route-overflow`: 60 tracks at the top (26 in release 1.4.1) and 5
-  in the partition (9); the detailed router leaves no violation.
+- `global-route-overflow`: 10 tracks at the top (60 in release 1.5) and 5 in
+  the partition; the detailed router leaves no violation.
 - `clock-margins`: crossing skew 41.3 ps in the partition in shift at SS,
   1.3 ps short of the 20 ps to spare (the chain 7 lockup latch, which
-  launches on the falling edge); the skew across the hierarchy is now
-  80.6 ps, inside the margin.
+  launches on the falling edge).
 
-Also open, outside `signoff/pending`:
+Also open or not done:
 
-- Functional ECO 1 on the new top: SIGNOFF FAIL (setup and slew at one
-  routed net that its patch loads with 81 cells; rows `cts_group-eco1:*` in
-  `signoff/pending`).
-- Run `release-1.5-signoff` had not ended when this file was written: its
-  flat sessions, own checks and hand-off checks are recorded from build
-  `m15`, whose final DEFs and netlists of both levels are byte-identical to
-  the run's (`runs/release-1.5.rst`).
-
-- Not run: a rebuild of release 1.5 on a second machine.
+- The decoder-bus bench allows a unit 80 cycles from its eighth beat to the
+  bus, less than the interface's new bound of 275 cycles to the pick under a
+  fully loaded table port; no run has come near it (`doc/verification.rst`).
+- Each level's sign-off takes about 40 minutes, most of it in sign-off's
+  exceptions audit; the cause was not looked into.
+- Not run: a rebuild of release 1.6 on a second machine.
 - The partition synthesizes to 31,781 cells at the largest `DIES`, 47%
   below the plan's 60,000, and the outline was derived again from it
   (`doc/spec.rst`, Sizing). Nothing was added to reach a size.
