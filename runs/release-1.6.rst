@@ -42,9 +42,10 @@ the same, by hand               09:04    SIGNOFF FAIL, 25 passed; failed: gatesi
 the same, by hand, ``099d6e7``  10:08    SIGNOFF OPEN, 25 passed; open: bench, coverage,
                                          mutants, gatesim, levels
 flat sessions, own checks       09:10    every own check passes (below)
-ECO's flat sessions, own        10:20    own checks of the ECO's top PASS; hand-off check of
-checks, hand-off checks of      10:32    both levels PASS
-both levels
+own checks of the ECO's top    10:20    PASS
+hand-off checks, both levels    10:32    PASS, within 0.1 ps
+ECO hand-off check, hashes      10:57    PASS; ``make signoff`` exit 2 (no level is
+                                         SIGNOFF PASS)
 =============================== ======== ==================================================
 
 What is open at every level is one check of the locked testbench: its
@@ -113,8 +114,10 @@ Hand-off
 and timed them in a plain timer: every figure (setup, hold and clock arrival,
 both modes, SS, TT and FF) within 0.1 ps of sign-off's, and the hand-off GDS
 equal to the final layout, at both levels (excerpt of the top's below). The
-ECO's hand-off check and the stage hashes were still running when this
-record was written.
+ECO's hand-off check (``make handoff-check-eco1``) passes as well, and the
+stage hashes were written at 10:57. ``make signoff`` ended at 10:57 with exit
+2, because no level is SIGNOFF PASS; everything after the sign-off runs
+passed. The whole run took 4 h 43 min.
 
 .. code-block:: text
 

@@ -74,7 +74,7 @@ and in `signoff/pending`.
 | scan shift through every chain | pattern out after the chain's length | passes at both levels, 8 chains each | `release-1.6-signoff` |
 | control outputs and clock gate enables known after reset (four-state) | never X or Z | known in every sample, RTL and netlists | `release-1.6-signoff` |
 | DRC, LVS, routing | clean | clean at both levels; router DRC 0 | `release-1.6-signoff` |
-| hand-off views against sign-off | within 5 ps | every figure of each level (setup, hold and clock arrival, both modes, SS/TT/FF) within 0.1 ps of sign-off, and the hand-off GDS equal to the final layout; the ECO's hand-off check was still running when this file was written (`runs/release-1.6.rst`) | `release-1.6-signoff` |
+| hand-off views against sign-off | within 5 ps | every figure of each level (setup, hold and clock arrival, both modes, SS/TT/FF) within 0.1 ps of sign-off, and the hand-off GDS equal to the final layout; the ECO's hand-off check passes as well | `release-1.6-signoff` |
 | global-route overflow | 0 | **partition 5 tracks, top 10 tracks** (release 1.5: 5 and 60), all on edges with free tracks, cleared by the detailed router | `release-1.6-signoff` |
 | partition utilization | 64% | 65.32% after routing (64 +/- 2%) | `release-1.6-signoff` |
 | channels between partitions | at most 12 um | 10.368 um widest | `release-1.6-signoff` |
@@ -429,7 +429,7 @@ ports stay.
 | `make test` | what CI runs: lock, design, testbench and coverage checks and mutants at both levels; synthesis, placement, clock tree, routing, ECO and GDS of both levels; early sign-off of each placed level; sign-off's placement, macro, grid, routing and slack checks of each routed level; router DRC; equivalence of the final netlists; the scan shift, four-state and layout-metric checks with their bad-input cases |
 | `make final-<level>` | the layout of one level through GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | rebuilds both levels and the ECO, runs the whole sign-off of each level and of the ECO, every check of the project's own on the released layouts and on the ECO's top, the hand-off checks and the stage hashes (not in CI; 1 h 41 min in run `release-1.4.1-signoff`, about 4 h in run `release-1.6-signoff`, where each level's sign-off took 45 to 55 minutes); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run |
+| `make signoff` | rebuilds both levels and the ECO, runs the whole sign-off of each level and of the ECO, every check of the project's own on the released layouts and on the ECO's top, the hand-off checks and the stage hashes (not in CI; 1 h 41 min in run `release-1.4.1-signoff`, 4 h 43 min in run `release-1.6-signoff`, with the ECO's sign-off run by hand beside it, where each level's sign-off took 45 to 55 minutes); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run |
 | `make eco` | Functional ECO 1: the patches of `eco/` on a copy of the sources, its synthesis, the patch script on the released routed top, placement, routing, repair and GDS in `build/eco1/` |
 | `make eco-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the ECO's top in `build/eco1/view_build/handoff/cts_group/` |
 | `make own-checks-eco1` | the project's own checks on the ECO's top with the released partition: flat timing, crossing skew, clock targets, scan shift, the four-state runs with the patched bench, the layout metrics and the IR spread (`flow/eco_checks.mk`) |
@@ -489,7 +489,7 @@ scan, floorplan, power grid, placement, clock trees, routing, the timing ECO
 on extracted wires and GDS of both levels; Functional ECO 1 on the new top
 (open only on the locked check, setup +8.9 ps); every check of sign-off but the four below at both levels,
 with `ir` and the power goals (run `release-1.6-signoff`); the project's own
-checks; the hand-off views of both levels, built and checked in run `release-1.6-signoff`.
+checks; the hand-off views of both levels and of the ECO's top, built and checked in run `release-1.6-signoff`.
 
 Open, each in `signoff/pending` with its figure and cause:
 
