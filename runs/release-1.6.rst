@@ -42,7 +42,7 @@ the same, by hand               09:04    SIGNOFF FAIL, 25 passed; failed: gatesi
 the same, by hand, ``099d6e7``  10:08    SIGNOFF OPEN, 25 passed; open: bench, coverage,
                                          mutants, gatesim, levels
 flat sessions, own checks       09:10    every own check passes (below)
-own checks of the ECO's top    10:20    PASS
+own checks of the ECO's top     10:20    PASS
 hand-off checks, both levels    10:32    PASS, within 0.1 ps
 ECO hand-off check, hashes      10:57    PASS; ``make signoff`` exit 2 (no level is
                                          SIGNOFF PASS)
