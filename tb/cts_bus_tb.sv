@@ -141,14 +141,15 @@ module cts_bus_tb;
   cts_scoreboard scoreboard (
     .clk_core      (clk_core),
     .rst_n         (rst_n),
+    .rst_dec_n     (rst_dec_n),
     .ftl_req_valid (ftl_req_valid),
     .ftl_req_data  (ftl_req_data),
     .ftl_req_ready (ftl_req_ready),
     .ftl_rsp_valid (ftl_rsp_valid),
     .ftl_rsp_data  (ftl_rsp_data),
     .ftl_rsp_ready (ftl_rsp_ready),
-    // The bench judges dec_valid across rst_n itself (the unit may stay to the next edge).
-    .dec_valid     (1'b0),
+    .dec_clk       (dec_clk),
+    .dec_valid     (dec_valid),
     .phy_clk       (phy_clk),
     .phy_rst_n     (phy_rst_n),
     .phy_cmd_valid (phy_cmd_valid),

@@ -30,18 +30,19 @@ module cts_decoder_model (
 
   logic credit_next = 1'b0;
 
-  // dec_credit leaves the decoder at once when either reset asserts
+  // dec_credit leaves the decoder at once when either reset asserts. Across rst_n alone the
+  // decoder keeps its units and returns their credits after the release.
   assign dec_credit = rst_n && (rst_dec_n ? credit_next : credit_in_reset);
 
   always @(negedge rst_n or negedge rst_dec_n) begin
-    held = 0;
+    if (!rst_dec_n) held = 0;
     credit_next <= 1'b0;
   end
 
   always @(posedge dec_clk) begin
     edge_number++;
     model.decoder_clock(edge_number);
-    if (!rst_n || !rst_dec_n) begin
+    if (!rst_dec_n) begin
       held = 0;
       edges_in_reset++;
       credit_next <= 1'b0;
@@ -49,6 +50,14 @@ module cts_decoder_model (
       // the reset is synchronized and applied on a clk_dec edge, so the first two edges may still carry a unit
       if (dec_valid && edges_in_reset > 2)
         model.fail($sformatf("dec_valid is 1 at the %0dth dec_clk edge of rst_dec_n", edges_in_reset));
+    end else if (!rst_n) begin
+      // the unit left on the bus up to the edge after the fall is taken, and the work it belongs to is lost
+      edges_in_reset++;
+      credit_next <= 1'b0;
+      if (dec_valid && edges_in_reset > 1)
+        model.fail($sformatf("dec_valid is 1 at the %0dth dec_clk edge of rst_n", edges_in_reset));
+      if (dec_valid && held >= BUFFER_DEPTH) model.fail("the block sent a unit without a credit");
+      if (dec_valid) held++;
     end else begin
       edges_in_reset = 0;
 

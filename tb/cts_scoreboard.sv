@@ -4,12 +4,14 @@
 module cts_scoreboard (
   input logic              clk_core,
   input logic              rst_n,
+  input logic              rst_dec_n,
   input logic              ftl_req_valid,
   input logic [127:0]      ftl_req_data,
   input logic              ftl_req_ready,
   input logic              ftl_rsp_valid,
   input logic [31:0]       ftl_rsp_data,
   input logic              ftl_rsp_ready,
+  input logic              dec_clk,
   input logic              dec_valid,
   input logic [3:0]        phy_clk,
   input logic [3:0]        phy_rst_n,
@@ -55,12 +57,32 @@ module cts_scoreboard (
   end
 
   // Assertion of rst_n clears every output that could offer or accept a transfer at once.
+  // A unit on the decoder bus when rst_n falls in the clk_core cycle before a rising
+  // dec_clk edge stays, unchanged, up to that edge (or until rst_dec_n falls), and
+  // dec_valid is 0 from the edge on.
+  bit dec_hold;
+
   always @(negedge rst_n) begin
     model.reset_all();
     #1ps;
-    if (ftl_req_ready !== 1'b0 || ftl_rsp_valid !== 1'b0 || dec_valid !== 1'b0 || phy_cmd_valid !== 4'b0 || phy_rst_n !== 4'b0)
-      model.fail($sformatf("1 ps after rst_n fell: ftl_req_ready %b ftl_rsp_valid %b dec_valid %b phy_cmd_valid %b phy_rst_n %b",
-                           ftl_req_ready, ftl_rsp_valid, dec_valid, phy_cmd_valid, phy_rst_n));
+    if (ftl_req_ready !== 1'b0 || ftl_rsp_valid !== 1'b0 || phy_cmd_valid !== 4'b0 || phy_rst_n !== 4'b0 ||
+        !(dec_valid === 1'b0 || (dec_valid === 1'b1 && dec_clk === 1'b0)))
+      model.fail($sformatf("1 ps after rst_n fell: ftl_req_ready %b ftl_rsp_valid %b dec_valid %b dec_clk %b phy_cmd_valid %b phy_rst_n %b",
+                           ftl_req_ready, ftl_rsp_valid, dec_valid, dec_clk, phy_cmd_valid, phy_rst_n));
+    else if (dec_valid === 1'b1) begin
+      dec_hold = 1;
+      @(posedge clk_core);
+      dec_hold = 0;
+      #1ps;
+      if (dec_clk !== 1'b1 || dec_valid !== 1'b0)
+        model.fail($sformatf("dec_valid stayed 1 after rst_n fell; 1 ps after the next clk_core edge dec_clk is %b and dec_valid %b",
+                             dec_clk, dec_valid));
+    end
+  end
+
+  always @(dec_valid) begin
+    if (dec_hold && rst_dec_n)
+      model.fail("dec_valid changed between the fall of rst_n and the next clk_core edge");
   end
 
   // PHY commands and beats
