@@ -70,7 +70,10 @@ credits                      no unit while the decoder holds 8 untaken credits
 repeats                      a unit comes again only after ``rst_dec_n``; the unit on the bus in the
                              last cycle before ``rst_dec_n`` must come again
 resets                       1 ps after ``rst_n`` falls, ``ftl_req_ready``, ``ftl_rsp_valid``,
-                             ``dec_valid``, every ``phyN_cmd_valid`` and ``phyN_rst_n`` are 0;
+                             every ``phyN_cmd_valid`` and ``phyN_rst_n`` are 0, and so is
+                             ``dec_valid`` unless ``dec_clk`` is low and rises at the next
+                             clk_core edge; then ``dec_valid`` may stay at 1, unchanged up to
+                             that edge unless ``rst_dec_n`` falls, and is 0 1 ps after it;
                              ``ftl_req_ready`` is 0 at the first 3 clk_core edges after ``rst_n``
                              rises; ``phyN_rst_n`` rises after at least 8 ``phyN_clk`` edges;
                              ``dec_valid`` is 0 from the third ``dec_clk`` edge of ``rst_dec_n``
@@ -198,8 +201,8 @@ the decoder would hold a ninth unit, when a unit is lost, repeated outside a
 decoder reset or out of ring order, or on any REJECT, since the bench sends
 nothing to be rejected. Every run also fails when ``dec_valid`` changes away
 from a rising ``dec_clk`` edge or a reset's fall, or breaks the ``rst_n`` rule
-of ``interface.rst`` (*Resets*). This bench judges ``dec_valid`` across
-``rst_n`` itself, so its scoreboard's ``dec_valid`` input is tied low.
+of ``interface.rst`` (*Resets*). The main bench's scoreboard, with all its
+inputs connected, checks that rule here too.
 
 ================================= ========================================================== ======== ========
 plusargs                          what it drives and checks                                  review   time
@@ -233,17 +236,11 @@ plusargs                          what it drives and checks                     
 
 Times are Verilator's, one run after another, on the mended RTL. On the RTL
 of release 1.4.1 (commit ``67c6318``) each of the first five runs fails
-(``runs/decoder-bus-1.rst``), and ``core_reset_cut`` fails on that of release
-1.5 (commit ``fcaeb0d``, ``runs/decoder-bus-2.rst``).
-
-The main testbench's scoreboard requires ``dec_valid`` at 0 1 ps after
-``rst_n`` falls. Where ``rst_n`` falls in the ``clk_core`` cycle before a
-rising ``dec_clk`` edge with a unit on the bus, the design keeps the unit to
-the edge (``interface.rst``, *Resets*), so that check fails. Run
-``+test=reset_min +seed=3`` has such a fall and fails there; it stays listed
-in ``signoff/pending``. ``pick_page`` fails there only for some seeds,
+(``runs/decoder-bus-1.rst``; ``pick_page`` fails there only for some seeds,
 because the missed pick needs a table write or another ring's read in one
-exact cycle; seeds 4 and 5 fail in both simulators.
+exact cycle, and seeds 4 and 5 fail in both simulators), and
+``core_reset_cut`` fails on that of release 1.5 (commit ``fcaeb0d``,
+``runs/decoder-bus-2.rst``).
 
 Every run ends with the table check. Decoder credits are withheld and 300 LINEs
 are offered over 32 loaded planes of all channels. The link must take 256 plus
@@ -464,8 +461,10 @@ The bench takes these readings, which a user of the block would expect.
   order is ignored and must come again. "A credit in the first cycle after
   release" is read as the credit for the first unit taken after release,
   returned in the next cycle. A decoder may not return credits it has not earned.
-* ``rst_n`` also clears the credit counter, so the decoder model forgets the units
-  it held and returns no credit for them.
+* Across ``rst_n`` alone the decoder model keeps its units and returns their
+  credits after the release. A unit left on the bus up to the rising ``dec_clk``
+  edge after the fall is taken there and not handed to the reference model,
+  since ``rst_n`` drops the work it belongs to.
 * "While it is held, ``dec_valid`` is 0" is checked from the third ``dec_clk`` edge
   of the reset, since the reset is synchronized first.
 * Units on the bus in the 4 ``dec_clk`` cycles before ``rst_dec_n`` may come again.
