@@ -134,3 +134,9 @@ eco1-4,2026-12-26,cts_group-eco1,signoff-slack,9.3,0,10.7,,,,,76f5018
 m16-decoder-hold,2026-12-26,cts_group,route,4.7,0,9.1,,0,,,b0f080f
 m17-scan-enable-pins,2026-12-26,cts_group,route,8.9,0,9.5,10,0,,,f85e7a5
 m17-eco1,2026-12-26,cts_group-eco1,signoff-slack,8.9,0,9.5,,,,,324c282
+release-1.6-signoff,2026-12-26,cts_channel,signoff,19.6,0,10.0,5,0,5286.5,31781,105b983
+release-1.6-signoff,2026-12-26,cts_group,signoff,8.9,0,9.5,10,0,10654.5,33402,105b983
+release-1.6-signoff,2026-12-26,cts_group-eco1,signoff,8.9,0,9.5,,0,10683.4,32837,099d6e7
+release-1.6-signoff-2,2026-12-26,cts_channel,signoff,19.6,0,10.0,5,0,5286.5,31781,0a7ba83
+release-1.6-signoff-2,2026-12-26,cts_group,signoff,8.9,0,9.5,10,0,10654.5,33402,0a7ba83
+release-1.6-signoff-2,2026-12-26,cts_group-eco1,signoff,8.9,0,9.5,,0,10683.4,32837,0a7ba83

@@ -11,74 +11,67 @@ top level `cts_group` holds four copies of the hardened channel partition
 
 ![routed top](doc/images/cts_group_routed.png)
 
-(The routed top of release 1.6, drawn by `make picture-routed-cts_group` on build `m17`, whose final DEF is byte-identical to that of run `release-1.6-signoff`.)
+(The routed top of release 1.6, drawn by `make picture-routed-cts_group` on build `m17`, whose final DEF is byte-identical to that of run `release-1.6-signoff-2`.)
 
-**Status: release 1.6; not signed off. Sign-off is OPEN at every level, on
-one check of the specification's testbench that the decoder-bus mend must
-break.** Release 1.6 is commit `105b983`; later commits change only
-`make test` (`baee09b`), the pending list, documents and records. One `make
-signoff SIGNOFF_FLAGS=--record` in a clean clone of `105b983`, with `build/`
-empty (run `release-1.6-signoff`, `runs/release-1.6.rst`), rebuilt both
-levels and Functional ECO 1 to GDS and gave SIGNOFF OPEN at `cts_channel`
-(24 checks pass checks pass), `cts_group` (24) and `cts_group-eco1`
-(25). What is open at each level is the same: run
-`reset_min +seed=3` of the locked testbench, whose scoreboard requires
-`dec_valid` at 0 1 ps after `rst_n` falls, and with it the gate-level runs
-of `reset_min` and the coverage and mutant checks, which need every run to
-pass (rows in `signoff/pending`). Since the mend of design review row D5,
-`dec_valid` stays up to the next `dec_clk` edge when `rst_n` falls in the
-`clk_core` cycle before a rising edge, because the edge still comes and the
-decoder may already have captured the unit; the credit counter then counts
-it. Clearing it at once there leaves the count unknowable for a decoder
-inside its budget, so no design meets both; the locked check needs the
-change. Everything else passes, Functional ECO 1 included, which misses
-nothing else on the new top.
+**Status: release 1.6, signed off: SIGNOFF PASS at `cts_channel`,
+`cts_group` and Functional ECO 1 (`cts_group-eco1`).** Release 1.6 is
+commit `0a7ba83`; later commits change only documents and records. One
+`make signoff` in a clean clone of `0a7ba83`, with `build/` empty (run
+`release-1.6-signoff-2`, `runs/release-1.6-2.rst`, 4 h 26 min, exit 0),
+rebuilt both levels and Functional ECO 1 to GDS and gave SIGNOFF PASS at
+`cts_channel` (29 checks), `cts_group` (30) and `cts_group-eco1` (31), with
+coverage and mutants measured and the gate-level runs passing from every
+start at each level. The project's own checks of both levels and of the
+ECO's top pass, and the hand-off views built in that run match sign-off
+within 0.1 ps.
 
 Release 1.6 mends the credit count when `rst_n` falls inside a bus cycle
 (design review D5, `runs/decoder-bus-2.rst`), lays the top out again (the
-partition's layout is release 1.5's, byte for byte), and searches
-Functional ECO 1 again, now with buffers where the patch loads a routed net
-heavily, its new cells placed by their loads and faster masters for the
-released cells on its late paths. What it leaves open is listed at the end of
-this file and in `signoff/pending`.
+partition's layout is release 1.5's, byte for byte), searches Functional
+ECO 1 again, now with buffers where the patch loads a routed net heavily,
+its new cells placed by their loads and faster masters for the released
+cells on its late paths, and takes the specification testbench as the lock
+now holds it. What it leaves open is listed at the end of this file and in
+`signoff/pending`.
 
 ## Targets and results
 
-Every figure below comes from run `release-1.6-signoff` (one `make signoff`
-in a clean clone of `105b983`) unless the run column names another. Timing
+Every figure below comes from run `release-1.6-signoff-2` (one `make
+signoff` in a clean clone of `0a7ba83`) unless the run column names
+another. Timing
 is extracted after routing. Bold figures miss a target or a margin that
 release 1.4 was to keep; the open items are listed at the end of this file
 and in `signoff/pending`.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| whole sign-off, partition | SIGNOFF PASS | **SIGNOFF OPEN**: 24 checks pass; bench, coverage, mutants and gatesim open on the locked scoreboard's `rst_n` check (the partition is tested through the top's testbench); power goals met; record renewed, not compared | `release-1.6-signoff` |
-| whole sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 24 checks pass; bench, coverage, mutants, gatesim open as at the partition, and levels (the partition is open); power goals met | `release-1.6-signoff` |
-| whole sign-off, Functional ECO 1 (`cts_group-eco1`) | SIGNOFF PASS | **SIGNOFF OPEN**: 25 checks pass, frozen, goals (437 cells added, 157 removed, none moved, 1,063 nets rerouted), equiv, rtl and power among them; bench, coverage, mutants, gatesim and levels open as at the top (the ECO's third sign-off run in the release clone, `runs/release-1.6.rst`) | `release-1.6-signoff` |
-| setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +19.6 ps, hold +10.04 ps (release 1.5's layout) | `release-1.6-signoff` |
-| setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | setup +8.9 ps, hold +9.5 ps (func FF) (release 1.5: +9.3, +10.7) | `release-1.6-signoff` |
-| setup and hold, ECO's top | slack at least 0 | setup +8.9 ps, hold +9.5 ps (func FF) (release 1.5: setup -856.2 ps) | `release-1.6-signoff` |
-| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func: setup +10.8 ps (SS; +1.9 ps in release 1.5), +186.4 ps (FF); hold +28.0 ps (SS), +7.2 ps (FF); shift: setup +248.9 / +327.8 ps, hold +28.0 / +1.4 ps | `release-1.6-signoff` |
-| static IR drop | 1.0% partition, 2.0% top, 3% both | sign-off: 0.193% partition, 0.857% top | `release-1.6-signoff` |
-| insertion delay from `clk_core` | 650 ps core, 765 ps divided | 582.3 ps core (527.3 ps in release 1.5), 530.1 ps `clk_ch`, 525.1 ps `clk_dec` (SS); 349.8 ps core at FF; func mode | `release-1.6-signoff` |
-| skew | 60 ps in a partition, 120 ps across | 32.6 ps in a partition, 77.4 ps at the top's own registers, 82.0 ps across (func SS); in shift at SS 28.3, 77.4 and 78.4 ps | `release-1.6-signoff` |
-| crossing skew, `clk_core` to divided | 60 ps in a level, 120 ps across | func: worst 31.1 ps (top, FF), 20.1 ps in a partition (SS); shift: **41.3 ps** (partition, SS; the chain 7 lockup latch), 27.9 ps at the top (FF) | `release-1.6-signoff` |
-| power at the workload, TT (the project's goals) | 11.9 mW partition, 105.0 mW group; cells 4.19 and 12.4 mW | 6.57 mW and 70.91 mW; cells 3.28 and 10.91 mW (below) | sign-off's goals, `release-1.6-signoff` |
-| line rate on the decoder bus | at least 0.995 units per `clk_dec` cycle | 1.000 | sign-off's goals, `release-1.6-signoff` |
-| output pick, credits across both resets and inside a bus cycle (D1 to D3, D5) | every run passes | the decoder-bus bench's six runs pass (`core_reset_cut` fails on release 1.5's RTL); sign-off's coverage check, which runs them, is open, so they ran in the simulator and in a private sign-off run without `reset_min +seed=3` | `runs/decoder-bus-2.rst` |
-| divided clocks' run input retimed (D4) | a register on the divider's clock | every divider, synthesized and final netlists, both levels | `make divider-run` in `release-1.6-signoff` |
-| coverage | 90% of lines and branches | **not measured** (open: a run fails); a private run without `reset_min +seed=3` gave 100% lines and 99.81% branches at the top | `runs/decoder-bus-2.rst` |
-| mutants caught | 26 of 30 and 14 of 20 | **not drawn** (open: a run fails); the same private run caught 29 of 30 and 19 of 20 at the top | `runs/decoder-bus-2.rst` |
-| equivalence of the final netlists to the RTL | proved | sign-off's equiv and rtl pass at both levels and on the ECO's top; `make equivalence` and `make equivalence-eco1` pass in a CI trial | `release-1.6-signoff`; CI trial |
-| gate-level runs from random starts | pass | **20 of 24** at both levels; the four open ones are `reset_min`, at the locked `rst_n` check | `release-1.6-signoff` |
-| scan shift through every chain | pattern out after the chain's length | passes at both levels, 8 chains each | `release-1.6-signoff` |
-| control outputs and clock gate enables known after reset (four-state) | never X or Z | known in every sample, RTL and netlists | `release-1.6-signoff` |
-| DRC, LVS, routing | clean | clean at both levels; router DRC 0 | `release-1.6-signoff` |
-| hand-off views against sign-off | within 5 ps | every figure of each level (setup, hold and clock arrival, both modes, SS/TT/FF) within 0.1 ps of sign-off, and the hand-off GDS equal to the final layout; the ECO's hand-off check passes as well | `release-1.6-signoff` |
-| global-route overflow | 0 | **partition 5 tracks, top 10 tracks** (release 1.5: 5 and 60), all on edges with free tracks, cleared by the detailed router | `release-1.6-signoff` |
-| partition utilization | 64% | 65.32% after routing (64 +/- 2%) | `release-1.6-signoff` |
-| channels between partitions | at most 12 um | 10.368 um widest | `release-1.6-signoff` |
-| SLVT share | at most 32% of cells | 3.1% partition, 6.5% top, 4.2% whole | `release-1.6-signoff` |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (frozen, antenna, rebuilt, levels and faults not applicable); power goals met; record compared with `runs/signoff.csv` (17 figures) | `release-1.6-signoff-2` |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, levels among them; power goals met; record compared (17 figures) | `release-1.6-signoff-2` |
+| whole sign-off, Functional ECO 1 (`cts_group-eco1`) | SIGNOFF PASS | SIGNOFF PASS: 31 checks pass, frozen, goals (437 cells added, 157 removed, none moved, 1,063 nets rerouted), equiv, rtl and power among them; record compared (16 figures) | `release-1.6-signoff-2` |
+| setup and hold, both modes, SS/TT/FF, partition | slack at least 0 | setup +19.6 ps, hold +10.04 ps (release 1.5's layout) | `release-1.6-signoff-2` |
+| setup and hold, both modes, SS/TT/FF, top (partition views) | slack at least 0 | setup +8.9 ps, hold +9.5 ps (func FF) (release 1.5: +9.3, +10.7) | `release-1.6-signoff-2` |
+| setup and hold, ECO's top | slack at least 0 | setup +8.9 ps, hold +9.5 ps (func FF) (release 1.5: setup -856.2 ps) | `release-1.6-signoff-2` |
+| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func: setup +10.8 ps (SS; +1.9 ps in release 1.5), +186.4 ps (FF); hold +28.0 ps (SS), +7.2 ps (FF); shift: setup +248.9 / +327.8 ps, hold +28.0 / +1.4 ps | `release-1.6-signoff-2` |
+| static IR drop | 1.0% partition, 2.0% top, 3% both | sign-off: 0.193% partition, 0.857% top | `release-1.6-signoff-2` |
+| insertion delay from `clk_core` | 650 ps core, 765 ps divided | 582.3 ps core (527.3 ps in release 1.5), 530.1 ps `clk_ch`, 525.1 ps `clk_dec` (SS); 349.8 ps core at FF; func mode | `release-1.6-signoff-2` |
+| skew | 60 ps in a partition, 120 ps across | 32.6 ps in a partition, 77.4 ps at the top's own registers, 82.0 ps across (func SS); in shift at SS 28.3, 77.4 and 78.4 ps | `release-1.6-signoff-2` |
+| crossing skew, `clk_core` to divided | 60 ps in a level, 120 ps across | func: worst 31.1 ps (top, FF), 20.1 ps in a partition (SS); shift: **41.3 ps** (partition, SS; the chain 7 lockup latch), 27.9 ps at the top (FF) | `release-1.6-signoff-2` |
+| power at the workload, TT (the project's goals) | 11.9 mW partition, 105.0 mW group; cells 4.19 and 12.4 mW | 6.57 mW and 70.91 mW; cells 3.28 and 10.91 mW (below) | sign-off's goals, `release-1.6-signoff-2` |
+| line rate on the decoder bus | at least 0.995 units per `clk_dec` cycle | 1.000 | sign-off's goals, `release-1.6-signoff-2` |
+| output pick, credits across both resets and inside a bus cycle (D1 to D3, D5) | every run passes | the decoder-bus bench's six runs pass in sign-off's coverage and mutant checks at both levels and on the ECO's top (`core_reset_cut` fails on release 1.5's RTL, `runs/decoder-bus-2.rst`) | `release-1.6-signoff-2` |
+| divided clocks' run input retimed (D4) | a register on the divider's clock | every divider, synthesized and final netlists, both levels | `make divider-run` in `release-1.6-signoff-2` |
+| coverage | 90% of lines and branches | lines 100% at each level; branches 99.58% partition, 99.81% top, 99.82% ECO's top | `release-1.6-signoff-2` |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at each level and on the ECO's top (the design's own bench alone, without the extra benches: 29 and 19 in the partition, 28 and 18 at the top, 29 and 18 on the ECO's top) | `release-1.6-signoff-2` |
+| equivalence of the final netlists to the RTL | proved | sign-off's equiv and rtl pass at both levels and on the ECO's top; `make equivalence` and `make equivalence-eco1` pass in the CI trial of `72a8303` | `release-1.6-signoff-2`; CI trial |
+| gate-level runs from random starts | pass | 24 of 24 at each level and on the ECO's top (synthesized and final netlists) | `release-1.6-signoff-2` |
+| scan shift through every chain | pattern out after the chain's length | passes at both levels, 8 chains each | `release-1.6-signoff-2` |
+| control outputs and clock gate enables known after reset (four-state) | never X or Z | known in every sample, RTL and netlists | `release-1.6-signoff-2` |
+| DRC, LVS, routing | clean | clean at both levels; router DRC 0 | `release-1.6-signoff-2` |
+| hand-off views against sign-off | within 5 ps | every figure of each level and of the ECO's top (setup, hold and clock arrival, both modes, SS/TT/FF) within 0.1 ps of sign-off, and the hand-off GDS equal to the final layout | `release-1.6-signoff-2` |
+| global-route overflow | 0 | **partition 5 tracks, top 10 tracks** (release 1.5: 5 and 60), all on edges with free tracks, cleared by the detailed router | `release-1.6-signoff-2` |
+| partition utilization | 64% | 65.32% after routing (64 +/- 2%) | `release-1.6-signoff-2` |
+| channels between partitions | at most 12 um | 10.368 um widest | `release-1.6-signoff-2` |
+| SLVT share | at most 32% of cells | 3.1% partition, 6.5% top, 4.2% whole | `release-1.6-signoff-2` |
 | hold cells (release 1.3's count to keep) | 1,900 partition, 10,420 top | **2,700 partition, 16,467 top** (release 1.5: 2,700 and 17,604) | the release layouts |
 | outline | 83,891 um2 at most, about 2:1 | 395.712 x 212 um (83,891 um2, 1.87:1); partition 49.248 x 196.56 um (9,680 um2) | sign-off's goals |
 
@@ -99,7 +92,7 @@ partition, 26.0 mW among the top's nine) are in every total.
 | other logic | 0.42 | 0.42 | 3.57 | 3.66 | |
 | SRAMs, abstract model (estimate) | 0.29 | 0.29 | 7.72 | 7.71 | |
 | leakage at TT | 0.29 | 0.29 | 1.25 | 1.26 | |
-| run | `release-1.5-signoff` | `release-1.6-signoff` | `release-1.5-signoff` | `release-1.6-signoff` | |
+| run | `release-1.5-signoff` | `release-1.6-signoff-2` | `release-1.5-signoff` | `release-1.6-signoff-2` | |
 
 The partition's layout is release 1.5's, so its figures are the same. The
 top's clock and register shares moved by about 0.5 mW each between the two
@@ -108,10 +101,11 @@ measured.
 
 ## Release notes, 1.6
 
-Release 1.6 is commit `105b983`, run `release-1.6-signoff`
-(`runs/release-1.6.rst`). It mends one fault at the decoder bus in the RTL,
-lays the top out again and searches Functional ECO 1 again on it
-(`runs/decoder-bus-2.rst`, design review D5).
+Release 1.6 is commit `0a7ba83`, run `release-1.6-signoff-2`
+(`runs/release-1.6-2.rst`). It mends one fault at the decoder bus in the RTL,
+lays the top out again, searches Functional ECO 1 again on it
+(`runs/decoder-bus-2.rst`, design review D5) and takes the specification
+testbench in its present form.
 
 - Credits across `rst_n` inside a bus cycle: when `rst_n` falls in the
   `clk_core` cycle before a rising `dec_clk` edge, the unit on the bus stays
@@ -128,9 +122,15 @@ lays the top out again and searches Functional ECO 1 again on it
   `clk_core` edge of the bus cycle, 100 ps before and after, decoder capture
   0, 0.3 and 1.4 ns ahead) fails on release 1.5's RTL (the decoder holds 9
   units) and passes here; every run of that bench now also fails any change
-  of `dec_valid` away from a rising `dec_clk` edge or a reset's fall. Run
-  `reset_min +seed=3` of the locked testbench fails its scoreboard's 1 ps
-  check on `dec_valid`, which the mend breaks by design (status above).
+  of `dec_valid` away from a rising `dec_clk` edge or a reset's fall.
+- Specification testbench: the three files that changed in the lock
+  (`tb/cts_scoreboard.sv`, `tb/cts_tb.sv`, `tb/cts_decoder_model.sv`). At a
+  fall of `rst_n` the scoreboard lets `dec_valid` stay, unchanged, up to the
+  next `clk_core` edge when `dec_clk` is low and rises there, and requires it
+  at 0 1 ps after that edge; the decoder model keeps its units across
+  `rst_n` alone, takes a unit left on the bus at that edge and returns the
+  credits after the release. The decoder-bus bench connects the scoreboard's
+  `rst_dec_n`, `dec_clk` and `dec_valid`.
 - Layout: the top is laid out again; each partition's `scan_en` pin now has
   a buffer of its own at the pin (a shared leaf gave 221.5 ps against the
   pin's 167 ps limit in a trial build). The partition's layout is release
@@ -151,9 +151,10 @@ lays the top out again and searches Functional ECO 1 again on it
   falls inside a bus cycle.
 - `make test`: the ECO's equivalence waits for the ECO's layout, so its
   inner make no longer builds the top's route beside the outer one.
-- Records: the release run renewed `runs/signoff.csv` from its own figures
-  (`SIGNOFF_FLAGS=--record`); its record check therefore compared nothing.
-- The testbench is the locked one, unchanged (`signoff lock`).
+- Records: `runs/signoff.csv` holds the figures of run
+  `release-1.6-signoff` on the same layouts; the record check of run
+  `release-1.6-signoff-2` compared every figure and passed at each level.
+- `signoff lock` passes.
 
 ## Release notes, 1.5 (superseded)
 
@@ -429,7 +430,7 @@ ports stay.
 | `make test` | what CI runs: lock, design, testbench and coverage checks and mutants at both levels; synthesis, placement, clock tree, routing, ECO and GDS of both levels; early sign-off of each placed level; sign-off's placement, macro, grid, routing and slack checks of each routed level; router DRC; equivalence of the final netlists; the scan shift, four-state and layout-metric checks with their bad-input cases |
 | `make final-<level>` | the layout of one level through GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | rebuilds both levels and the ECO, runs the whole sign-off of each level and of the ECO, every check of the project's own on the released layouts and on the ECO's top, the hand-off checks and the stage hashes (not in CI; 1 h 41 min in run `release-1.4.1-signoff`, 4 h 43 min in run `release-1.6-signoff`, with the ECO's sign-off run by hand beside it, where each level's sign-off took 45 to 55 minutes); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run |
+| `make signoff` | rebuilds both levels and the ECO, runs the whole sign-off of each level and of the ECO, every check of the project's own on the released layouts and on the ECO's top, the hand-off checks and the stage hashes (not in CI; 1 h 41 min in run `release-1.4.1-signoff`, 4 h 26 min in run `release-1.6-signoff-2`, where each level's sign-off took 39 to 47 minutes); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run |
 | `make eco` | Functional ECO 1: the patches of `eco/` on a copy of the sources, its synthesis, the patch script on the released routed top, placement, routing, repair and GDS in `build/eco1/` |
 | `make eco-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the ECO's top in `build/eco1/view_build/handoff/cts_group/` |
 | `make own-checks-eco1` | the project's own checks on the ECO's top with the released partition: flat timing, crossing skew, clock targets, scan shift, the four-state runs with the patched bench, the layout metrics and the IR spread (`flow/eco_checks.mk`) |
@@ -448,8 +449,11 @@ Releases 1.3, 1.4, 1.4.1 and 1.5 stay buildable from their commits: clone
 the repository, check out `efd5a7f` (1.3), `780dfe9` (1.4), `027d104`
 (1.4.1) or `a761ae5` (1.5), link `build/` to an empty folder and run `make
 signoff` (1 h 44 min in run `release-1.3-signoff-2`, 2 h 14 min in run
-`release-1.4-signoff`, 1 h 41 min in run `release-1.4.1-signoff`). Each uses
-the locked testbench, and none needs anything of a later release. ECO 1's
+`release-1.4-signoff`, 1 h 41 min in run `release-1.4.1-signoff`). Each
+holds the specification testbench as it was locked before release 1.6, and
+none needs anything of a later release; sign-off's lock check compares with
+the lock as it stands now, so it would fail there on `tb/cts_scoreboard.sv`,
+`tb/cts_tb.sv` and `tb/cts_decoder_model.sv` (not run). ECO 1's
 change scripts for earlier tops are kept outside the build and CI: release
 1.4.1's in `eco/release-1.4.1/` runs at `027d104`, and release 1.5's in
 `eco/release-1.5/` runs at `fcaeb0d`, where each is `eco/1-change.tcl`.
@@ -487,23 +491,17 @@ checking of the protocol and the scheduling pipeline; the RTL at `DIES` =
 locked testbench; constraints of both modes; synthesis with clock gating,
 scan, floorplan, power grid, placement, clock trees, routing, the timing ECO
 on extracted wires and GDS of both levels; Functional ECO 1 on the new top
-(open only on the locked check, setup +8.9 ps); every check of sign-off but the four below at both levels,
-with `ir` and the power goals (run `release-1.6-signoff`); the project's own
-checks; the hand-off views of both levels and of the ECO's top, built and checked in run `release-1.6-signoff`.
+(setup +8.9 ps); the whole sign-off of both levels and of the ECO's top,
+with coverage, mutants, gate-level runs, `ir` and the power goals (SIGNOFF
+PASS in run `release-1.6-signoff-2`); the project's own checks; the
+hand-off views of both levels and of the ECO's top, built and checked in
+run `release-1.6-signoff-2`.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The locked testbench's `rst_n` check (`cts_channel:`, `cts_group:` and
-  `cts_group-eco1:` rows for bench, coverage, mutants and gatesim): its
-  scoreboard requires `dec_valid` at 0 1 ps after `rst_n` falls, and run
-  `reset_min +seed=3` has a fall in the `clk_core` cycle before a rising
-  `dec_clk` edge with a unit on the bus, where the design keeps the unit to
-  the edge (design review D5, status above). Coverage and mutants are not
-  measured while a run fails; a private run without that run met both bars
-  (`runs/decoder-bus-2.rst`). The locked check needs the change.
 - `equivalence-eco1`: the equivalence checker did not prove release 1.4.1's
-  ECO netlist (exit 2) in five jobs; on release 1.6's it passed in a CI
-  trial. Sign-off's equiv, rtl and gate-level runs pass on the ECO's top, and
+  ECO netlist (exit 2) in five jobs; on release 1.6's it passed in three
+  CI trials. Sign-off's equiv, rtl and gate-level runs pass on the ECO's top, and
   the patch search proves it.
 - `eco-patch-size`: the ECO adds 437 cells, removes 157 and resizes 48
   released cells in place, against release 1.3's 118 added
@@ -526,8 +524,9 @@ Also open or not done:
 - The decoder-bus bench allows a unit 80 cycles from its eighth beat to the
   bus, less than the interface's new bound of 275 cycles to the pick under a
   fully loaded table port; no run has come near it (`doc/verification.rst`).
-- Each level's sign-off takes about 40 minutes, most of it in sign-off's
-  exceptions audit; the cause was not looked into.
+- Each level's sign-off takes 39 to 47 minutes (run
+  `release-1.6-signoff-2`), most of it in sign-off's exceptions audit; the
+  cause was not looked into.
 - Not run: a rebuild of release 1.6 on a second machine.
 - The partition synthesizes to 31,781 cells at the largest `DIES`, 47%
   below the plan's 60,000, and the outline was derived again from it
