@@ -258,10 +258,7 @@ Results
 -------
 
 Every run passes on the RTL of commit ``cf799c0``, and the workload run gives
-``FIGURE line_rate 1``. On release 1.6 (commit ``0a7ba83``, run
-``release-1.6-signoff-2``) every run passes in sign-off's bench, coverage and
-mutant checks and, on the synthesized and final netlists from every start, in
-its gate-level check, at both levels and on the ECO's top.
+``FIGURE line_rate 1``.
 
 During development, with the first complete version of the RTL, the stall run
 failed in its random-credit phase. A LINE with an early deadline (about 486
@@ -446,8 +443,11 @@ With the wrap run added the mutant check gives the same counts at both levels.
 At the top the run goes without the wrap there, and in the partition's check it
 wraps (see Runs).
 
-In run ``release-1.6-signoff-2`` (release 1.6, with the decoder-bus bench
-and the specification testbench as it now stands) the coverage check gives
+In run ``release-1.6-signoff-2`` (release 1.6, commit ``0a7ba83``, with the
+decoder-bus bench and the specification testbench as it now stands) every
+run passes in sign-off's bench, coverage and mutant checks and, on the
+synthesized and final netlists from every start, in its gate-level check, at
+both levels and on the ECO's top. The coverage check gives
 100% of lines at each level and 99.58% of branches in the partition, 99.81%
 at the top and 99.82% on the ECO's top. The mutant check catches 29 of 30 and
 19 of 20 at each level and on the ECO's top, and the survivors stand at the
